@@ -17,6 +17,9 @@ package mpd_pkg;
   localparam int SLICE_CHAINS = 2;
   localparam int TOP_CHAINS = 2 * SLICES + 2;
 
+  // SIZING
+  localparam int MUL_PIPES = 2;
+
   // FRAME
   localparam int FRAME_CYCLES = 6;
   localparam int FIFO_DEPTH = 8;
