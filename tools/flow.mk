@@ -1,0 +1,58 @@
+# Tool invocations of the slice flow. The Makefile includes this file and
+# keeps the stages, stamps and targets.
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := /usr/local/bin/laypnr
+EQUIV_TOOL := eqcheck
+THREADS := 6
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SS_LIBS := $(foreach vt,R L SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+             OA_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz, \
+             $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# SYNTHESIS
+# $(1) top, $(2) build folder, $(3) sources, $(4) SDC
+define run_synthesis
+	mkdir -p $(2)
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$(2) NUM_CORES=$(THREADS) SYNTH_TOP=$(1) \
+	SYNTH_SOURCES="$(3)" SYNTH_SDC=$(4) \
+	$(SYNTH_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	grep -E 'FLOW-040|FLOW-042' $(2)/synth.log
+endef
+
+# LAYOUT
+# The stock flow runs on the router's own executable. Each stage is called by
+# its do- target, since the stamps of the Makefile decide what to redo.
+# DONT_USE_CELLS stands on the command line because the platform overwrites it.
+# $(1) config, $(2) work folder, $(3) targets
+define run_layout
+	mkdir -p $(2)
+	$(MAKE) --no-print-directory -C $(2) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
+	  WORK_HOME=$(abspath $(2)) OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) \
+	  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*' \
+	  $(3)
+endef
+
+# A script run in the router's shell, with the platform's views read.
+# $(1) script, $(2) log, further settings in the environment
+define run_router_script
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_TOOL) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+endef
+
+# EQUIVALENCE
+# The reference is the RTL with the scan outputs taken off; the netlist copy
+# has them taken off too. The checker refuses links and inputs in its working
+# folder, so it runs in the real folder with its inputs one level below.
+# $(1) top, $(2) folder, $(3) sources, $(4) netlist without scan outputs
+define run_equivalence
+	rm -rf $(2) && mkdir -p $(2)/in
+	$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(SS_LIBS) $(SRAM_LIB),--lib $(lib)) --remove-port scan_out \
+	  --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(3) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+	cp $(4) $(2)/in/net.v
+	sed -e 's|@TOP@|$(1)|g' -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(SS_LIBS) $(SRAM_LIB),'$(lib)'))|' \
+	  tools/equivalence.yaml > $(2)/job.yaml
+	cd $$(realpath $(2)) && $(EQUIV_TOOL) --config job.yaml > check.log 2>&1; status=$$?; tail -5 check.log; exit $$status
+endef
+comma := ,
