@@ -1,0 +1,522 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import mpd_model as mpd  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+CASE_ROOT = ROOT / "tests" / "cases"
+
+RATE = 160e6
+ANTENNAS = 8
+LEVEL = 2000.0
+NOISE_FLOOR = 150.0
+RESET_LINES = 20
+FIRST_LINE = RESET_LINES + mpd.ACCEPT_EDGE - 1
+
+# Recommended energy weight, half the SNR weight of a strong packet, and the
+# full weight sigma_s^2 / (sigma_s^2 + sigma_n^2) in units of 1/256.
+RHO_RECOMMENDED = 128
+MAX_LINES = 16384
+MAX_STALLS = 4
+
+KIND_INDICATION = 1
+KIND_REPLAY = 2
+KIND_REPLY = 3
+ENDINGS = {"complete": 0, "abort": 1, "vanish": 2}
+
+
+def full_weight(snr_db):
+    snr = 10 ** (snr_db / 10)
+    return min(255, int(round(256 * snr / (snr + 1))))
+
+
+# STIMULUS BUILDER
+class Builder:
+    def __init__(self, name, seed, lines):
+        self.name = name
+        self.seed = seed
+        self.rng = np.random.default_rng(seed)
+        self.lines = lines
+        self.signal = np.zeros((lines, ANTENNAS), dtype=complex)
+        self.valid = np.ones(lines, dtype=bool)
+        self.tag = np.zeros(lines, dtype=np.uint8)
+        self.words = {}
+        self.rst_n = np.ones(lines, dtype=bool)
+        self.fe_rst_n = np.ones(lines, dtype=bool)
+        self.hold = np.zeros(lines, dtype=bool)
+        self.ready_random = False
+        self.stalls = []
+        self.droppable = set()
+        self.figure_replay = None
+        self.noise(NOISE_FLOOR)
+        self.reset(0, RESET_LINES)
+
+    def noise(self, level, start=0, stop=None):
+        stop = self.lines if stop is None else stop
+        count = stop - start
+        shape = (count, ANTENNAS)
+        self.signal[start:stop] += level * (self.rng.normal(size=shape) + 1j * self.rng.normal(size=shape)) / np.sqrt(2)
+
+    def reset(self, start, stop, core=True, front_end=True):
+        """Hold reset pins low on lines start to stop-1; words there are discarded,
+        and the lines up to the 16th edge after the rise carry no word."""
+        if core:
+            self.rst_n[start:stop] = False
+        if front_end:
+            self.fe_rst_n[start:stop] = False
+        self.valid[stop:stop + mpd.ACCEPT_EDGE - 1] = False
+        return stop + mpd.ACCEPT_EDGE - 1
+
+    def idle(self, start, stop):
+        self.valid[start:stop] = False
+
+    def packet(self, start, stop, anchor, lag, window, cfo_hz=0.0, power_db=0.0, snr_db=25.0,
+               weaken=None):
+        """An OFDM packet in progress, present on lines start to stop-1, with a
+        symbol ending on line anchor. weaken maps a symbol number (0 for the one
+        ending on anchor) to a gain in dB."""
+        symbol = lag + window
+        used = int(lag * 0.85) // 2
+        bins = np.r_[1:used + 1, lag - used:lag]
+        first = -((anchor - start) // symbol + 1)
+        last = (stop - anchor) // symbol + 1
+        stream = np.zeros(stop - start, dtype=complex)
+        for number in range(first, last + 1):
+            end = anchor + number * symbol
+            begin = end - symbol + 1
+            spectrum = np.zeros(lag, dtype=complex)
+            spectrum[bins] = (self.rng.choice([-1, 1], len(bins)) + 1j * self.rng.choice([-1, 1], len(bins))) / np.sqrt(2)
+            body = np.fft.ifft(spectrum)
+            body /= np.sqrt(np.mean(np.abs(body) ** 2))
+            samples = np.r_[body[-window:], body]
+            if weaken is not None:
+                samples *= 10 ** (weaken(number) / 20)
+            low = max(begin, start)
+            high = min(end + 1, stop)
+            if low < high:
+                stream[low - start:high - start] = samples[low - begin:high - begin]
+        rms = LEVEL * 10 ** (power_db / 20)
+        t = np.arange(start, stop)
+        rotation = np.exp(2j * np.pi * cfo_hz * t / RATE)
+        noise_rms = rms * 10 ** (-snr_db / 20)
+        for antenna in range(ANTENNAS):
+            gain = self.rng.uniform(0.7, 1.3) * np.exp(2j * np.pi * self.rng.uniform())
+            self.signal[start:stop, antenna] += rms * gain * stream * rotation
+        self.noise(noise_rms, start, stop)
+
+    def burst(self, line, length, copy_lag, level=LEVEL):
+        """A QPSK burst on line to line+length-1 and its copy copy_lag lines later,
+        on otherwise silent lines."""
+        values = (self.rng.choice([-1, 1], (length, ANTENNAS)) + 1j * self.rng.choice([-1, 1], (length, ANTENNAS)))
+        values *= level / np.sqrt(2)
+        self.signal[line:line + length] = values
+        self.signal[line + copy_lag:line + copy_lag + length] = values
+
+    def silence(self, start, stop):
+        self.signal[start:stop] = 0
+
+    def config(self, line, op, address, data=0):
+        if not self.valid[line]:
+            raise ValueError(f"{self.name}: configuration word on idle line {line}")
+        self.tag[line] |= 1
+        self.words[line] = mpd.config_word(op, address, data)
+
+    def write(self, line, address, data):
+        self.config(line, mpd.OP_WRITE, address, data)
+
+    def read(self, line, address):
+        self.config(line, mpd.OP_READ, address)
+
+    def setup(self, line, threshold, rho, enable=1):
+        self.write(line, mpd.REG_RHO, rho)
+        self.write(line + 1, mpd.REG_THRESHOLD, threshold & 0xFFFFFF)
+        self.write(line + 2, mpd.REG_CTRL, enable)
+        return line + 3
+
+    def stimulus(self):
+        i = np.clip(np.round(self.signal.real), -32768, 32767).astype(np.int64)
+        q = np.clip(np.round(self.signal.imag), -32768, 32767).astype(np.int64)
+        data = ((i & 0xFFFF) << 16) | (q & 0xFFFF)
+        data = data.astype(np.uint64)
+        for line, word in self.words.items():
+            data[line, 0] = word
+        return mpd.Stimulus(data=data, valid=self.valid.copy(), tag=self.tag.copy(), rst_n=self.rst_n.copy(),
+                            fe_rst_n=self.fe_rst_n.copy(), hold=self.hold.copy(),
+                            ready_random=self.ready_random,
+                            stalls=[mpd.Stall(*stall) for stall in self.stalls],
+                            droppable=set(self.droppable))
+
+
+def threshold_field(value):
+    return (int(value) >> 8) & 0xFFFFFF
+
+
+def trace_first_peaks(stim, segment=0):
+    """First peaks of one segment, from the model's own sequencer."""
+    model = mpd.Model()
+    segments = mpd.segments_of(stim)
+    configs = model.frame_config(stim, segments)
+    seg = segments[segment]
+    i, q = model.samples(stim, seg)
+    totals = mpd.combine(*mpd.window_sums(i, q, model.mul_pipes))
+    enable, threshold, rho = configs[segment]
+    metrics = mpd.metric(*totals, rho[None, :])
+    trace = mpd.SequencerTrace()
+    mpd.sequence(metrics, threshold, ~enable | model.hold_per_frame(stim, seg, 0), trace=trace)
+    return seg, metrics, trace
+
+
+# CASES
+def case_workload():
+    b = Builder("workload", 101, 11200)
+    line = b.setup(FIRST_LINE, threshold_field(12_000_000), RHO_RECOMMENDED)
+    b.packet(FIRST_LINE + 40, b.lines, anchor=2700, lag=2048, window=512, cfo_hz=20e3, snr_db=20)
+    b.figure_replay = 0
+    return b, {"indications": 2, "replays": 2}
+
+
+def case_legacy():
+    b = Builder("legacy", 102, 7400)
+    b.ready_random = True
+    line = b.setup(FIRST_LINE, threshold_field(1_500_000), RHO_RECOMMENDED)
+    b.packet(1300 - 596, 3400, anchor=1300, lag=512, window=64, cfo_hz=100e3, snr_db=15)
+    b.read(3500, mpd.REG_PHASE)
+    b.packet(4260 - 660, 7400, anchor=4260, lag=512, window=128, cfo_hz=-150e3, snr_db=15)
+    b.read(7300, mpd.REG_PHASE)
+    b.read(7301, mpd.REG_DETECTS)
+    return b, {"indications": 4, "hyps": {0, 1}}
+
+
+def case_he():
+    b = Builder("he", 103, 10600)
+    line = b.setup(FIRST_LINE, threshold_field(4_000_000), RHO_RECOMMENDED)
+    b.packet(2400 - 2196, 5000, anchor=2400, lag=2048, window=128, cfo_hz=-30e3, snr_db=18)
+    snr = 15
+    b.write(5100, mpd.REG_RHO, full_weight(snr))
+    b.write(5101, mpd.REG_THRESHOLD, threshold_field(-3_000_000))
+    b.read(5102, mpd.REG_THRESHOLD)
+    b.read(5103, mpd.REG_RHO)
+    b.packet(7700 - 2324, 10600, anchor=7700, lag=2048, window=256, cfo_hz=45e3, snr_db=snr)
+    return b, {"indications": 2, "hyps": {2, 3}}
+
+
+def case_noise():
+    b = Builder("noise", 104, 4000)
+    line = b.setup(FIRST_LINE, threshold_field(1_500_000), RHO_RECOMMENDED)
+    for address in range(8):
+        b.read(100 + address, address)
+    b.read(110, 0x3F)
+    b.read(111, 0x08)
+    b.write(120, mpd.REG_ID, 0x123456)
+    b.write(121, mpd.REG_PHASE, 0x7FFFF)
+    b.write(122, mpd.REG_DETECTS, 0x55)
+    b.write(123, mpd.REG_DROPS, 0xFFFF)
+    b.config(124, 0, mpd.REG_ID)
+    b.config(125, 3, mpd.REG_ID)
+    b.write(126, mpd.REG_CTRL, 0xFFFFFF)
+    b.read(127, mpd.REG_CTRL)
+    b.write(128, mpd.REG_RHO, 0x1FF)
+    b.read(129, mpd.REG_RHO)
+    b.write(130, mpd.REG_RHO, RHO_RECOMMENDED)
+    for address in (mpd.REG_ID, mpd.REG_PHASE, mpd.REG_DETECTS, mpd.REG_DROPS):
+        b.read(131 + address, address)
+    for index in range(12):
+        b.tag[400 + index] |= 0xFE
+    b.read(420, mpd.REG_DROPS)
+    for index in range(30):
+        b.tag[500 + 3 * index] |= 0xFE if index < 20 else 0x82
+    b.read(600, mpd.REG_DROPS)
+    for index in range(3):
+        b.tag[700 + index] |= 0xFE
+    b.read(700, mpd.REG_ID)
+    b.read(710, mpd.REG_DROPS)
+    b.idle(1000, 1010)
+    b.idle(1500, 1501)
+    b.idle(2000, 2040)
+    b.read(3900, mpd.REG_DETECTS)
+    b.read(3901, mpd.REG_STATUS)
+    return b, {"indications": 0}
+
+
+def case_ties():
+    b = Builder("ties", 105, 6800)
+    b.silence(FIRST_LINE, b.lines)
+    line = b.setup(FIRST_LINE, 0x000100, 0)
+    # legacy tie: a 48-sample burst fits both legacy windows, so h0 and h1
+    # see the same metric in every frame and h0 keeps the lower slot
+    first = 200
+    b.burst(first, 48, 512)
+    peak = first + 512 + 47
+    centre = peak + 512 + 64
+    second = centre + 5 - 512 - 47
+    b.burst(second, 48, 512)
+    # HE tie: a 64-sample burst makes h2, h3 and h4 equal; a flat top then
+    # ties across frames and the incumbent stays
+    first = 2000
+    b.burst(first, 64, 2048)
+    peak = first + 2048 + 63
+    centre = peak + 2048 + 128
+    second = centre - 9 - 2048 - 63
+    b.burst(second, 64, 2048)
+    return b, {"indications": 2, "hyps": {0, 2}}
+
+
+def case_restart():
+    b = Builder("restart", 106, 11000)
+    line = b.setup(FIRST_LINE, threshold_field(12_000_000), RHO_RECOMMENDED)
+    b.packet(2700 - 2580, b.lines, anchor=2700, lag=2048, window=512, cfo_hz=-15e3, snr_db=20)
+    # disable inside the confirmation window of the first peak, enable again
+    # 200 samples after the next boundary, while that symbol's tail is high
+    b.write(2700 + 2560 - 300, mpd.REG_CTRL, 0)
+    b.write(2700 + 2560 + 200, mpd.REG_CTRL, 1)
+    return b, {"indications": 1, "hyps": {4}}
+
+
+def case_cca_hold():
+    b = Builder("cca_hold", 107, 8200)
+    line = b.setup(FIRST_LINE, threshold_field(3_000_000), RHO_RECOMMENDED)
+    symbol = 640
+    anchor = 1500
+    b.packet(anchor - 660, b.lines, anchor=anchor, lag=512, window=128, cfo_hz=60e3, snr_db=18)
+    b.hold[:anchor + 20] = True
+    releases = []
+    boundary = anchor
+    for phase in (24, 64, 110):
+        release = boundary + phase
+        b.hold[boundary - symbol + 200:release] = True
+        releases.append(release)
+        boundary += 3 * symbol
+    return b, {"indications": 4, "hyps": {1}}
+
+
+def case_reset_core():
+    b = Builder("reset_core", 108, 7900)
+    line = b.setup(FIRST_LINE, threshold_field(3_000_000), RHO_RECOMMENDED)
+    b.packet(1300 - 660, b.lines, anchor=1300, lag=512, window=128, cfo_hz=80e3, snr_db=18)
+    # core reset during the replay of the first confirmation, words sent
+    # while the pin is low, and a read on the first edge that accepts
+    start = 1300 + 640 + 32 + 40
+    back = b.reset(start, start + 30, core=True, front_end=False)
+    b.read(back, mpd.REG_ID)
+    b.read(back + 1, mpd.REG_CTRL)
+    b.read(back + 2, mpd.REG_THRESHOLD)
+    # the packet runs on unconfigured for several symbols
+    b.setup(back + 2600, threshold_field(3_000_000), RHO_RECOMMENDED)
+    b.read(back + 2603, mpd.REG_DETECTS)
+    # a one-line core reset in mid-traffic, away from any replay
+    start = 6000
+    back = b.reset(start, start + 1, core=True, front_end=False)
+    b.read(back, mpd.REG_DETECTS)
+    b.setup(back + 1, threshold_field(3_000_000), RHO_RECOMMENDED)
+    return b, {"indications": 3}
+
+
+def case_reset_fe():
+    b = Builder("reset_fe", 109, 9400)
+    line = b.setup(FIRST_LINE, threshold_field(4_000_000), RHO_RECOMMENDED)
+    b.packet(2400 - 2196, 5300, anchor=2400, lag=2048, window=128, cfo_hz=25e3, snr_db=18)
+    b.stalls.append((0, 1000, 5200))
+    # front-end reset while beat 1000 waits on the port
+    start = 4950
+    back = b.reset(start, start + 40, core=False, front_end=True)
+    b.read(back, mpd.REG_ID)
+    b.read(back + 1, mpd.REG_CTRL)
+    b.packet(5300, 9400, anchor=5960, lag=512, window=128, cfo_hz=-40e3, snr_db=18)
+    b.read(5400, mpd.REG_STATUS)
+    # a one-line front-end reset in mid-traffic
+    start = 7600
+    back = b.reset(start, start + 1, core=False, front_end=True)
+    b.read(back, mpd.REG_STATUS)
+    b.write(back + 1, mpd.REG_STATUS, 0xF)
+    b.read(back + 2, mpd.REG_STATUS)
+    return b, {"indications": 3}
+
+
+def case_config():
+    b = Builder("config", 110, 5400)
+    b.setup(FIRST_LINE, threshold_field(3_000_000), RHO_RECOMMENDED)
+    b.packet(1300 - 660, b.lines, anchor=1300, lag=512, window=128, cfo_hz=30e3, snr_db=18)
+    # ten words inside the symbol that the first confirmation replays
+    burst = 1300 + 640 - 300
+    b.write(burst, mpd.REG_RHO, RHO_RECOMMENDED)
+    b.read(burst + 1, mpd.REG_RHO)
+    b.write(burst + 2, mpd.REG_THRESHOLD, threshold_field(3_000_000))
+    b.read(burst + 3, mpd.REG_THRESHOLD)
+    b.read(burst + 4, mpd.REG_ID)
+    b.write(burst + 5, mpd.REG_CTRL, 1)
+    b.read(burst + 6, mpd.REG_CTRL)
+    b.read(burst + 7, mpd.REG_STATUS)
+    b.read(burst + 8, mpd.REG_DROPS)
+    b.read(burst + 9, 0x2A)
+    # the threshold drops from its maximum one sample before a peak, which
+    # must then be the first peak, and on a later peak, which must not be
+    b.write(2000, mpd.REG_THRESHOLD, THRESHOLD_MAX)
+    b.write(3300, mpd.REG_THRESHOLD, THRESHOLD_MAX)
+    for boundary, early in ((1300 + 2 * 640, True), (1300 + 5 * 640, False)):
+        stim = b.stimulus()
+        segment, metrics, _ = trace_first_peaks(stim)
+        centre = int(np.searchsorted(segment.lines, boundary))
+        peak = centre - 20 + int(np.argmax(metrics[1, centre - 20:centre + 20]))
+        where = int(segment.lines[peak - 1] if early else segment.lines[peak])
+        b.write(where, mpd.REG_THRESHOLD, threshold_field(3_000_000))
+        segment, metrics, trace = trace_first_peaks(b.stimulus())
+        firsts = [first for _, hyp, first in trace.first_peaks if hyp == 1 and abs(first - peak) < 20]
+        if early and firsts != [peak] or not early and (len(firsts) != 1 or firsts[0] <= peak):
+            raise ValueError(f"config: threshold write at line {where} gives first peaks {firsts}, peak {peak}")
+    return b, {"indications": 3, "hyps": {1}}
+
+
+THRESHOLD_MAX = 0x7FFFFF
+
+
+def case_stall():
+    b = Builder("stall", 111, 7400)
+    line = b.setup(FIRST_LINE, threshold_field(1_500_000), RHO_RECOMMENDED)
+    b.packet(1300 - 596, 3200, anchor=1300, lag=512, window=64, cfo_hz=-70e3, snr_db=15)
+    b.stalls.append((0, 100, 1316 + 4900))
+    for index in range(10):
+        b.read(3400 + index, mpd.REG_ID)
+        b.droppable.add(3400 + index)
+    b.packet(5800, 7400, anchor=6460, lag=512, window=128, cfo_hz=10e3, snr_db=18)
+    b.read(7300, mpd.REG_DROPS)
+    b.read(7301, mpd.REG_STATUS)
+    b.write(7302, mpd.REG_STATUS, 0xF)
+    b.read(7303, mpd.REG_STATUS)
+    b.read(7304, mpd.REG_DETECTS)
+    b.read(7305, mpd.REG_PHASE)
+    return b, {"indications": None}
+
+
+def case_weaker():
+    b = Builder("weaker", 112, 4700)
+    line = b.setup(FIRST_LINE, threshold_field(250_000), RHO_RECOMMENDED)
+    b.packet(1300 - 660, 2300, anchor=1300, lag=512, window=128, cfo_hz=50e3, snr_db=25)
+    # 12 dB weaker, and its second symbol 0.5 dB below its first
+    b.packet(3800 - 660, 4700, anchor=3800, lag=512, window=128, cfo_hz=-20e3, power_db=-12.0, snr_db=13,
+             weaken=lambda number: -0.5 if number >= 1 else 0.0)
+    return b, {"indications": None}
+
+
+CASES = {
+    "workload": case_workload,
+    "legacy": case_legacy,
+    "he": case_he,
+    "noise": case_noise,
+    "ties": case_ties,
+    "restart": case_restart,
+    "cca_hold": case_cca_hold,
+    "reset_core": case_reset_core,
+    "reset_fe": case_reset_fe,
+    "config": case_config,
+    "stall": case_stall,
+    "weaker": case_weaker,
+}
+
+
+# OUTPUT
+def stim_lines(stim):
+    out = []
+    for line in range(stim.lines):
+        control = int(stim.rst_n[line]) | (int(stim.fe_rst_n[line]) << 1) | (int(stim.hold[line]) << 2)
+        valid = 0xFF if stim.valid[line] else 0
+        data = 0
+        for antenna in range(ANTENNAS):
+            data |= int(stim.data[line, antenna]) << (32 * antenna)
+        out.append(f"{control:02x}{int(stim.tag[line]):02x}{valid:02x}{data:064x}")
+    return out
+
+
+def expect_lines(result, stim):
+    records = []
+    for ind in result.indications:
+        word = (KIND_INDICATION << 188) | (ind.hyp & 7) | ((ind.timing & 0x3FF) << 16) \
+            | ((ind.peak & 0xFFFFFFFF) << 64) | ((ind.line & 0xFFFFFFFF) << 96) | ((ind.close & 0xFFFFFFFF) << 128)
+        records.append(word)
+    for replay in result.replays:
+        expected = np.flatnonzero(stim.valid[replay.first_line:])[:replay.length] + replay.first_line
+        if not np.array_equal(expected, replay.sample_lines):
+            raise mpd.Ambiguous("replay samples are not the valid lines that follow its first line")
+        word = (KIND_REPLAY << 188) | replay.header() | (replay.first_line << 96) \
+            | (replay.abort_min << 128) | (replay.abort_max << 144) | (ENDINGS[replay.ending] << 160) \
+            | (int(replay.figure) << 164)
+        records.append(word)
+    group = [reply for reply in result.replies if reply.kind == 1]
+    for reply in result.replies:
+        word = (KIND_REPLY << 188) | reply.word | (reply.kind << 32) | (reply.line << 96)
+        if reply.kind == 1:
+            word |= (min(stim.group_minimum, len(group)) << 128) | (len(group) << 144)
+        records.append(word)
+    return [f"{word:048x}" for word in records]
+
+
+def params_lines(stim, expect_count):
+    words = [stim.lines, int(stim.ready_random), len(stim.stalls), 0]
+    for stall in stim.stalls:
+        words += [stall.replay, stall.beat, stall.release]
+    words += [0] * (16 - len(words))
+    words += [expect_count]
+    return [f"{word:08x}" for word in words]
+
+
+def finish(builder, expectations):
+    stim = builder.stimulus()
+    result = mpd.Model().run(stim)
+    if builder.figure_replay is not None:
+        replay = result.replays[builder.figure_replay]
+        if replay.hyp != 4 or replay.ending != "complete" or stim.ready_random:
+            raise ValueError(f"{builder.name}: the figure replay must be a complete h4 replay at full ready")
+        replay.figure = True
+    count = expectations.get("indications")
+    if count is not None and len(result.indications) != count:
+        raise ValueError(f"{builder.name}: {len(result.indications)} indications, expected {count}: "
+                         f"{[(i.line, i.hyp, i.timing) for i in result.indications]}")
+    hyps = expectations.get("hyps")
+    if hyps is not None and {i.hyp for i in result.indications} != hyps:
+        raise ValueError(f"{builder.name}: hypotheses {[i.hyp for i in result.indications]}, expected {hyps}")
+    return stim, result
+
+
+def write_case(name, builder, stim, result):
+    folder = CASE_ROOT / name
+    folder.mkdir(parents=True, exist_ok=True)
+    note = f"// Generated by model/make_cases.py from the reference model (case {name}, seed {builder.seed}); do not edit."
+    expect = expect_lines(result, stim)
+    if stim.lines > MAX_LINES or len(stim.stalls) > MAX_STALLS:
+        raise ValueError(f"{name}: too many lines or stalls for the testbench")
+    (folder / "stim.hex").write_text("\n".join([note] + stim_lines(stim)) + "\n")
+    (folder / "expect.hex").write_text("\n".join([note] + expect) + "\n")
+    (folder / "params.hex").write_text("\n".join([note] + params_lines(stim, len(expect))) + "\n")
+
+
+def summary(name, stim, result):
+    print(f"{name}: {stim.lines} lines, {len(result.indications)} indications, "
+          f"{len(result.replays)} replays, {len(result.replies)} replies")
+    for ind in result.indications:
+        print(f"  indication line {ind.line} h{ind.hyp} timing {ind.timing} peak {ind.peak} "
+              f"phase {ind.phase:#06x} replayed {ind.replayed}")
+    for replay in result.replays:
+        print(f"  replay h{replay.hyp} first line {replay.first_line} ending {replay.ending} "
+              f"abort {replay.abort_min}..{replay.abort_max}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*")
+    parser.add_argument("--dry-run", action="store_true")
+    args = parser.parse_args()
+    names = args.names or list(CASES)
+    for name in names:
+        builder, expectations = CASES[name]()
+        stim, result = finish(builder, expectations)
+        summary(name, stim, result)
+        if not args.dry_run:
+            write_case(name, builder, stim, result)
+
+
+if __name__ == "__main__":
+    main()
