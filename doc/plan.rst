@@ -2,8 +2,8 @@ Plan of the mid-packet detector
 ===============================
 
 The detector finds OFDM packets that are already in progress, without their
-preamble, so that the access point can decide on spatial reuse. It listens
-to eight antennas at 160 Msps. For every sample and each of five
+preamble. The access point uses it to decide on spatial reuse. It listens
+to eight antennas at 160 Msps. For each sample and each of five
 guard-interval hypotheses it correlates the sample with the one a symbol
 length N earlier, sums that product over a window of L samples and
 subtracts an energy term weighted by the SNR. This is the timing metric of
@@ -48,10 +48,10 @@ A slice needs seven products a frame:
   lag-512 product serves h0 and h1, and the lag-2,048 product serves h2 to
   h4.
 - five leaving products, one for each hypothesis, of the sample that leaves
-  its window in the next frame. These need only history samples, so they
-  can take any free slot of the current frame.
+  its window in the next frame. These need only history samples and can take
+  any free slot of the current frame.
 
-Each multiply pipeline accepts one pair a cycle, so a frame offers
+Each multiply pipeline accepts one pair a cycle, and a frame offers
 ``MUL_PIPES`` x 6 slots.
 
 .. list-table::
@@ -116,22 +116,22 @@ product for the next frame.
 
 With one pipeline the lag-2,048 product starts a cycle later. It feeds only
 h2 to h4, whose sums leave the slice two to four cycles after those of h0,
-so the slice latencies in the interface hold for every value of
+and the slice latencies in the interface hold for all three values of
 ``MUL_PIPES``. The last leaving product is ready three cycles after its
 slot, well before the next frame's sums are updated.
 
 Throughput margin
 ~~~~~~~~~~~~~~~~~
 
-Frames can start every 6 cycles and samples arrive every 6.25 cycles on
-average, so the frame controller has a quarter of a cycle in hand for every
+Frames can start 6 cycles apart while samples arrive 6.25 cycles apart on
+average. The frame controller thus has a quarter of a cycle in hand for each
 sample (4%). This margin has three uses:
 
 - The cycle in which the last slice shows a sample varies by at most one
-  cycle around its ideal arrival, so any k consecutive samples span at least
-  6.25k - 1 cycles, which is never less than 6k - 1. A frame can therefore
-  start at most one cycle late for its sample, and the delay never builds
-  up.
+  cycle around its ideal arrival. Any k consecutive samples then span at
+  least 6.25k - 1 cycles, which is not less than 6k - 1. A frame can
+  therefore start at most one cycle late for its sample, and the delay does
+  not build up.
 - The front-end clock can run up to 4% fast against the core clock before
   frames fall behind.
 - The ingress FIFO stays nearly empty. The table traces the longest time for
@@ -159,14 +159,14 @@ sample (4%). This margin has three uses:
    * - total
      - 27.75
 
-That is 4.4 front-end periods, so at most 5 of the 8 entries are in use and
+That is 4.4 front-end periods. At most 5 of the 8 entries are in use and
 3 are spare. An overrun can only follow a stopped or much slower core clock.
 
 History banks
 -------------
 
 The history of a slice is four single-port banks of 256 words of 128 bits.
-A word holds four consecutive samples, so the banks hold 4,096 samples
+A word holds four consecutive samples, and the banks hold 4,096 samples
 (25.6 us). Words are interleaved over the banks:
 
 - bits 1:0 of the sample index select the sample within the word
@@ -175,63 +175,73 @@ A word holds four consecutive samples, so the banks hold 4,096 samples
 
 Interleaving spreads the replay, which reads consecutive samples, evenly
 over the banks. With whole banks of 1,024 samples a replay would hold one
-bank for 1,024 cycles and starve every correlator stream in it.
+bank for 1,024 cycles and starve all correlator streams in it.
 
 Three clients use the banks:
 
 - **Correlator streams.** The products read ten delay streams, at 64, 128,
   256, 512, 576, 640, 2,048, 2,176, 2,304 and 2,560 samples (L and N + L of
-  the five hypotheses, and the two lags). In frame n every stream reads the
-  sample n + 1 - D. The leaving products of frame n use it at once, and the
-  entering products of frame n + 1 use the same value from a holding
-  register, so a stream reads exactly one sample position a frame. It
-  keeps its current word and prefetches the next one as soon as it moves
-  into a new word.
+  the five hypotheses, and the two lags). In frame n the leaving products
+  read sample n + 1 - D and the entering products sample n - D, one
+  position a frame for each use. A stream keeps its current word and
+  prefetches the next one as soon as it moves into a new word.
 - **History write.** The new samples are gathered into a word, which is
   moved into a write register when its fourth sample arrives and written
-  once every four frames.
-- **Replay reads.** The replay requests one sample a cycle from every slice.
-  We count one bank read for every request, without reuse of a word that
-  was read for the previous request.
+  once in four frames.
+- **Replay reads.** The replay requests one sample a cycle from each slice.
+  The slice keeps the last word it read for the replay, and a replay of
+  consecutive samples reads a bank once a word.
 
 A per-bank arbiter serves the replay first, then the write, then the
-prefetches. The replay therefore never waits, which keeps the slice's fixed
-replay latency of four edges.
+prefetches. The replay therefore never waits, which keeps the fixed replay
+latency of four edges.
 
 Every delay is a multiple of 16 samples, which is one turn of the four
-banks. All ten streams therefore move into a new word in the same frame, in
-the same bank, and all ten prefetches go to the same bank in the same
-window. This is the worst case, and we count it. A stream moves again four
-frames later, so each prefetch has 24 cycles at the shortest frame spacing.
-A bank read takes two cycles from the request to the data register
-(estimate, from the SRAM's typical-only model), so a prefetch must be
-issued within 22 cycles. The write of the same window goes to the bank two
-after the prefetched one, and we count it in the worst bank anyway.
+banks. Within each group of four frames all ten streams therefore move into
+a new word of the same bank (the entering streams one frame after the
+leaving ones), and all ten prefetches go to that bank. This is the worst
+case, and we count it. A stream moves again four frames later, which gives
+each prefetch 24 cycles at the shortest frame spacing. A bank read takes two
+cycles from the request to the data register (estimate, from the SRAM's
+typical-only model). A prefetch must therefore be issued within 22 cycles.
+We count all ten against the earlier deadline of the leaving streams. The
+write of the same window goes to the bank two after the prefetched one, and
+we count it in the worst bank anyway.
 
-A replay of consecutive samples holds each bank for four cycles in every
-16, so it takes at most 8 of any 22 consecutive cycles of one bank.
+A replay of consecutive samples reads each bank once in 16 cycles, at most 2
+of any 22 cycles of one bank, and 3 where it jumps to a new start. To stay
+safe against any order of requests we also count the replay without its
+word, one bank read per request. It then holds each bank for four cycles out
+of 16, at most 8 of any 22.
 
 .. list-table::
    :header-rows: 1
 
    * - demand on the worst bank in one window of 22 cycles
-     - slots
+     - with the replay's word
+     - one read per request
    * - replay reads
+     - 3
      - 8
    * - history write (counted here although it falls in another bank)
      - 1
+     - 1
    * - prefetches of the ten streams
      - 10
+     - 10
    * - total
+     - 14
      - 19
    * - available
      - 22
+     - 22
    * - margin
+     - 8
      - 3
 
 The write waits at most four cycles behind a replay run, well inside its
 24 cycles. The youngest stream reads 64 samples (16 words) behind the
-newest sample, so no stream ever reads a word that is still waiting to be
+newest sample. No stream can therefore read a word that is still waiting to be
 written. ``MUL_PIPES`` does not change the count, because products read the
 stream registers and not the banks.
 
@@ -245,7 +255,7 @@ Word widths and rounding
 ------------------------
 
 Samples have signed 16-bit parts. Products and energy terms drop three LSBs
-so that every window sum fits in 40 bits at the longest window, L = 512.
+so that each window sum fits in 40 bits at the longest window, L = 512.
 
 .. list-table::
    :header-rows: 1
@@ -302,10 +312,10 @@ this factor k below.
 Recommended energy weight
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Let P_s and P_n be the signal and noise power per sample and antenna, and
-w = SNR / (SNR + 1) = P_s / (P_s + P_n) the SNR weight of the reference
-paper. Each product term carries 1/8 of a x conj(b), and eight antennas add
-up, so at the true boundary the expected sums are:
+Let P_s and P_n be the signal and noise power per sample and antenna, and w
+= SNR / (SNR + 1) = P_s / (P_s + P_n) the SNR weight of the reference paper.
+Each product term carries 1/8 of a x conj(b), and eight antennas add up. At
+the true boundary the expected sums are:
 
 - summed correlation magnitude: L x P_s
 - summed energy: 2L x (P_s + P_n)
@@ -439,7 +449,7 @@ The loop contains:
 - the signed 32-bit compare of the slot's metric with ``W``
 - the take-over decision, which joins that compare with ``wh = h`` and with
   bits that come from registers (armed, metric above the threshold, metric
-  above the hypothesis's own peak)
+  above the peak of its hypothesis)
 - the select and write-back of the winner register
 
 The per-hypothesis state read, the threshold compare and the peak compare
@@ -468,8 +478,8 @@ slot.
      - 821
 
 The flop figures are read from the kit's SS Liberty at 20 ps slew and a
-light load, so the result is an estimate. The launch and capture flops of
-the loop share one clock leaf, so the clock derate cancels on the common
+light load, and the result is an estimate. The launch and capture flops of
+the loop share one clock leaf, where the clock derate cancels on the common
 path. At about 65 ps for an LVT gate with its wire at SS, 821 ps allow about
 12 levels: five or six for the compare, two for the decision, two or three
 for the fanout of the select to 36 flops, and one for the multiplexer.
@@ -483,8 +493,8 @@ Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the registers, which is the
-convention of the sign-off command. Every register on a port path must be
-clocked within 30 ps of that mean, so we take 30 ps of every inside budget
+convention of the sign-off command. A register on a port path must be
+clocked within 30 ps of that mean, and we take 30 ps of each inside budget
 as the allowance for a late port register. The insertion delay from the
 clock pins on the south edge to the registers is therefore not part of any
 port budget. Chip integration sees it in the top's timing views, whose
@@ -548,7 +558,7 @@ Slice level
 Every slice port is registered on both sides. We give the slice 30% of what
 the top has inside and leave 70% for the top's wire:
 
-- On the core ports the top has the whole period, so the slice gets 300 ps
+- On the core ports the top has the whole period. The slice gets 300 ps
   (270 ps after uncertainty) and its outside delay is 700 ps.
 - On ``rx_`` the top has 3.42 ns. The slice gets 30% of that, 1.03 ns, and
   its input delay is 6.25 - 0.03 - 1.03 = 5.19 ns. The top's wire from the
@@ -595,7 +605,7 @@ counts standard cells and SRAMs over the core area.
 - The SRAMs (``fakeram_256x128``) are 16.72 x 84 um and stand upright as
   two back-to-back pairs (R0 and MY), with their pin edges facing the logic.
 - The core must be at least 98 um tall. Rows shorter than 14 um beside an
-  SRAM get no taps, so the 84 um of the SRAM need 14 um of rows above them.
+  SRAM get no taps, and the 84 um of the SRAM need 14 um of rows above them.
 - At 2:1 the width is 196 um.
 
 .. list-table::
@@ -674,9 +684,9 @@ Core insets and the placement grid bring this to about 845 x 240 um, near
   the south row along the middle channel, with one register stage halfway.
 
 The top's 18,000 cells (estimate) take about 2,800 um2 at the slice's
-average, about 17% of the 16,900 um2 strip, so the strip, channels and
-margins have ample room. The top's edges carry 272 pins on the west, 261 on
-the east, 15 on the north and 41 on the south.
+average, about 17% of the 16,900 um2 strip. The strip, channels and margins
+have ample room. The top's edges carry 272 pins on the west, 261 on the
+east, 15 on the north and 41 on the south.
 
 Clocks, resets and scan
 -----------------------
@@ -695,27 +705,27 @@ Clocks, resets and scan
      - 100 MHz
 
 Both modes use the same clock names. In ``func`` the two clocks are
-asynchronous. Every path between them ends on a synchronizer or on FIFO
-words that a synchronized Gray pointer qualifies, so each crossing is
-bounded to one core period instead of timed, and has no hold check. One
-core period keeps the bits of a Gray pointer within one capture cycle of
-each other.
+asynchronous. Each path between them ends on a synchronizer or on FIFO words
+that a synchronized Gray pointer qualifies. Each crossing is therefore
+bounded to one core period instead of timed, and has no hold check. One core
+period keeps the bits of a Gray pointer within one capture cycle of each
+other.
 
 Clock gates are instantiated in the RTL through the clock-gate wrapper, on
 the frame-rate sum registers, the multiply pipelines, the replay path and
-the CORDIC. ``scan_en`` drives the test enable of every gate, so every flop
-is clocked during shift.
+the CORDIC. ``scan_en`` drives the test enable of all gates, and all flops
+are clocked during shift.
 
 Resets
 ~~~~~~
 
 The reset controller in the top synchronizes each reset pin once and sends
-it to every slice as a synchronous signal with the same register depth in
-its own clock, so all slices and the top leave reset in the same cycle. The
-reset synchronizers are the only flops with an asynchronous reset, because
-no ASAP7 scan flop has one. Either reset restarts ingest through the
-handshake described in the interface's section Resets, so the two sides of
-a FIFO never leave reset against a stale pointer.
+it to the slices as a synchronous signal with the same register depth in its
+clock, and all slices and the top leave reset in the same cycle. The reset
+synchronizers are the only flops with an asynchronous reset, because no
+ASAP7 scan flop has one. Either reset restarts ingest through the handshake
+described in the interface's section Resets. The two sides of a FIFO
+therefore never leave reset against a stale pointer.
 
 Scan
 ~~~~
@@ -731,16 +741,16 @@ Clock tree
 ~~~~~~~~~~
 
 The top's tree enters at the south edge and drives the eight slice clock
-pins and the strip. Each slice has its own tree, so the top's tree reaches
-a slice pin early by that slice's insertion delay, which its timing view
-states. The project's own scripts report skew and insertion delay at both
-levels.
+pins and the strip. Each slice has a tree of its own. The top's tree
+therefore reaches a slice pin early by the insertion delay given in the
+slice's timing view. Scripts of the project report skew and insertion delay
+at both levels.
 
 Power grid and IR drop
 ----------------------
 
 The static IR drop limit is 3% of the supply on each rail. In a hierarchy
-the drops add, so we share it out:
+the drops add, and we share it out:
 
 .. list-table::
    :header-rows: 1
@@ -760,9 +770,9 @@ grid is dense and short. Most of the drop is in the top's grid, which we
 size here.
 
 The top's M7 straps are 0.544 um wide, one VDD and one VSS strap in every
-10.8 um, and they cross every slice's M6 straps. The chip grid feeds them
+10.8 um, and they cross the M6 straps of all slices. The chip grid feeds them
 through its vias wherever a chip M8 strap crosses them. We model this as
-feed points on every M7 strap at a pitch p along it, and derive p. Between
+feed points on each M7 strap at a pitch p along it, and derive p. Between
 two feed points a strap carries the current of its 10.8 um stripe, and the
 largest drop, at the midpoint, is
 
@@ -771,16 +781,16 @@ largest drop, at the midpoint, is
 with J the current per area, s = 10.8 um the strap pitch of one net, w =
 0.544 um the strap width and R_sheet = 0.401 ohm a square for M7.
 
-- The densest load is an SRAM at 4 mW over its own 16.72 x 84 um, 2.85 uW a
-  um2, or J = 4.07 uA a um2 at 0.7 V. The logic of a slice stays below that
-  density as long as it draws under about 38 mW, so we size for the SRAM.
+- The densest load is an SRAM at 4 mW over its 16.72 x 84 um footprint, 2.85
+  uW a um2, or J = 4.07 uA a um2 at 0.7 V. The logic of a slice stays below
+  that density as long as it draws under about 38 mW. We size for the SRAM.
 - At p = 50 um the formula gives 10.1 mV. The M6 straps between two M7
   straps and the M6 to M7 cuts add about 0.9 mV, 11.0 mV in all, 1.6% of
   0.7 V.
 - At a slice's average load (16 mW of SRAMs and about 10 mW of logic,
   estimate) the same pitch gives about 0.8%.
 
-We therefore feed every M7 strap at points 50 um apart along it, the first
+We therefore feed each M7 strap at points 50 um apart along it, the first
 25 um from the south edge of the core. The estimate leaves 0.9 points of
 the 2.5% for what it leaves out. Feeding only one strap in five, on a
 50 um square grid, would push the current sideways through the slices' M6
@@ -806,11 +816,11 @@ Behaviour of the change:
 - A challenger (a hypothesis other than ``wh``) takes over only when its
   metric is greater than ``B``.
 - The incumbent keeps the base rule. It rewrites the winner whenever its
-  metric exceeds its own peak, which is compared beside the loop and never
-  against ``B``. This keeps the winner's sample and peak on the true
-  maximum.
+  metric exceeds the peak of its hypothesis, which is compared beside the
+  loop and never against ``B``. This keeps the winner's sample and peak on
+  the true maximum.
 - The fraction in force is the one of the frame in which the winner is
-  written, so a new field value applies to winners written after it.
+  written. A new field value thus applies to winners written after it.
 
 Implementation:
 
@@ -818,12 +828,12 @@ Implementation:
   1.125 x (2^31 - 1), which overflows 32 bits. A set carry bit lets no
   challenger win, which is the correct result.
 - For a negative m the adder takes the inverted shifted value with a carry
-  in of one when the low s bits of m are all zero, so a single adder
+  in of one when the low s bits of m are all zero, and a single adder
   forms ``|m| >> s`` for both signs.
 - The biased value is formed from the metric register, beside the loop,
   and feeds only the winner register's data input. The base keeps that
   input free of other logic and uses the winner's value only in the
-  compare, so the loop keeps its depth.
+  compare. The loop thus keeps its depth.
 
 .. list-table::
    :header-rows: 1
@@ -857,7 +867,7 @@ Verification and sign-off
 
 The reference model (``model/mpd_model.py``) is bit-exact at the slot level
 and comes before the RTL. Its generator writes the stimulus and expected
-transactions of every bench run into ``tests/cases/``. The top-level
+transactions of each bench run into ``tests/cases/``. The top-level
 testbench is written from this document and the interface, independently of
 the RTL, and tests each slice where it stands. Its runs are listed with
 their content in the cases' README. They are:
@@ -871,12 +881,12 @@ their content in the cases' README. They are:
 - ``config`` and ``stall``, configuration bursts and replay backpressure up
   to abort
 
-The hysteresis change brings its own cases, applied with its patch.
+The hysteresis change brings cases of its own, applied with its patch.
 
 Each level is signed off on its own, the slice first, by the sign-off
 command with the configurations ``signoff/mpd_slice.toml``,
 ``signoff/mpd_top.toml`` and, for the change, ``signoff/mpd_top_eco.toml``.
-The project's own scripts cover what the command does not measure:
+Scripts of the project cover what the command does not measure:
 
 - a scan shift simulation through every chain
 - a short four-state reset simulation, in which no control output is
@@ -892,6 +902,6 @@ failing paths.
 CI runs the sign-off command's lock, design and bench checks on every
 landing, the flow through global placement with its early sign-off check,
 and an equivalence check of that flow's last netlist against the RTL.
-``make signoff`` rebuilds every level from a clean checkout, the change
-included, and runs the full sign-off. Until every level passes, each miss
+``make signoff`` rebuilds both levels from a clean checkout, the change
+included, and runs the full sign-off. Until both levels pass, each miss
 stands in ``signoff/pending`` with its figure.
