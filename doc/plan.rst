@@ -78,38 +78,38 @@ Each multiply pipeline accepts one pair a cycle, and a frame offers
      - 11
      - h0 to h4
 
-The slot schedule below counts cycles from the one in which the new sample
-is in the sample register. "In" is an entering product and "out" a leaving
-product for the next frame.
+The slot schedule below gives the edge, counted from the one at which the
+slice samples ``fr_go``, at which a pipeline takes its operands. "In" is an
+entering product and "out" a leaving product for the next frame.
 
 .. list-table::
    :header-rows: 1
 
-   * - cycle
+   * - edge
      - ``MUL_PIPES`` = 1
      - ``MUL_PIPES`` = 2, pipes 0 and 1
      - ``MUL_PIPES`` = 3, pipes 0, 1 and 2
-   * - 0
+   * - 1
      - in, lag 512
      - in, lag 512 and in, lag 2,048
-     - in, lag 512, in, lag 2,048 and out h0
-   * - 1
-     - in, lag 2,048
-     - out h0 and out h1
-     - out h1, out h2 and out h3
+     - in, lag 512 and in, lag 2,048
    * - 2
-     - out h1
-     - out h2 and out h3
-     - out h4
+     - in, lag 2,048
+     - out h0 and out h2
+     - out h0, out h2 and out h4
    * - 3
+     - out h1
+     - out h1 and out h3
+     - out h1 and out h3
+   * - 4
      - out h2
      - out h4
      -
-   * - 4
+   * - 5
      - out h3
      -
      -
-   * - 5
+   * - 6
      - out h4
      -
      -
@@ -117,8 +117,8 @@ product for the next frame.
 With one pipeline the lag-2,048 product starts a cycle later. It feeds only
 h2 to h4, whose sums leave the slice two to four cycles after those of h0,
 and the slice latencies in the interface hold for all three values of
-``MUL_PIPES``. The last leaving product is ready three cycles after its
-slot, well before the next frame's sums are updated.
+``MUL_PIPES``. The last leaving product is ready by edge 9, in time for the
+next frame, whose ``fr_go`` comes six edges after this one at the earliest.
 
 Throughput margin
 ~~~~~~~~~~~~~~~~~
@@ -241,9 +241,9 @@ of 16, at most 8 of any 22.
 
 The write waits at most four cycles behind a replay run, well inside its
 24 cycles. The youngest stream reads 64 samples (16 words) behind the
-newest sample. No stream can therefore read a word that is still waiting to be
-written. ``MUL_PIPES`` does not change the count, because products read the
-stream registers and not the banks.
+newest sample. No stream can therefore read a word that is still waiting
+to be written. ``MUL_PIPES`` does not change the count, because products
+read the stream registers and not the banks.
 
 The history depth also covers the replay. At the completing sample the
 oldest sample of an h4 replay is at most L/2 + N + L - 2 = 2,814 samples
@@ -312,8 +312,9 @@ this factor k below.
 Recommended energy weight
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Let P_s and P_n be the signal and noise power per sample and antenna, and w
-= SNR / (SNR + 1) = P_s / (P_s + P_n) the SNR weight of the reference paper.
+Let P_s and P_n be the signal and noise power per sample and antenna, and
+w = SNR / (SNR + 1) = P_s / (P_s + P_n) the SNR weight of the reference
+paper.
 Each product term carries 1/8 of a x conj(b), and eight antennas add up. At
 the true boundary the expected sums are:
 
@@ -435,8 +436,8 @@ sample leaves the ingress synchronizer, slot wait included. The plan uses
 
 The table counts from the first slice whose synchronizer shows the
 completing sample. The interface counts from the last slice, which can only
-shorten the figure. Rows 5 to 11 are the slice's fixed latency of six edges
-from ``fr_go`` to h0's sums.
+shorten the figure. The six cycles from the FIFO head to the slice output
+register are the slice's fixed latency from ``fr_go`` to the sums of h0.
 
 Winner loop
 -----------
@@ -480,9 +481,13 @@ slot.
 The flop figures are read from the kit's SS Liberty at 20 ps slew and a
 light load, and the result is an estimate. The launch and capture flops of
 the loop share one clock leaf, where the clock derate cancels on the common
-path. At about 65 ps for an LVT gate with its wire at SS, 821 ps allow about
-12 levels: five or six for the compare, two for the decision, two or three
-for the fanout of the select to 36 flops, and one for the multiplexer.
+path. At about 65 ps for an LVT gate with its wire at SS (estimate), 821 ps
+allow about 12 levels: five or six for the compare, two for the decision,
+two or three for the fanout of the select to about 70 flops (value,
+hypothesis, valid bit and sample), and one for the multiplexer. Where the
+decision drives a clock gate of the winner register instead of a
+multiplexer, the loop ends at the gate's enable, and the gate's earlier
+clock (one buffer, about 30 ps, estimate) comes out of the same budget.
 
 We keep the loop's cells in a region of about 30 x 20 um at the centre of
 the north strip, beside the ``sr_`` registers. The region also holds the
@@ -548,9 +553,10 @@ the period less the outside delay and 30 ps of setup uncertainty.
 
 Less the 30 ps allowance, the ``sr_`` outputs keep 290 ps for clock-to-Q,
 the output buffer and the wire to the pin. With the register beside its pin
-this takes about 150 ps (estimate). ``rp_ready`` drives the load enables of
-the skid buffer, about 260 flops, through a buffer tree of three levels,
-about 200 ps (estimate) in its 440 ps.
+this takes about 150 ps (estimate). ``rp_ready`` reaches only the clock-gate
+enable of the port register and a few control flops, about 120 ps (estimate)
+in its 440 ps. The gate's clock arrives one or two buffers before the mean,
+which costs up to about 60 ps more (estimate).
 
 Slice level
 ~~~~~~~~~~~
@@ -588,10 +594,10 @@ the top has inside and leave 70% for the top's wire:
      - 5.19 ns
      - 1.03 ns
 
-The slice's 270 ps hold clock-to-Q (80 ps) and a buffered wire of up to
-100 um to the north edge. The top's 670 ps after uncertainty cover the
+The slice's 270 ps hold clock-to-Q (80 ps, estimate) and a buffered wire of
+up to 100 um to the north edge. The top's 670 ps after uncertainty cover the
 longest slice-to-strip route, from the south row over the north row on M7,
-about 230 um. The flat timing run checks both halves together.
+about 230 um (estimate). The flat timing run checks both halves together.
 
 Floorplan
 ---------
@@ -683,10 +689,10 @@ Core insets and the placement grid bring this to about 845 x 240 um, near
 - The replay data of the north row runs east along the strip, and that of
   the south row along the middle channel, with one register stage halfway.
 
-The top's 18,000 cells (estimate) take about 2,800 um2 at the slice's
-average, about 17% of the 16,900 um2 strip. The strip, channels and margins
-have ample room. The top's edges carry 272 pins on the west, 261 on the
-east, 15 on the north and 41 on the south.
+The top's 18,000 cells (estimate) take about 2,800 um2 at 0.156 um2 a cell,
+about 17% of the 16,900 um2 strip. The strip, channels and margins have
+ample room. The top's edges carry 272 pins on the west, 261 on the east, 15
+on the north and 41 on the south.
 
 Clocks, resets and scan
 -----------------------
@@ -711,10 +717,10 @@ bounded to one core period instead of timed, and has no hold check. One core
 period keeps the bits of a Gray pointer within one capture cycle of each
 other.
 
-Clock gates are instantiated in the RTL through the clock-gate wrapper, on
-the frame-rate sum registers, the multiply pipelines, the replay path and
-the CORDIC. ``scan_en`` drives the test enable of all gates, and all flops
-are clocked during shift.
+Clock gates are instantiated in the RTL through the clock-gate wrapper,
+wherever a group of registers loads at the frame rate or less (sums,
+multiply pipelines, history words, replay path and CORDIC). ``scan_en``
+drives the test enable of all gates, and all flops are clocked during shift.
 
 Resets
 ~~~~~~
@@ -730,12 +736,12 @@ therefore never leave reset against a stale pointer.
 Scan
 ~~~~
 
-Every flop other than the reset synchronizers is on a scan chain. Each
-slice has two chains, one for each clock domain, and the top adds one chain
-for each domain, 18 in all. Chains are stitched by location after the
-first global placement. No chain ends on the first stage of a synchronizer,
-because a shift into it would be captured as a crossing. The two chains of
-a slice are the same in all eight copies.
+Every flop other than the reset synchronizers is on a scan chain. Each slice
+has two chains, one for each clock domain, and the top adds one chain for
+each domain, 18 in all. Chains are stitched by location after the first
+global placement. No chain ends on the first stage of a synchronizer,
+because that stage may be metastable and must drive only the second stage.
+The two chains of a slice are the same in all eight copies.
 
 Clock tree
 ~~~~~~~~~~
@@ -782,20 +788,21 @@ with J the current per area, s = 10.8 um the strap pitch of one net, w =
 0.544 um the strap width and R_sheet = 0.401 ohm a square for M7.
 
 - The densest load is an SRAM at 4 mW over its 16.72 x 84 um footprint, 2.85
-  uW a um2, or J = 4.07 uA a um2 at 0.7 V. The logic of a slice stays below
-  that density as long as it draws under about 38 mW. We size for the SRAM.
+  uW per um2, or J = 4.07 uA per um2 at 0.7 V. The logic of a slice stays
+  below that density as long as it draws under about 38 mW. We size for the
+  SRAM.
 - At p = 50 um the formula gives 10.1 mV. The M6 straps between two M7
   straps and the M6 to M7 cuts add about 0.9 mV, 11.0 mV in all, 1.6% of
   0.7 V.
 - At a slice's average load (16 mW of SRAMs and about 10 mW of logic,
   estimate) the same pitch gives about 0.8%.
 
-We therefore feed each M7 strap at points 50 um apart along it, the first
-25 um from the south edge of the core. The estimate leaves 0.9 points of
-the 2.5% for what it leaves out. Feeding only one strap in five, on a
-50 um square grid, would push the current sideways through the slices' M6
-straps. A mesh estimate of that case gives about 2.3% at the average load
-and more over the SRAMs, which leaves no margin.
+We therefore feed each M7 strap at points 50 um apart along it, the first 25
+um from the south edge of the core. This keeps 0.9 points of the 2.5% for
+what the estimate omits. Feeding only one strap in five, on a 50 um square
+grid, would push the current sideways through the slices' M6 straps. A mesh
+estimate of that case gives about 2.3% at the average load and more over the
+SRAMs, which leaves no margin.
 
 The sign-off command's IR check replaces these estimates with figures from
 the routed grid at the workload's power.
@@ -853,13 +860,15 @@ Implementation:
    * - limit of added or moved cells
      - 250
 
-The adder path has about 760 ps at SS (estimate), the 821 ps of the loop
-budget less the operand select and the register's input multiplexer. A
-33-bit carry-select adder needs about 10 levels, about 650 ps. The 25% of
-free area kept in the sequencer region lets the new cells legalize without
-moving their neighbours. The three new flops join existing clock leaves of
-the sequencer and configuration, within each leaf's slew limit, and are
-inserted into the top's core chain. These added sinks are the change's only
+The path from the metric register to the winner register's data input has
+the 821 ps of a register-to-register path, about 760 ps after the input
+multiplexer (estimate). The operand select and inversion take two levels,
+about 130 ps, and a 33-bit carry-select adder about 480 ps (a 4-bit ripple
+block and seven select stages, estimate), 610 ps in all. The 25% of free
+area kept in the sequencer region lets the new cells legalize without moving
+their neighbours. The three new flops join existing clock leaves of the
+sequencer and configuration, within each leaf's slew limit, and are inserted
+into the top's core chain. These added sinks are the change's only
 exceptions to the frozen clock tree.
 
 Verification and sign-off
