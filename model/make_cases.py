@@ -18,11 +18,12 @@ NOISE_FLOOR = 150.0
 RESET_LINES = 20
 FIRST_LINE = RESET_LINES + mpd.ACCEPT_EDGE - 1
 
-# Recommended energy weight, half the SNR weight of a strong packet, and the
-# full weight sigma_s^2 / (sigma_s^2 + sigma_n^2) in units of 1/256.
-RHO_RECOMMENDED = 128
 MAX_LINES = 16384
 MAX_STALLS = 4
+
+# Reads into a full reply queue: the queue's four entries always answer, and
+# at most two more can wait in the two-entry output stage of the east port.
+GROUP_MAXIMUM = mpd.REPLY_QUEUE + 2
 
 KIND_INDICATION = 1
 KIND_REPLAY = 2
@@ -33,6 +34,11 @@ ENDINGS = {"complete": 0, "abort": 1, "vanish": 2}
 def full_weight(snr_db):
     snr = 10 ** (snr_db / 10)
     return min(255, int(round(256 * snr / (snr + 1))))
+
+
+def recommended(snr_db):
+    snr = 10 ** (snr_db / 10)
+    return int(round(128 * snr / (snr + 1)))
 
 
 # STIMULUS BUILDER
@@ -174,7 +180,7 @@ def trace_first_peaks(stim, segment=0):
 # CASES
 def case_workload():
     b = Builder("workload", 101, 11200)
-    line = b.setup(FIRST_LINE, threshold_field(12_000_000), RHO_RECOMMENDED)
+    b.setup(FIRST_LINE, threshold_field(12_000_000), recommended(20))
     b.packet(FIRST_LINE + 40, b.lines, anchor=2700, lag=2048, window=512, cfo_hz=20e3, snr_db=20)
     b.figure_replay = 0
     return b, {"indications": 2, "replays": 2}
@@ -183,7 +189,7 @@ def case_workload():
 def case_legacy():
     b = Builder("legacy", 102, 7400)
     b.ready_random = True
-    line = b.setup(FIRST_LINE, threshold_field(1_500_000), RHO_RECOMMENDED)
+    b.setup(FIRST_LINE, threshold_field(1_500_000), recommended(15))
     b.packet(1300 - 596, 3400, anchor=1300, lag=512, window=64, cfo_hz=100e3, snr_db=15)
     b.read(3500, mpd.REG_PHASE)
     b.packet(4260 - 660, 7400, anchor=4260, lag=512, window=128, cfo_hz=-150e3, snr_db=15)
@@ -194,7 +200,7 @@ def case_legacy():
 
 def case_he():
     b = Builder("he", 103, 10600)
-    line = b.setup(FIRST_LINE, threshold_field(4_000_000), RHO_RECOMMENDED)
+    b.setup(FIRST_LINE, threshold_field(4_000_000), recommended(18))
     b.packet(2400 - 2196, 5000, anchor=2400, lag=2048, window=128, cfo_hz=-30e3, snr_db=18)
     snr = 15
     b.write(5100, mpd.REG_RHO, full_weight(snr))
@@ -207,7 +213,7 @@ def case_he():
 
 def case_noise():
     b = Builder("noise", 104, 4000)
-    line = b.setup(FIRST_LINE, threshold_field(1_500_000), RHO_RECOMMENDED)
+    b.setup(FIRST_LINE, threshold_field(1_500_000), recommended(20))
     for address in range(8):
         b.read(100 + address, address)
     b.read(110, 0x3F)
@@ -222,7 +228,7 @@ def case_noise():
     b.read(127, mpd.REG_CTRL)
     b.write(128, mpd.REG_RHO, 0x1FF)
     b.read(129, mpd.REG_RHO)
-    b.write(130, mpd.REG_RHO, RHO_RECOMMENDED)
+    b.write(130, mpd.REG_RHO, recommended(20))
     for address in (mpd.REG_ID, mpd.REG_PHASE, mpd.REG_DETECTS, mpd.REG_DROPS):
         b.read(131 + address, address)
     for index in range(12):
@@ -246,7 +252,7 @@ def case_noise():
 def case_ties():
     b = Builder("ties", 105, 6800)
     b.silence(FIRST_LINE, b.lines)
-    line = b.setup(FIRST_LINE, 0x000100, 0)
+    b.setup(FIRST_LINE, 0x000100, 0)
     # legacy tie: a 48-sample burst fits both legacy windows, so h0 and h1
     # see the same metric in every frame and h0 keeps the lower slot
     first = 200
@@ -268,7 +274,7 @@ def case_ties():
 
 def case_restart():
     b = Builder("restart", 106, 11000)
-    line = b.setup(FIRST_LINE, threshold_field(12_000_000), RHO_RECOMMENDED)
+    b.setup(FIRST_LINE, threshold_field(12_000_000), recommended(20))
     b.packet(2700 - 2580, b.lines, anchor=2700, lag=2048, window=512, cfo_hz=-15e3, snr_db=20)
     # disable inside the confirmation window of the first peak, enable again
     # 200 samples after the next boundary, while that symbol's tail is high
@@ -279,24 +285,22 @@ def case_restart():
 
 def case_cca_hold():
     b = Builder("cca_hold", 107, 8200)
-    line = b.setup(FIRST_LINE, threshold_field(3_000_000), RHO_RECOMMENDED)
+    b.setup(FIRST_LINE, threshold_field(3_000_000), recommended(18))
     symbol = 640
     anchor = 1500
     b.packet(anchor - 660, b.lines, anchor=anchor, lag=512, window=128, cfo_hz=60e3, snr_db=18)
     b.hold[:anchor + 20] = True
-    releases = []
     boundary = anchor
     for phase in (24, 64, 110):
         release = boundary + phase
         b.hold[boundary - symbol + 200:release] = True
-        releases.append(release)
         boundary += 3 * symbol
     return b, {"indications": 4, "hyps": {1}}
 
 
 def case_reset_core():
     b = Builder("reset_core", 108, 7900)
-    line = b.setup(FIRST_LINE, threshold_field(3_000_000), RHO_RECOMMENDED)
+    b.setup(FIRST_LINE, threshold_field(3_000_000), recommended(18))
     b.packet(1300 - 660, b.lines, anchor=1300, lag=512, window=128, cfo_hz=80e3, snr_db=18)
     # core reset during the replay of the first confirmation, words sent
     # while the pin is low, and a read on the first edge that accepts
@@ -306,19 +310,19 @@ def case_reset_core():
     b.read(back + 1, mpd.REG_CTRL)
     b.read(back + 2, mpd.REG_THRESHOLD)
     # the packet runs on unconfigured for several symbols
-    b.setup(back + 2600, threshold_field(3_000_000), RHO_RECOMMENDED)
+    b.setup(back + 2600, threshold_field(3_000_000), recommended(18))
     b.read(back + 2603, mpd.REG_DETECTS)
     # a one-line core reset in mid-traffic, away from any replay
     start = 6000
     back = b.reset(start, start + 1, core=True, front_end=False)
     b.read(back, mpd.REG_DETECTS)
-    b.setup(back + 1, threshold_field(3_000_000), RHO_RECOMMENDED)
+    b.setup(back + 1, threshold_field(3_000_000), recommended(18))
     return b, {"indications": 3}
 
 
 def case_reset_fe():
     b = Builder("reset_fe", 109, 9400)
-    line = b.setup(FIRST_LINE, threshold_field(4_000_000), RHO_RECOMMENDED)
+    b.setup(FIRST_LINE, threshold_field(4_000_000), recommended(18))
     b.packet(2400 - 2196, 5300, anchor=2400, lag=2048, window=128, cfo_hz=25e3, snr_db=18)
     b.stalls.append((0, 1000, 5200))
     # front-end reset while beat 1000 waits on the port
@@ -339,11 +343,11 @@ def case_reset_fe():
 
 def case_config():
     b = Builder("config", 110, 5400)
-    b.setup(FIRST_LINE, threshold_field(3_000_000), RHO_RECOMMENDED)
+    b.setup(FIRST_LINE, threshold_field(3_000_000), recommended(18))
     b.packet(1300 - 660, b.lines, anchor=1300, lag=512, window=128, cfo_hz=30e3, snr_db=18)
     # ten words inside the symbol that the first confirmation replays
     burst = 1300 + 640 - 300
-    b.write(burst, mpd.REG_RHO, RHO_RECOMMENDED)
+    b.write(burst, mpd.REG_RHO, recommended(18))
     b.read(burst + 1, mpd.REG_RHO)
     b.write(burst + 2, mpd.REG_THRESHOLD, threshold_field(3_000_000))
     b.read(burst + 3, mpd.REG_THRESHOLD)
@@ -376,7 +380,7 @@ THRESHOLD_MAX = 0x7FFFFF
 
 def case_stall():
     b = Builder("stall", 111, 7400)
-    line = b.setup(FIRST_LINE, threshold_field(1_500_000), RHO_RECOMMENDED)
+    b.setup(FIRST_LINE, threshold_field(1_500_000), recommended(15))
     b.packet(1300 - 596, 3200, anchor=1300, lag=512, window=64, cfo_hz=-70e3, snr_db=15)
     b.stalls.append((0, 100, 1316 + 4900))
     for index in range(10):
@@ -394,7 +398,7 @@ def case_stall():
 
 def case_weaker():
     b = Builder("weaker", 112, 4700)
-    line = b.setup(FIRST_LINE, threshold_field(250_000), RHO_RECOMMENDED)
+    b.setup(FIRST_LINE, threshold_field(250_000), recommended(25))
     b.packet(1300 - 660, 2300, anchor=1300, lag=512, window=128, cfo_hz=50e3, snr_db=25)
     # 12 dB weaker, and its second symbol 0.5 dB below its first
     b.packet(3800 - 660, 4700, anchor=3800, lag=512, window=128, cfo_hz=-20e3, power_db=-12.0, snr_db=13,
@@ -449,7 +453,7 @@ def expect_lines(result, stim):
     for reply in result.replies:
         word = (KIND_REPLY << 188) | reply.word | (reply.kind << 32) | (reply.line << 96)
         if reply.kind == 1:
-            word |= (min(stim.group_minimum, len(group)) << 128) | (len(group) << 144)
+            word |= (min(stim.group_minimum, len(group)) << 128) | (min(GROUP_MAXIMUM, len(group)) << 144)
         records.append(word)
     return [f"{word:048x}" for word in records]
 
