@@ -60,6 +60,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks fe_clk]
 set_false_path -hold -from [get_clocks fe_clk] -to [get_clocks clk]
 
 # SCAN
+# The chain ports keep a core-side budget here too, so the first and last
+# links of each chain are timed and no endpoint is left open.
 set_input_delay {*}$core -max 700 [get_ports {scan_in[0]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$core -max 700 [get_ports {scan_out[0]}]
@@ -68,7 +70,3 @@ set_input_delay {*}$front_end -max 700 [get_ports {scan_in[1]}]
 set_input_delay {*}$front_end -min 0 [get_ports {scan_in[1]}]
 set_output_delay {*}$front_end -max 700 [get_ports {scan_out[1]}]
 set_output_delay {*}$front_end -min 0 [get_ports {scan_out[1]}]
-# Chains carry data only in the shift mode, and scan_en is low here, so no
-# value from a scan input is captured and no scan output is read.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
