@@ -733,6 +733,28 @@ ASAP7 scan flop has one. Either reset restarts ingest through the handshake
 described in the interface's section Resets. The two sides of a FIFO
 therefore never leave reset against a stale pointer.
 
+The interface accepts words from the 16th ``fe_clk`` edge after the later
+reset pin rises. The slowest case is a core reset alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step after ``rst_n`` rises
+     - ns
+   * - core pin synchronizer
+     - 3
+   * - hold of the front-end side for 32 core cycles
+     - 32
+   * - hold release into the front-end domain (part cycle and two flops)
+     - 12.5
+   * - distribution register of the top
+     - 6.25
+   * - total
+     - 53.75
+
+The slice's FIFO then writes at the next edge, within 60 ns of the pin,
+which is the 10th edge at the latest. Six of the 16 edges are spare.
+
 Scan
 ~~~~
 
