@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work started.
 Each finding was shown with a concrete case worked through the plan, and
 the plan and the interface were fixed as listed. Runs are named as in
-``tests/cases/README.rst``. A finding whose cover is a sign-off check names
-the check.
+``tests/cases/README.rst``. The run of the hysteresis change carries its
+intended name, and this table is updated when the change's bench lands. A
+finding whose cover is a sign-off check names the check.
 
 .. list-table::
    :header-rows: 1
@@ -79,9 +80,10 @@ the check.
        carry bit that blocks every challenger. The add feeds only its data
        input (about 760 ps), so a carry-select adder fits. A new field
        value applies to winners written after it.
-     - Cases of the change near full scale at every setting and with the
-       field changed mid-packet (not built yet), its cell count from its
-       sign-off figures, and its equivalence proof
+     - ``+test=hysteresis`` of the change's bench (not built yet), near
+       full scale at every setting and with the field changed mid-packet,
+       the change's cell count from its sign-off figures, and its
+       equivalence proof
    * - R7
      - A core reset makes the detector fire on noise.
      - Threshold and weight reset to zero, so ``M = 2|G|`` passes on every
@@ -221,7 +223,8 @@ of: fixed in the specification, already handled, not built yet, still open.
      - The bias is stored for the challengers' compare only. The incumbent
        keeps the base rule and rewrites the winner whenever its metric
        exceeds its own peak, which is compared beside the loop.
-     - cases of the change (not built yet)
+     - ``+test=hysteresis`` (not built yet), with an incumbent that keeps
+       rising after it wins
    * - S2
      - A negative winner lowers the bar.
      - Threshold -2000, field 1/8. h3 wins with -800, ``W + W/8 = -900``
@@ -231,7 +234,7 @@ of: fixed in the specification, already handled, not built yet, still open.
      - fixed in the specification
      - The bias is ``|W| >> s``, so it always raises the bar. The cases of
        the change include a negative threshold.
-     - cases of the change (not built yet)
+     - ``+test=hysteresis`` (not built yet), with a negative threshold
    * - S3
      - The north output budget leaves out the clock's insertion delay.
      - The ``sr_`` outputs have 320 ps, while the clock enters on the south
