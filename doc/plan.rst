@@ -851,6 +851,11 @@ Behaviour of the change:
 - The fraction in force is the one of the frame in which the winner is
   written. A new field value thus applies to winners written after it.
 
+The incumbent rule and the magnitude answer cases S1 and S2 of the design
+review. With a stored bias and no incumbent rule, a winner that keeps
+rising is never rewritten, and with ``m + m/8`` a negative winner lowers the
+bar for its challengers.
+
 Implementation:
 
 - The winner register gains one bit to keep the carry. ``B`` reaches
