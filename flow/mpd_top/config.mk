@@ -1,0 +1,50 @@
+export DESIGN_NAME = mpd_top
+export DESIGN_NICKNAME = mpd_top
+export PLATFORM = asap7
+
+TOP_FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
+COMMON_FLOW := $(PROJECT_ROOT)/flow/common
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/mpd_top/synth.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/mpd_top_func.sdc
+
+# SLICE VIEWS
+# The stand-in views from slice_abstract.py serve until the slice is placed.
+SLICE_LEF ?= $(PROJECT_ROOT)/build/mpd_top/slice_abstract/mpd_slice.lef
+SLICE_LIB ?= $(PROJECT_ROOT)/build/mpd_top/slice_abstract/mpd_slice.lib
+
+# LIBRARIES
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(SLICE_LIB)
+
+# FLOORPLAN
+include $(TOP_FLOW)/floorplan.mk
+export FLOORPLAN_PLAN = $(TOP_FLOW)/floorplan.tcl
+export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/regions.tcl
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS = clk 16 fe_clk 17
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.55
+export TNS_END_PERCENT = 100
+
+# RUN
+export NUM_CORES = 4
+export SKIP_REPORT_METRICS = 1
