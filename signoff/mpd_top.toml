@@ -1,0 +1,66 @@
+include = ["signoff/mpd_top.limits.toml", "signoff/mpd_top_power.toml"]
+design = "design.json"
+
+[vars]
+slice_views = "build/mpd_slice/views"
+
+[files]
+synth = "build/mpd_top/synth.v"
+def = "build/mpd_top/final.def"
+gds = "build/mpd_top/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mpd_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mpd_top_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "mpd_slice"
+lef = "$slice_views/mpd_slice.lef"
+gds = "build/mpd_slice/final.gds"
+lib = { slow = "$slice_views/mpd_slice_slow.lib", typical = "$slice_views/mpd_slice_typical.lib", fast = "$slice_views/mpd_slice_fast.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "fe_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized once in u_reset_ctrl"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "fe_rst_n"]
+modes = ["shift"]
+reason = "the tester holds both reset pins released while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl.u_fe_sync.stage2$*", "u_reset_ctrl.fe_ack$*"]
+to = ["u_reset_ctrl.u_pin_to_core.stage1$*", "u_reset_ctrl.u_ack_to_core.stage1$*"]
+reason = "ingest restart handshake: the released front-end pin and the front-end acknowledge enter the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl.hold$*"]
+to = ["u_reset_ctrl.u_hold_to_fe.stage1$*"]
+reason = "ingest restart handshake: the core's hold request enters the front-end domain"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+reason = "held by the tester in each mode, at 0 in func and at 1 in shift"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are swapped and stitched by location after synthesis"
