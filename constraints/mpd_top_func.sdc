@@ -56,8 +56,28 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks fe_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks clk] -to [get_clocks fe_clk]
 set_false_path -hold -from [get_clocks fe_clk] -to [get_clocks clk]
 
-# SCAN
-# Chains carry data only in the shift mode, and scan_en is low here, so no
-# value from a scan input is captured and no scan output is read.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# SCAN CHAINS
+# The chains move only in the shift mode, but their ports keep a budget here
+# too, so that the first and last links are timed and no endpoint is left
+# open. Even chains and chain 16 are on clk, odd chains and chain 17 on fe_clk.
+set core_in {}
+set core_out {}
+set front_end_in {}
+set front_end_out {}
+for {set chain 0} {$chain < 18} {incr chain} {
+  if {$chain % 2 == 0} {
+    lappend core_in "scan_in\[$chain\]"
+    lappend core_out "scan_out\[$chain\]"
+  } else {
+    lappend front_end_in "scan_in\[$chain\]"
+    lappend front_end_out "scan_out\[$chain\]"
+  }
+}
+set_input_delay {*}$core -max 400 [get_ports $core_in]
+set_input_delay {*}$core -min 0 [get_ports $core_in]
+set_output_delay {*}$core -max 400 [get_ports $core_out]
+set_output_delay {*}$core -min 0 [get_ports $core_out]
+set_input_delay {*}$front_end -max 400 [get_ports $front_end_in]
+set_input_delay {*}$front_end -min 0 [get_ports $front_end_in]
+set_output_delay {*}$front_end -max 400 [get_ports $front_end_out]
+set_output_delay {*}$front_end -min 0 [get_ports $front_end_out]

@@ -11,6 +11,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # MODE
+# The tester holds the shift enable high for the whole mode.
 set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS

@@ -18,6 +18,48 @@ sdc = ["constraints/mpd_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/mpd_top_shift.sdc"]
 
+# PORTS
+# The locked budgets bind in func. Shift keeps them for the functional ports,
+# the chains get the tester's fifth of the shift period at each end, and every
+# port has the locked driver and load.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "rx_*"
+modes = ["shift"]
+input_ns = [0.0, 2.8]
+
+[[timing.port]]
+name = "rp_ready"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "rp_*"
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "sr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
