@@ -1,0 +1,100 @@
+# TOP LEVEL
+TOP_BUILD := $(BUILD)/mpd_top
+TOP_LAYOUT := $(TOP_BUILD)/layout
+TOP_RESULTS := $(TOP_LAYOUT)/results/asap7/mpd_top/base
+TOP_SOURCES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TOP_SDC := constraints/mpd_top_func.sdc
+TOP_CONFIG := flow/mpd_top/config.mk
+TOP_FLOORPLAN_SCRIPTS := $(TOP_CONFIG) flow/mpd_top/floorplan.mk flow/mpd_top/floorplan.tcl flow/mpd_top/macro_place.tcl \
+  flow/mpd_top/pdn.tcl flow/mpd_top/pins.tcl flow/mpd_top/regions.tcl flow/common/scan_swap.tcl
+TOP_PLACE_SCRIPTS := flow/common/scan_stitch.tcl
+TOP_THREADS := 4
+
+# SLICE VIEWS
+# Views written from the slice's placed database when there is one, else the
+# stand-in views from the slice's port list, which serve placement only.
+TOP_SLICE_DB ?= $(firstword $(wildcard $(BUILD)/mpd_slice/layout/results/asap7/mpd_slice/base/3_place.odb \
+  $(BUILD)/mpd_slice/layout/results/asap7/mpd_slice/base/3_3_place_gp.odb))
+TOP_SLICE_VIEWS ?= $(if $(TOP_SLICE_DB),$(TOP_BUILD)/slice_views,$(TOP_BUILD)/slice_abstract)
+export SLICE_LEF := $(abspath $(TOP_SLICE_VIEWS)/mpd_slice.lef)
+export SLICE_LIB := $(abspath $(if $(TOP_SLICE_DB),$(TOP_SLICE_VIEWS)/mpd_slice_slow.lib,$(TOP_SLICE_VIEWS)/mpd_slice.lib))
+
+$(TOP_BUILD)/slice_abstract/mpd_slice.lef: flow/mpd_top/slice_abstract.py rtl/mpd_slice.sv
+	$(PYTHON) flow/mpd_top/slice_abstract.py --out $(dir $@)
+
+# One session a corner, so each view keeps its own corner's delays.
+$(TOP_BUILD)/slice_views/mpd_slice.lef: $(TOP_SLICE_DB) flow/mpd_top/slice_views.tcl constraints/mpd_slice_func.sdc
+	mkdir -p $(dir $@)
+	for view in slow:SS typical:TT fast:FF; do \
+	  VIEW_ROLE=$${view%:*} VIEW_CORNER=$${view#*:} SLICE_DB=$(TOP_SLICE_DB) SLICE_SDC=constraints/mpd_slice_func.sdc OUT=$(dir $@) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_TOOL) -threads $(TOP_THREADS) -exit flow/mpd_top/slice_views.tcl \
+	    > $(dir $@)/$${view%:*}.log 2>&1 || { tail -20 $(dir $@)/$${view%:*}.log; exit 1; }; \
+	done
+
+# FLOORPLAN NUMBERS
+# The committed floorplan files must match the slice outline in use.
+.PHONY: top-floorplan-numbers top-floorplan-check
+top-floorplan-numbers: $(SLICE_LEF)
+	$(PYTHON) flow/mpd_top/floorplan.py $(SLICE_LEF)
+
+top-floorplan-check: $(SLICE_LEF)
+	$(PYTHON) flow/mpd_top/floorplan.py --check $(SLICE_LEF)
+
+# SYNTHESIS
+# The slices are black boxes here and hardened macros in the layout.
+$(TOP_BUILD)/synth.v: $(TOP_SOURCES) tools/synth.tcl $(TOP_SDC)
+	mkdir -p $(TOP_BUILD)
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$(TOP_BUILD) NUM_CORES=$(TOP_THREADS) SYNTH_TOP=mpd_top \
+	SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_SDC=$(TOP_SDC) \
+	$(SYNTH_TOOL) -e "read_rtl -blackbox mpd_slice" "source tools/synth.tcl" > $(TOP_BUILD)/synth.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/synth.log; exit 1; }
+	grep -E 'FLOW-040|FLOW-042' $(TOP_BUILD)/synth.log
+
+# LAYOUT
+$(TOP_BUILD)/floorplan.done $(TOP_BUILD)/gp.done $(TOP_BUILD)/place.done: THREADS := $(TOP_THREADS)
+
+$(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_FLOORPLAN_SCRIPTS) $(SLICE_LEF)
+	$(PYTHON) flow/mpd_top/floorplan.py --check $(SLICE_LEF)
+	rm -rf $(TOP_LAYOUT)
+	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),do-yosys do-1_synth do-floorplan)
+	touch $@
+
+$(TOP_BUILD)/gp.done: $(TOP_BUILD)/floorplan.done $(TOP_PLACE_SCRIPTS)
+	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	RESULTS=$(TOP_RESULTS) STAGE=3_3_place_gp OUT=$(TOP_BUILD)/gp \
+	  $(call run_router_script,flow/common/export.tcl,$(TOP_BUILD)/gp_export.log)
+	touch $@
+
+$(TOP_BUILD)/place.done: $(TOP_BUILD)/gp.done
+	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing)
+	RESULTS=$(TOP_RESULTS) STAGE=3_6_place_repair_timing OUT=$(TOP_BUILD)/placed \
+	  $(call run_router_script,flow/common/export.tcl,$(TOP_BUILD)/placed_export.log)
+	touch $@
+
+.PHONY: top-synth top-floorplan top-gp top-place
+top-synth: $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/floorplan.done
+top-gp: $(TOP_BUILD)/gp.done
+top-place: $(TOP_BUILD)/place.done
+
+# REPORTS
+$(TOP_BUILD)/placed_timing.log: $(TOP_BUILD)/place.done
+	RESULTS=$(TOP_RESULTS) STAGE=3_6_place_repair_timing SDC=$(TOP_SDC) VIEW_LIB=$(SLICE_LIB) SCRIPT=flow/common/timing.tcl \
+	  $(call run_router_script,flow/mpd_top/with_slice.tcl,$@)
+	grep -E '^worst slack|^tns' $@
+
+runs/mpd_top_placed.png: $(TOP_BUILD)/place.done flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(TOP_BUILD)/placed.def PICTURE=$@ WIDTH=800 \
+	  VIEW_LEF=$(SLICE_LEF) SCRIPT=flow/common/picture.tcl openroad -exit flow/mpd_top/with_slice.tcl > $(TOP_BUILD)/picture.log 2>&1
+
+.PHONY: top-timing top-picture top-early top-gate
+top-timing: $(TOP_BUILD)/placed_timing.log
+top-picture: runs/mpd_top_placed.png
+
+top-early: $(TOP_BUILD)/synth.v
+	signoff run signoff/mpd_top.toml --early $(TOP_BUILD)/synth.v
+
+top-gate: $(TOP_BUILD)/gp.done
+	RESULTS=$(TOP_RESULTS) STAGE=3_3_place_gp OUT=$(TOP_BUILD)/gp SDC=$(TOP_SDC) VIEW_LIB=$(SLICE_LIB) SCRIPT=flow/common/ci_checks.tcl \
+	  $(call run_router_script,flow/mpd_top/with_slice.tcl,$(TOP_BUILD)/gp.gate.log)
+	grep 'Placement gate:' $(TOP_BUILD)/gp.gate.log
