@@ -3,9 +3,31 @@
   "files": [
     "rtl/mpd_pkg.sv",
     "rtl/mpd_clock_gate.sv",
+    "rtl/mpd_combiner.sv",
+    "rtl/mpd_config.sv",
+    "rtl/mpd_cordic.sv",
+    "rtl/mpd_detect.sv",
+    "rtl/mpd_detect_column.sv",
+    "rtl/mpd_frame_ctrl.sv",
+    "rtl/mpd_metric.sv",
+    "rtl/mpd_replay.sv",
+    "rtl/mpd_replay_fifo.sv",
+    "rtl/mpd_replay_queue.sv",
+    "rtl/mpd_replay_relay.sv",
+    "rtl/mpd_replay_skid.sv",
+    "rtl/mpd_reset_ctrl.sv",
     "rtl/mpd_reset_sync.sv",
+    "rtl/mpd_sequencer.sv",
+    "rtl/mpd_slice.sv",
+    "rtl/mpd_slice_history.sv",
+    "rtl/mpd_slice_ingress.sv",
+    "rtl/mpd_slice_mult.sv",
+    "rtl/mpd_slice_replay.sv",
+    "rtl/mpd_slice_stream.sv",
+    "rtl/mpd_slice_sums.sv",
     "rtl/mpd_sram.sv",
-    "rtl/mpd_sync.sv"
+    "rtl/mpd_sync.sv",
+    "rtl/mpd_top.sv"
   ],
   "inc": [],
   "clocks": [
