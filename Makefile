@@ -1,0 +1,105 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build
+PYTHON ?= python3
+export FLOW_HOME
+
+.PHONY: all synth floorplan place ci ci-slice FORCE
+all:
+
+include tools/flow.mk
+-include tools/top.mk
+
+# CONTENT STAMPS
+# A stamp holds the hashes of a stage's inputs and is rewritten only when one
+# of them changes, so stages are redone on content, not on dates.
+# $(1) stamp, $(2) input files
+define content_stamp
+$(1): FORCE $(2)
+	@mkdir -p $$(dir $$@)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $$(notdir $$(basename $$@)) changed"; fi
+endef
+
+# SLICE
+SLICE_BUILD := $(BUILD)/mpd_slice
+SLICE_LAYOUT := $(SLICE_BUILD)/layout
+SLICE_RESULTS := $(SLICE_LAYOUT)/results/asap7/mpd_slice/base
+SLICE_SOURCES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/mpd_slice.json"))["files"]))')
+SLICE_SDC := constraints/mpd_slice_func.sdc
+SLICE_CONFIG := flow/mpd_slice/config.mk
+SLICE_FLOORPLAN_SCRIPTS := $(SLICE_CONFIG) flow/mpd_slice/outline.tcl flow/mpd_slice/macros.tcl flow/mpd_slice/pdn.tcl flow/common/scan_swap.tcl
+SLICE_PLACE_SCRIPTS := $(SLICE_CONFIG) flow/mpd_slice/pins.tcl flow/common/scan_stitch.tcl
+
+$(eval $(call content_stamp,$(SLICE_BUILD)/synth.inputs,$(SLICE_SOURCES) tools/synth.tcl $(SLICE_SDC)))
+$(eval $(call content_stamp,$(SLICE_BUILD)/floorplan.inputs,$(SLICE_BUILD)/synth.v $(SLICE_SDC) $(SLICE_FLOORPLAN_SCRIPTS)))
+$(eval $(call content_stamp,$(SLICE_BUILD)/gp.inputs,$(SLICE_BUILD)/floorplan.inputs $(SLICE_PLACE_SCRIPTS)))
+$(eval $(call content_stamp,$(SLICE_BUILD)/place.inputs,$(SLICE_BUILD)/gp.inputs))
+
+$(SLICE_BUILD)/synth.v: $(SLICE_BUILD)/synth.inputs
+	$(call run_synthesis,mpd_slice,$(SLICE_BUILD),$(SLICE_SOURCES),$(SLICE_SDC))
+
+$(SLICE_BUILD)/floorplan.done: $(SLICE_BUILD)/floorplan.inputs
+	rm -rf $(SLICE_LAYOUT)
+	$(call run_layout,$(SLICE_CONFIG),$(SLICE_LAYOUT),do-yosys do-1_synth do-floorplan)
+	touch $@
+
+$(SLICE_BUILD)/gp.done: $(SLICE_BUILD)/gp.inputs $(SLICE_BUILD)/floorplan.done
+	$(call run_layout,$(SLICE_CONFIG),$(SLICE_LAYOUT),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	RESULTS=$(SLICE_RESULTS) STAGE=3_3_place_gp OUT=$(SLICE_BUILD)/gp \
+	  $(call run_router_script,flow/common/export.tcl,$(SLICE_BUILD)/gp_export.log)
+	touch $@
+
+$(SLICE_BUILD)/place.done: $(SLICE_BUILD)/place.inputs $(SLICE_BUILD)/gp.done
+	$(call run_layout,$(SLICE_CONFIG),$(SLICE_LAYOUT),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	RESULTS=$(SLICE_RESULTS) STAGE=3_place OUT=$(SLICE_BUILD)/placed \
+	  $(call run_router_script,flow/common/export.tcl,$(SLICE_BUILD)/placed_export.log)
+	touch $@
+
+.PHONY: slice-synth slice-floorplan slice-gp slice-place
+slice-synth: $(SLICE_BUILD)/synth.v
+slice-floorplan: $(SLICE_BUILD)/floorplan.done
+slice-gp: $(SLICE_BUILD)/gp.done
+slice-place: $(SLICE_BUILD)/place.done
+
+all: slice-place
+synth: slice-synth
+floorplan: slice-floorplan
+place: slice-place
+
+$(SLICE_BUILD)/placed_timing.log: $(SLICE_BUILD)/place.done
+	$(call run_timing_report,$(SLICE_RESULTS),3_place,$@,$(SLICE_SDC))
+
+runs/mpd_slice_placed.png: $(SLICE_BUILD)/place.done flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(SLICE_BUILD)/placed.def PICTURE=$@ WIDTH=600 \
+	  openroad -exit flow/common/picture.tcl > $(SLICE_BUILD)/picture.log 2>&1
+
+.PHONY: slice-timing slice-picture slice-floorplan-check slice-equivalence slice-early
+slice-timing: $(SLICE_BUILD)/placed_timing.log
+slice-picture: runs/mpd_slice_placed.png
+
+# SLICE CHECKS
+slice-floorplan-check: $(SLICE_BUILD)/gp.done
+	$(PYTHON) scripts/check_floorplan.py --def $(SLICE_BUILD)/gp.def --config $(SLICE_CONFIG) \
+	  --chains "$$(grep -h 'Scan chain' $(SLICE_LAYOUT)/logs/asap7/mpd_slice/base/3_1_place_gp_skip_io.log)"
+
+slice-equivalence: $(SLICE_BUILD)/gp.done
+	$(call run_equivalence,mpd_slice,$(SLICE_BUILD)/equivalence,$(SLICE_SOURCES),$(SLICE_BUILD)/gp.noscan.v)
+
+slice-early: $(SLICE_BUILD)/gp.done
+	signoff run signoff/mpd_slice.toml --early $(SLICE_BUILD)/gp.def
+
+ci-slice: $(SLICE_BUILD)/gp.done
+	$(call run_placement_gate,$(SLICE_RESULTS),3_3_place_gp,$(SLICE_BUILD)/gp,$(SLICE_SDC))
+	$(MAKE) --no-print-directory slice-floorplan-check slice-equivalence slice-early
+
+# SIZING STUDY
+# Cell counts of the slice at each accepted MUL_PIPES, from a copy of the
+# package with the value changed.
+SLICE_PIPES := 1 2 3
+$(foreach pipes,$(SLICE_PIPES),$(eval $(SLICE_BUILD)/pipes_$(pipes)/synth.v: $(SLICE_SOURCES) tools/synth.tcl $(SLICE_SDC) ; \
+	mkdir -p $$(dir $$@) && sed 's/MUL_PIPES = [0-9]*;/MUL_PIPES = $(pipes);/' rtl/mpd_pkg.sv > $$(dir $$@)mpd_pkg.sv && \
+	$$(call run_synthesis,mpd_slice,$$(dir $$@),$$(dir $$@)mpd_pkg.sv $(filter-out rtl/mpd_pkg.sv,$(SLICE_SOURCES)),$(SLICE_SDC))))
+
+.PHONY: slice-pipes
+slice-pipes: $(foreach pipes,$(SLICE_PIPES),$(SLICE_BUILD)/pipes_$(pipes)/synth.v)
+	@for pipes in $(SLICE_PIPES); do printf 'MUL_PIPES %s: ' $$pipes; grep -h 'FLOW-040' $(SLICE_BUILD)/pipes_$$pipes/synth.log; done
