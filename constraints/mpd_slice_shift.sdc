@@ -10,9 +10,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 # The SRAM has a typical view only, so its own delays and checks get 10%.
+# Setup and hold times both grow, since a shorter one would help either check.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 
 # MODE
