@@ -65,11 +65,10 @@ module mpd_detect
 
   // FRAME CONFIGURATION
   // A frame keeps the enable, threshold and rho of the cycle in which
-  // frame_go is high, and the hold level registered at the start of that
-  // cycle. The copies below move with the frame, because the next frame can
-  // start before this one reaches the metric.
+  // frame_go is high. The copies below move with the frame, because the next
+  // frame can start before this one reaches the metric.
   typedef struct packed {
-    logic        restart;
+    logic        enable;
     logic [23:0] threshold;
     logic [7:0]  rho;
   } frame_config_t;
@@ -113,7 +112,7 @@ module mpd_detect
   );
 
   always_ff @(posedge go_config_clk) begin
-    go_config <= '{restart: !cfg_enable || cca_hold_q, threshold: cfg_threshold, rho: cfg_rho};
+    go_config <= '{enable: cfg_enable, threshold: cfg_threshold, rho: cfg_rho};
   end
 
   always_ff @(posedge early_config_clk) begin
@@ -124,8 +123,11 @@ module mpd_detect
     metric_rho <= early_config.rho;
   end
 
+  // The hold level is the pin's value at the tenth edge after the slices
+  // sample fr_go, three to seven edges before an indication of the frame
+  // would leave, so that the hold stops indications as late as it can.
   always_ff @(posedge read_config_clk) begin
-    read_restart <= early_config.restart;
+    read_restart <= !early_config.enable || cca_hold_q;
     read_threshold <= early_config.threshold;
   end
 
