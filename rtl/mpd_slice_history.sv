@@ -73,8 +73,10 @@ module mpd_slice_history
   // STREAMS
   logic [STREAMS-1:0]        stream_pending;
   logic [9:0]                stream_word [STREAMS];
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [STREAMS-1:0]        stream_grant;
   logic [STREAMS-1:0]        stream_fill;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [127:0]              fill_data;
 
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_stream

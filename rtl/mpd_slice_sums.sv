@@ -8,11 +8,15 @@ module mpd_slice_sums
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [HYPS-1:0]          update,       // entering and leaving terms are added at the next edge
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic signed [TERM_W-1:0] enter_i [HYPS],
   input  logic signed [TERM_W-1:0] enter_q [HYPS],
   input  logic [TERM_W-1:0]        enter_e [HYPS],
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [HYPS-1:0]          leave_load,   // the leaving terms of the next frame are taken
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic signed [TERM_W-1:0] leave_i [HYPS],
   input  logic signed [TERM_W-1:0] leave_q [HYPS],
   input  logic [TERM_W-1:0]        leave_e [HYPS],
