@@ -1,0 +1,116 @@
+"""The floorplan check on a small slice-like DEF: it passes as drawn and fails on each fault."""
+
+import pathlib
+import subprocess
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+CHECK = ROOT / "scripts" / "check_floorplan.py"
+
+# SIZES, in um
+ROWS = 363
+ROW_HEIGHT = 0.27
+SITE = 0.054
+MARGIN = 2.16
+CORE_WIDTH = 110.16
+SRAM_WIDTH = 16.72
+STRIP = 17.0
+
+CONFIG = "export MAX_ROUTING_LAYER = M6\nexport MACRO_ROWS_HALO_X = 2\nexport MACRO_ROWS_HALO_Y = 2\n"
+
+
+def dbu(value):
+    return int(round(value * 1000))
+
+
+def slice_def(turned=None, pin_side=None):
+    """Four SRAMs in two R0/MY pairs, one chain per clock of two flops each."""
+    west = MARGIN + STRIP
+    east = MARGIN + CORE_WIDTH - STRIP - 2 * SRAM_WIDTH
+    banks = [("bank0", west, "N"), ("bank1", west + SRAM_WIDTH, "FN"),
+             ("bank2", east, "N"), ("bank3", east + SRAM_WIDTH, "FN")]
+    flops = [("core_a", 60.0), ("core_b", 61.0), ("front_a", 62.0), ("front_b", 63.0)]
+    die_x = 2 * MARGIN + CORE_WIDTH
+    die_y = 2 * MARGIN + ROWS * ROW_HEIGHT
+    sites = int(round(CORE_WIDTH / SITE))
+    lines = ["VERSION 5.8 ;", "DESIGN mpd_slice ;", "UNITS DISTANCE MICRONS 1000 ;",
+             "DIEAREA ( 0 0 ) ( %d %d ) ;" % (dbu(die_x), dbu(die_y))]
+    for row in range(ROWS):
+        lines.append("ROW ROW_%d asap7sc7p5t %d %d N DO %d BY 1 STEP 54 0 ;"
+                     % (row, dbu(MARGIN), dbu(MARGIN + row * ROW_HEIGHT), sites))
+    lines.append("COMPONENTS %d ;" % (len(banks) + len(flops)))
+    for name, x, orient in banks:
+        if name == turned:
+            orient = "S"
+        lines.append("    - %s fakeram_256x128 + FIXED ( %d %d ) %s ;" % (name, dbu(x), dbu(MARGIN), orient))
+    for name, x in flops:
+        lines.append("    - %s SDFHx1_ASAP7_75t_R + PLACED ( %d %d ) N ;" % (name, dbu(x), dbu(95.0)))
+    lines.append("END COMPONENTS")
+    ports = [("clk", "INPUT", die_x / 2, die_y), ("fe_clk", "INPUT", 57.0, 0.0),
+             ("scan_in[0]", "INPUT", 40.0, die_y), ("scan_out[0]", "OUTPUT", 41.0, die_y),
+             ("scan_in[1]", "INPUT", 42.0, die_y), ("scan_out[1]", "OUTPUT", 43.0, die_y)]
+    if pin_side == "fe_clk north":
+        ports[1] = ("fe_clk", "INPUT", 57.0, die_y)
+    lines.append("PINS %d ;" % (len(ports) + 2))
+    for name, direction, x, y in ports:
+        lines.append("    - %s + NET %s + DIRECTION %s + USE SIGNAL\n      + PORT\n"
+                     "        + LAYER M5 ( -12 0 ) ( 12 48 )\n      + PLACED ( %d %d ) N ;"
+                     % (name, name, direction, dbu(x), dbu(y)))
+    for supply in ("VDD", "VSS"):
+        lines.append("    - %s + NET %s + SPECIAL + DIRECTION INOUT + USE POWER\n      + PORT\n"
+                     "        + LAYER M6 ( -500 -144 ) ( 500 144 )\n      + FIXED ( %d 10000 ) N ;"
+                     % (supply, supply, dbu(die_x / 2)))
+    lines.append("END PINS")
+    nets = [("clk", "( PIN clk ) ( core_a CLK ) ( core_b CLK )"),
+            ("fe_clk", "( PIN fe_clk ) ( front_a CLK ) ( front_b CLK )"),
+            ("scan_in[0]", "( PIN scan_in[0] ) ( core_a SI )"),
+            ("link_0", "( core_a QN ) ( core_b SI )"),
+            ("scan_out[0]", "( PIN scan_out[0] ) ( core_b QN )"),
+            ("scan_in[1]", "( PIN scan_in[1] ) ( front_a SI )"),
+            ("link_1", "( front_a QN ) ( front_b SI )"),
+            ("scan_out[1]", "( PIN scan_out[1] ) ( front_b QN )")]
+    lines.append("NETS %d ;" % len(nets))
+    for name, terminals in nets:
+        lines.append("    - %s %s + USE SIGNAL ;" % (name, terminals))
+    lines.append("END NETS")
+    lines.append("END DESIGN")
+    return "\n".join(lines) + "\n"
+
+
+def run_check(tmp_path, text):
+    layout = tmp_path / "slice.def"
+    layout.write_text(text)
+    config = tmp_path / "config.mk"
+    config.write_text(CONFIG)
+    return subprocess.run([sys.executable, str(CHECK), "--def", str(layout), "--config", str(config)],
+                          capture_output=True, text=True)
+
+
+def test_slice_as_drawn_passes(tmp_path):
+    result = run_check(tmp_path, slice_def())
+    assert result.returncode == 0, result.stdout
+    assert "chain 0 on clk: 2 flops" in result.stdout
+    assert "chain 1 on fe_clk: 2 flops" in result.stdout
+
+
+def test_turned_macro_fails(tmp_path):
+    result = run_check(tmp_path, slice_def(turned="bank1"))
+    assert result.returncode == 1
+    assert "bank1 turned to S" in result.stdout
+
+
+def test_pin_on_wrong_edge_fails(tmp_path):
+    result = run_check(tmp_path, slice_def(pin_side="fe_clk north"))
+    assert result.returncode == 1
+    assert "pin fe_clk is not on the south edge" in result.stdout
+
+
+@pytest.mark.parametrize("broken", ["link_0", "link_1"])
+def test_broken_chain_fails(tmp_path, broken):
+    text = "\n".join(line for line in slice_def().splitlines() if f"- {broken} " not in line) + "\n"
+    text = text.replace("NETS 8 ;", "NETS 7 ;")
+    result = run_check(tmp_path, text)
+    assert result.returncode == 1
+    assert "does not run from scan_in" in result.stdout
