@@ -79,8 +79,7 @@ slice-picture: runs/mpd_slice_placed.png
 
 # SLICE CHECKS
 slice-floorplan-check: $(SLICE_BUILD)/gp.done
-	$(PYTHON) scripts/check_floorplan.py --def $(SLICE_BUILD)/gp.def --config $(SLICE_CONFIG) \
-	  --chains "$$(grep -h 'Scan chain' $(SLICE_LAYOUT)/logs/asap7/mpd_slice/base/3_1_place_gp_skip_io.log)"
+	$(PYTHON) scripts/check_floorplan.py --def $(SLICE_BUILD)/gp.def --config $(SLICE_CONFIG)
 
 slice-equivalence: $(SLICE_BUILD)/gp.done
 	$(call run_equivalence,mpd_slice,$(SLICE_BUILD)/equivalence,$(SLICE_SOURCES),$(SLICE_BUILD)/gp.noscan.v)
@@ -103,3 +102,18 @@ $(foreach pipes,$(SLICE_PIPES),$(eval $(SLICE_BUILD)/pipes_$(pipes)/synth.v: $(S
 .PHONY: slice-pipes
 slice-pipes: $(foreach pipes,$(SLICE_PIPES),$(SLICE_BUILD)/pipes_$(pipes)/synth.v)
 	@for pipes in $(SLICE_PIPES); do printf 'MUL_PIPES %s: ' $$pipes; grep -h 'FLOW-040' $(SLICE_BUILD)/pipes_$$pipes/synth.log; done
+
+# CONTINUOUS INTEGRATION
+# Each level's lock, design and bench checks, the project's tests, the slice
+# through global placement with its gates, and the top's early run.
+LEVEL_CONFIGS := $(wildcard signoff/mpd_slice.toml signoff/mpd_top.toml)
+TOP_CI ?= $(if $(wildcard tools/top.mk),top-early)
+
+.PHONY: ci-tests ci-bench
+ci-tests:
+	$(PYTHON) -m pytest -q tests
+
+ci-bench:
+	for config in $(LEVEL_CONFIGS); do signoff run $$config --only lock,design,bench || exit 1; done
+
+ci: ci-tests ci-bench ci-slice $(TOP_CI)

@@ -60,9 +60,23 @@
       "tb/mpd_tb.sv"
     ],
     "inc": [],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=legacy",
+      "+test=he",
+      "+test=noise",
+      "+test=ties",
+      "+test=weaker",
+      "+test=restart",
+      "+test=reset_core",
+      "+test=reset_fe",
+      "+test=stall",
+      "+test=config",
+      "+test=cca_hold"
     ]
   },
   "spec": "doc/plan.rst",
