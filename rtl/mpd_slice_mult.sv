@@ -48,6 +48,17 @@ module mpd_slice_mult
     b_q <= b_next[PART_W-1:0];
   end
 
+  // SQUARES
+  // Bit 1 of a square is always zero, so it is not stored. Bit 0 equals
+  // bit 0 of the root.
+  function automatic logic [2*PART_W-3:0] pack_square(input logic signed [PART_W-1:0] root);
+    return {(2*PART_W-3)'((2*PART_W-1)'(root * root) >> 2), root[0]};
+  endfunction
+
+  function automatic logic [2*PART_W-1:0] unpack_square(input logic [2*PART_W-3:0] packed_square);
+    return {1'b0, packed_square[2*PART_W-3:1], 1'b0, packed_square[0]};
+  endfunction
+
   // STAGE 1, PRODUCTS
   // The multipliers alone fill this stage at the slow corner, so the adds
   // start in the next one.
@@ -56,10 +67,10 @@ module mpd_slice_mult
   logic signed [2*PART_W-1:0]   qq;
   logic signed [2*PART_W-1:0]   qi;
   logic signed [2*PART_W-1:0]   iq;
-  logic        [2*PART_W-2:0]   a_ii;
-  logic        [2*PART_W-2:0]   a_qq;
-  logic        [2*PART_W-2:0]   b_ii;
-  logic        [2*PART_W-2:0]   b_qq;
+  logic        [2*PART_W-3:0]   a_ii;             // squares without bit 1
+  logic        [2*PART_W-3:0]   a_qq;
+  logic        [2*PART_W-3:0]   b_ii;
+  logic        [2*PART_W-3:0]   b_qq;
 
   mpd_clock_gate u_product_gate (
     .clk         (clk),
@@ -73,10 +84,10 @@ module mpd_slice_mult
     qq <= a_q * b_q;
     qi <= a_q * b_i;
     iq <= a_i * b_q;
-    a_ii <= (2*PART_W-1)'(a_i * a_i);
-    a_qq <= (2*PART_W-1)'(a_q * a_q);
-    b_ii <= (2*PART_W-1)'(b_i * b_i);
-    b_qq <= (2*PART_W-1)'(b_q * b_q);
+    a_ii <= pack_square(a_i);
+    a_qq <= pack_square(a_q);
+    b_ii <= pack_square(b_i);
+    b_qq <= pack_square(b_q);
   end
 
   // STAGE 2, PAIR SUMS
@@ -101,8 +112,8 @@ module mpd_slice_mult
   always_ff @(posedge pair_clk) begin
     pair_i <= TERM_W'(sum_i >>> 3);
     pair_q <= TERM_W'(sum_q >>> 3);
-    energy_a <= (2*PART_W)'(a_ii) + (2*PART_W)'(a_qq);
-    energy_b <= (2*PART_W)'(b_ii) + (2*PART_W)'(b_qq);
+    energy_a <= unpack_square(a_ii) + unpack_square(a_qq);
+    energy_b <= unpack_square(b_ii) + unpack_square(b_qq);
   end
 
   // STAGE 3, ENERGY
