@@ -16,6 +16,7 @@ CORE_INSET = 1.08  # four rows, twenty sites
 
 # REGIONS, um
 SEQUENCER = (30.0, 20.0)
+COMBINER_WIDTH = 40.0  # each column's first level, centred above its slices
 PIN_WINDOW = 40.0
 
 # GRID STEPS, um
@@ -67,9 +68,10 @@ def plan(width, height):
     core = (CORE_INSET, CORE_INSET, round(die_width - CORE_INSET, 3), round(die_height - CORE_INSET, 3))
 
     middle = round(die_width / 2, 3)
-    sequencer = (round(middle - SEQUENCER[0] / 2, 3), round(die_height - CORE_INSET - SEQUENCER[1], 3),
+    sequencer = (round(middle - SEQUENCER[0] / 2, 3), round(max(strip_bottom, core[3] - SEQUENCER[1]), 3),
                  round(middle + SEQUENCER[0] / 2, 3), core[3])
-    combiners = [(x, strip_bottom, round(x + width, 3), core[3]) for x in columns]
+    combiners = [(round(x + (width - COMBINER_WIDTH) / 2, 3), strip_bottom, round(x + (width + COMBINER_WIDTH) / 2, 3), core[3])
+                 for x in columns]
     replay = (round(east_of_slices, 3), core[1], core[2], core[3])
     channels = [(round(x + width, 3), south, round(x + column_pitch, 3), strip_bottom) for x in columns[:-1]]
 
