@@ -1,5 +1,5 @@
 # The shared scripts read the kit's views only, so the slice's views are read
-# before the script named in SCRIPT. Its LEF needs the technology LEF first,
+# before the scripts named in SCRIPT, which run in turn. Its LEF needs the technology LEF first,
 # and the script's own second read of that file only repeats warnings.
 if {[info exists ::env(VIEW_LEF)]} {
   read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -8,4 +8,6 @@ if {[info exists ::env(VIEW_LEF)]} {
 if {[info exists ::env(VIEW_LIB)]} {
   read_liberty $::env(VIEW_LIB)
 }
-source $::env(SCRIPT)
+foreach script $::env(SCRIPT) {
+  source $script
+}
