@@ -11,49 +11,59 @@ TOP_PLACE_SCRIPTS := flow/common/scan_stitch.tcl
 TOP_THREADS := 4
 
 # SLICE VIEWS
-# Views written from the slice's placed database when there is one, else the
-# stand-in views from the slice's port list, which serve placement only.
-TOP_SLICE_DB ?= $(firstword $(wildcard $(BUILD)/mpd_slice/layout/results/asap7/mpd_slice/base/3_place.odb \
-  $(BUILD)/mpd_slice/layout/results/asap7/mpd_slice/base/3_3_place_gp.odb))
-TOP_SLICE_VIEWS ?= $(if $(TOP_SLICE_DB),$(TOP_BUILD)/slice_views,$(TOP_BUILD)/slice_abstract)
-export SLICE_LEF := $(abspath $(TOP_SLICE_VIEWS)/mpd_slice.lef)
-export SLICE_LIB := $(abspath $(if $(TOP_SLICE_DB),$(TOP_SLICE_VIEWS)/mpd_slice_slow.lib,$(TOP_SLICE_VIEWS)/mpd_slice.lib))
+# top-slice-views writes the slice's views from its placed database, one
+# session a corner, so each view keeps its own corner's delays. They are a
+# snapshot, because the slice's flow rebuilds its database in place. Until
+# they exist, the stand-in views from the slice's port list serve placement.
+TOP_SLICE_DB ?= $(BUILD)/mpd_slice/layout/results/asap7/mpd_slice/base/3_place.odb
+TOP_VIEWS := $(TOP_BUILD)/slice_views
+TOP_ABSTRACT := $(TOP_BUILD)/slice_abstract
+TOP_SLICE_LEF := $(if $(wildcard $(TOP_VIEWS)/mpd_slice.lef),$(TOP_VIEWS)/mpd_slice.lef,$(TOP_ABSTRACT)/mpd_slice.lef)
+TOP_SLICE_LIB := $(if $(wildcard $(TOP_VIEWS)/mpd_slice.lef),$(TOP_VIEWS)/mpd_slice_slow.lib,$(TOP_ABSTRACT)/mpd_slice.lib)
+export SLICE_LEF := $(abspath $(TOP_SLICE_LEF))
+export SLICE_LIB := $(abspath $(TOP_SLICE_LIB))
 
-$(TOP_BUILD)/slice_abstract/mpd_slice.lef: flow/mpd_top/slice_abstract.py rtl/mpd_slice.sv
+$(TOP_ABSTRACT)/mpd_slice.lef: flow/mpd_top/slice_abstract.py rtl/mpd_slice.sv
 	$(PYTHON) flow/mpd_top/slice_abstract.py --out $(dir $@)
 
-# One session a corner, so each view keeps its own corner's delays.
-$(TOP_BUILD)/slice_views/mpd_slice.lef: $(TOP_SLICE_DB) flow/mpd_top/slice_views.tcl constraints/mpd_slice_func.sdc
-	mkdir -p $(dir $@)
+.PHONY: top-slice-views
+top-slice-views:
+	test -f $(TOP_SLICE_DB)
+	rm -rf $(TOP_VIEWS).new && mkdir -p $(TOP_VIEWS).new
 	for view in slow:SS typical:TT fast:FF; do \
-	  VIEW_ROLE=$${view%:*} VIEW_CORNER=$${view#*:} SLICE_DB=$(TOP_SLICE_DB) SLICE_SDC=constraints/mpd_slice_func.sdc OUT=$(dir $@) \
-	    PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_TOOL) -threads $(TOP_THREADS) -exit flow/mpd_top/slice_views.tcl \
-	    > $(dir $@)/$${view%:*}.log 2>&1 || { tail -20 $(dir $@)/$${view%:*}.log; exit 1; }; \
+	  VIEW_ROLE=$${view%:*} VIEW_CORNER=$${view#*:} SLICE_DB=$(TOP_SLICE_DB) SLICE_SDC=constraints/mpd_slice_func.sdc \
+	    OUT=$(TOP_VIEWS).new PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_TOOL) -threads $(TOP_THREADS) -exit flow/mpd_top/slice_views.tcl \
+	    > $(TOP_VIEWS).new/$${view%:*}.log 2>&1 || { tail -20 $(TOP_VIEWS).new/$${view%:*}.log; exit 1; }; \
 	done
+	rm -rf $(TOP_VIEWS) && mv $(TOP_VIEWS).new $(TOP_VIEWS)
 
 # FLOORPLAN NUMBERS
 # The committed floorplan files must match the slice outline in use.
 .PHONY: top-floorplan-numbers top-floorplan-check
-top-floorplan-numbers: $(SLICE_LEF)
+top-floorplan-numbers: $(TOP_SLICE_LEF)
 	$(PYTHON) flow/mpd_top/floorplan.py $(SLICE_LEF)
 
-top-floorplan-check: $(SLICE_LEF)
+top-floorplan-check: $(TOP_SLICE_LEF)
 	$(PYTHON) flow/mpd_top/floorplan.py --check $(SLICE_LEF)
 
 # SYNTHESIS
-# The slices are black boxes here and hardened macros in the layout.
+# The slices are black boxes here and hardened macros in the layout. Logic is
+# optimised across module borders, and the netlist is written again flat with
+# every cell named by its module's path, so the floorplan's regions can find
+# the gates of a unit as well as its registers.
 $(TOP_BUILD)/synth.v: $(TOP_SOURCES) tools/synth.tcl $(TOP_SDC)
 	mkdir -p $(TOP_BUILD)
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$(TOP_BUILD) NUM_CORES=$(TOP_THREADS) SYNTH_TOP=mpd_top \
 	SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_SDC=$(TOP_SDC) \
-	$(SYNTH_TOOL) -e "read_rtl -blackbox mpd_slice" "source tools/synth.tcl" > $(TOP_BUILD)/synth.log 2>&1 \
+	$(SYNTH_TOOL) -e "read_rtl -blackbox mpd_slice" "set_keep_hierarchy -all -across" "source tools/synth.tcl" \
+	  'write_netlist -flat -paths $$::env(SYNTH_OUT)/synth.v' > $(TOP_BUILD)/synth.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/synth.log; exit 1; }
 	grep -E 'FLOW-040|FLOW-042' $(TOP_BUILD)/synth.log
 
 # LAYOUT
 $(TOP_BUILD)/floorplan.done $(TOP_BUILD)/gp.done $(TOP_BUILD)/place.done: THREADS := $(TOP_THREADS)
 
-$(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_FLOORPLAN_SCRIPTS) $(SLICE_LEF)
+$(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_FLOORPLAN_SCRIPTS) $(TOP_SLICE_LEF)
 	$(PYTHON) flow/mpd_top/floorplan.py --check $(SLICE_LEF)
 	rm -rf $(TOP_LAYOUT)
 	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),do-yosys do-1_synth do-floorplan)
