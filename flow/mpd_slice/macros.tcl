@@ -44,3 +44,14 @@ set west_end [place_bank $block [lindex $rams 0] [expr {$core_lx + $side_strip}]
 place_bank $block [lindex $rams 1] $west_end $core_ly MY
 set east_end [place_bank $block [lindex $rams 2] [expr {$core_ux - $side_strip - 2 * $ram_width - 0.054}] $core_ly R0]
 place_bank $block [lindex $rams 3] $east_end $core_ly MY
+
+# KEEP-OUTS
+# A hard placement blockage covers each pair with its 2 um halo, so global
+# placement keeps cells out of it as the legalizer's row cuts do later.
+set halo 2.0
+foreach ram $rams {
+  set box [[$block findInst $ram] getBBox]
+  set keep [expr {round($halo * $dbu)}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $keep}] [expr {[$box yMin] - $keep}] \
+    [expr {[$box xMax] + $keep}] [expr {[$box yMax] + $keep}]
+}
