@@ -61,7 +61,7 @@ slice-floorplan: $(SLICE_BUILD)/floorplan.done
 slice-gp: $(SLICE_BUILD)/gp.done
 slice-place: $(SLICE_BUILD)/place.done
 
-all: slice-place
+all: slice-place slice-timing slice-picture slice-placed-check
 synth: slice-synth
 floorplan: slice-floorplan
 place: slice-place
@@ -73,13 +73,16 @@ runs/mpd_slice_placed.png: $(SLICE_BUILD)/place.done flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(SLICE_BUILD)/placed.def PICTURE=$@ WIDTH=600 \
 	  openroad -exit flow/common/picture.tcl > $(SLICE_BUILD)/picture.log 2>&1
 
-.PHONY: slice-timing slice-picture slice-floorplan-check slice-equivalence slice-early
+.PHONY: slice-timing slice-picture slice-floorplan-check slice-placed-check slice-equivalence slice-early
 slice-timing: $(SLICE_BUILD)/placed_timing.log
 slice-picture: runs/mpd_slice_placed.png
 
 # SLICE CHECKS
 slice-floorplan-check: $(SLICE_BUILD)/gp.done
-	$(PYTHON) scripts/check_floorplan.py --def $(SLICE_BUILD)/gp.def --config $(SLICE_CONFIG)
+	$(PYTHON) scripts/check_floorplan.py --def $(SLICE_BUILD)/gp.def --config $(SLICE_CONFIG) --global-placement
+
+slice-placed-check: $(SLICE_BUILD)/place.done
+	$(PYTHON) scripts/check_floorplan.py --def $(SLICE_BUILD)/placed.def --config $(SLICE_CONFIG)
 
 slice-equivalence: $(SLICE_BUILD)/gp.done
 	$(call run_equivalence,mpd_slice,$(SLICE_BUILD)/equivalence,$(SLICE_SOURCES),$(SLICE_BUILD)/gp.noscan.v)
@@ -114,6 +117,6 @@ ci-tests:
 	$(PYTHON) -m pytest -q tests
 
 ci-bench:
-	for config in $(LEVEL_CONFIGS); do signoff run $$config --only lock,design,bench || exit 1; done
+	status=0; for config in $(LEVEL_CONFIGS); do signoff run $$config --only lock,design,bench || status=1; done; exit $$status
 
-ci: ci-tests ci-bench ci-slice $(TOP_CI)
+ci: ci-tests ci-slice $(TOP_CI) ci-bench

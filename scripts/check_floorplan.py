@@ -73,14 +73,18 @@ def read_def(path):
         place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", record)
         pins[name] = {"layers": layers, "x": int(place.group(1)) / units if place else None,
                       "y": int(place.group(2)) / units if place else None}
+    blockages = []
+    match = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
+    for box in re.findall(r"PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", match.group(1) if match else ""):
+        blockages.append(tuple(int(value) / units for value in box))
     nets = {}
     for record in section(text, "NETS"):
         name = record.split()[1]
         nets[name] = re.findall(r"\( (\S+) (\S+) \)", record)
-    return die, rows, components, pins, nets
+    return die, rows, components, pins, nets, blockages
 
 
-def check(def_path, config_path, lef_paths):
+def check(def_path, config_path, lef_paths, legalized):
     failures = []
     settings = {}
     with open(config_path) as config:
@@ -89,7 +93,7 @@ def check(def_path, config_path, lef_paths):
             if match:
                 settings[match.group(1)] = match.group(2).strip()
     cells = read_lef(lef_paths)
-    die, rows, components, pins, nets = read_def(def_path)
+    die, rows, components, pins, nets, blockages = read_def(def_path)
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
     halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))
 
@@ -127,9 +131,19 @@ def check(def_path, config_path, lef_paths):
     for name in ordered[1::2]:
         if core[2] - boxes[name][2] - halo_x < MIN_ROW_LENGTH and boxes[name][2] < core[2] - 0.01:
             failures.append("rows east of %s are shorter than %.0f um" % (name, MIN_ROW_LENGTH))
+    for name, box in boxes.items():
+        if not any(keep[0] <= box[0] - halo_x + 1e-3 and keep[1] <= box[1] - halo_y + 1e-3 and
+                   keep[2] >= box[2] + halo_x - 1e-3 and keep[3] >= box[3] + halo_y - 1e-3 for keep in blockages):
+            failures.append("no placement blockage covers %s with its keep-out" % name)
+    cut = sum(1 for row in rows for box in boxes.values()
+              if row[0] < box[2] + halo_x - 1e-3 and row[2] > box[0] - halo_x + 1e-3 and
+              row[1] < box[3] + halo_y - 1e-3 and row[1] + 0.27 > box[1] - halo_y + 1e-3)
+    if cut:
+        failures.append("%d rows reach into the keep-outs around the SRAMs" % cut)
+    # Cells are judged once legalized: global placement may still overlap anything.
     intruders = 0
     for name, item in components.items():
-        if name in macros:
+        if name in macros or not legalized:
             continue
         width, height = cells[item["master"]]["size"]
         for box in boxes.values():
@@ -239,13 +253,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF of the slice")
     parser.add_argument("--config", required=True, help="the slice's config.mk")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the DEF is from global placement, before legalization")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7"))
     arguments = parser.parse_args()
     lef = os.path.join(arguments.platform, "lef")
     lef_paths = [os.path.join(lef, "asap7sc7p5t_28_%s_1x_220121a.lef" % flavour) for flavour in ("R", "L", "SL")]
     lef_paths.append(os.path.join(lef, SRAM + ".lef"))
-    failures = check(arguments.def_path, arguments.config, lef_paths)
+    failures = check(arguments.def_path, arguments.config, lef_paths, not arguments.global_placement)
     for failure in failures:
         print("FAIL " + failure)
     print("floorplan check: %s" % ("failed" if failures else "passed"))

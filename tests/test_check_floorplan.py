@@ -25,7 +25,7 @@ def dbu(value):
     return int(round(value * 1000))
 
 
-def slice_def(turned=None, pin_side=None):
+def slice_def(turned=None, pin_side=None, keep_out=True):
     """Four SRAMs in two R0/MY pairs, one chain per clock of two flops each."""
     west = MARGIN + STRIP
     east = MARGIN + CORE_WIDTH - STRIP - 2 * SRAM_WIDTH
@@ -34,12 +34,20 @@ def slice_def(turned=None, pin_side=None):
     flops = [("core_a", 60.0), ("core_b", 61.0), ("front_a", 62.0), ("front_b", 63.0)]
     die_x = 2 * MARGIN + CORE_WIDTH
     die_y = 2 * MARGIN + ROWS * ROW_HEIGHT
-    sites = int(round(CORE_WIDTH / SITE))
     lines = ["VERSION 5.8 ;", "DESIGN mpd_slice ;", "UNITS DISTANCE MICRONS 1000 ;",
              "DIEAREA ( 0 0 ) ( %d %d ) ;" % (dbu(die_x), dbu(die_y))]
+    halo = 2.0
+    pairs = [(west - halo, west + 2 * SRAM_WIDTH + halo), (east - halo, east + 2 * SRAM_WIDTH + halo)]
     for row in range(ROWS):
-        lines.append("ROW ROW_%d asap7sc7p5t %d %d N DO %d BY 1 STEP 54 0 ;"
-                     % (row, dbu(MARGIN), dbu(MARGIN + row * ROW_HEIGHT), sites))
+        y = MARGIN + row * ROW_HEIGHT
+        spans = [(MARGIN, MARGIN + CORE_WIDTH)]
+        if y < MARGIN + 84.0 + halo:
+            spans = [(MARGIN, pairs[0][0]), (pairs[0][1], pairs[1][0]), (pairs[1][1], MARGIN + CORE_WIDTH)]
+        for number, (start, stop) in enumerate(spans):
+            first = MARGIN + SITE * int((start - MARGIN) / SITE + 0.999)
+            count = int((stop - first) / SITE)
+            lines.append("ROW ROW_%d_%d asap7sc7p5t %d %d N DO %d BY 1 STEP 54 0 ;"
+                         % (row, number, dbu(first), dbu(y), count))
     lines.append("COMPONENTS %d ;" % (len(banks) + len(flops)))
     for name, x, orient in banks:
         if name == turned:
@@ -48,6 +56,12 @@ def slice_def(turned=None, pin_side=None):
     for name, x in flops:
         lines.append("    - %s SDFHx1_ASAP7_75t_R + PLACED ( %d %d ) N ;" % (name, dbu(x), dbu(95.0)))
     lines.append("END COMPONENTS")
+    if keep_out:
+        lines.append("BLOCKAGES 2 ;")
+        for start, stop in pairs:
+            lines.append("    - PLACEMENT RECT ( %d %d ) ( %d %d ) ;"
+                         % (dbu(start), dbu(MARGIN - halo), dbu(stop), dbu(MARGIN + 84.0 + halo)))
+        lines.append("END BLOCKAGES")
     ports = [("clk", "INPUT", die_x / 2, die_y), ("fe_clk", "INPUT", 57.0, 0.0),
              ("scan_in[0]", "INPUT", 40.0, die_y), ("scan_out[0]", "OUTPUT", 41.0, die_y),
              ("scan_in[1]", "INPUT", 42.0, die_y), ("scan_out[1]", "OUTPUT", 43.0, die_y)]
@@ -99,6 +113,12 @@ def test_turned_macro_fails(tmp_path):
     result = run_check(tmp_path, slice_def(turned="bank1"))
     assert result.returncode == 1
     assert "bank1 turned to S" in result.stdout
+
+
+def test_missing_keep_out_fails(tmp_path):
+    result = run_check(tmp_path, slice_def(keep_out=False))
+    assert result.returncode == 1
+    assert "no placement blockage covers bank0" in result.stdout
 
 
 def test_pin_on_wrong_edge_fails(tmp_path):
