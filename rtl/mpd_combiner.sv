@@ -1,4 +1,4 @@
-// Adds the eight slices' window sums of one hypothesis in a two-level tree.
+// Adds the eight slices' window sums of one hypothesis in a three-level tree.
 module mpd_combiner
   import mpd_pkg::*;
 (
@@ -34,20 +34,36 @@ module mpd_combiner
     );
   end
 
-  // SECOND LEVEL
-  function automatic logic [TOTAL_W-1:0] add_columns(input logic [COLUMNS-1:0][SUM_W:0] columns);
-    logic [TOTAL_W-1:0] total;
-    total = '0;
-    for (int column = 0; column < COLUMNS; column++) begin
-      total = total + TOTAL_W'($signed(columns[column]));
-    end
-    return total;
+  // SECOND LEVEL, WEST AND EAST PAIRS OF COLUMNS
+  // The column sums cross half the strip to reach these adders, so the
+  // pairs are added here and the total one stage later.
+  localparam int PAIR_W = SUM_W + 2;
+
+  logic [PAIR_W-1:0] west_corr_i;
+  logic [PAIR_W-1:0] west_corr_q;
+  logic [PAIR_W-1:0] west_energy;
+  logic [PAIR_W-1:0] east_corr_i;
+  logic [PAIR_W-1:0] east_corr_q;
+  logic [PAIR_W-1:0] east_energy;
+
+  function automatic logic [PAIR_W-1:0] add_pair(input logic [SUM_W:0] first, input logic [SUM_W:0] second);
+    return PAIR_W'($signed(first)) + PAIR_W'($signed(second));
   endfunction
 
   always_ff @(posedge clk) begin
-    total_corr_i <= add_columns(column_corr_i);
-    total_corr_q <= add_columns(column_corr_q);
-    total_energy <= add_columns(column_energy);
+    west_corr_i <= add_pair(column_corr_i[0], column_corr_i[1]);
+    west_corr_q <= add_pair(column_corr_q[0], column_corr_q[1]);
+    west_energy <= add_pair(column_energy[0], column_energy[1]);
+    east_corr_i <= add_pair(column_corr_i[2], column_corr_i[3]);
+    east_corr_q <= add_pair(column_corr_q[2], column_corr_q[3]);
+    east_energy <= add_pair(column_energy[2], column_energy[3]);
+  end
+
+  // THIRD LEVEL
+  always_ff @(posedge clk) begin
+    total_corr_i <= TOTAL_W'($signed(west_corr_i)) + TOTAL_W'($signed(east_corr_i));
+    total_corr_q <= TOTAL_W'($signed(west_corr_q)) + TOTAL_W'($signed(east_corr_q));
+    total_energy <= TOTAL_W'($signed(west_energy)) + TOTAL_W'($signed(east_energy));
   end
 
 endmodule

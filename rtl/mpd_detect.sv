@@ -30,10 +30,10 @@ module mpd_detect
   localparam int ROUNDED_W = TOTAL_W - 2;
 
   // Counted in edges after the slices sample fr_go, h0 reaches the combiner's
-  // output register at 9 and the metric register at 11. The sequencer reads
-  // its state for h0 at 12 and decides at 13.
-  localparam int VECTOR_STAGE = CS_LATENCY + 3;
-  localparam int READ_STAGE = CS_LATENCY + 5;
+  // output register at 10 and the metric register at 12. The sequencer reads
+  // its state for h0 at 13 and decides at 14.
+  localparam int VECTOR_STAGE = CS_LATENCY + 4;
+  localparam int READ_STAGE = CS_LATENCY + 6;
   localparam int PIPE_DEPTH = READ_STAGE + HYPS + 2;
 
   logic search_rst_n;
@@ -66,7 +66,9 @@ module mpd_detect
   // FRAME CONFIGURATION
   // A frame keeps the enable, threshold and rho of the cycle in which
   // frame_go is high. The copies below move with the frame, because the next
-  // frame can start before this one reaches the metric.
+  // frame can start before this one reaches the metric. Each copy is taken
+  // at most six edges after the one before it, while that still holds the
+  // same frame.
   typedef struct packed {
     logic        enable;
     logic [23:0] threshold;
@@ -92,7 +94,7 @@ module mpd_detect
 
   mpd_clock_gate u_early_config_gate (
     .clk         (clk),
-    .enable      (frame_pipe[4]),
+    .enable      (frame_pipe[FRAME_CYCLES - 1]),
     .test_enable (scan_en),
     .gclk        (early_config_clk)
   );
@@ -123,7 +125,7 @@ module mpd_detect
     metric_rho <= early_config.rho;
   end
 
-  // The hold level is the pin's value at the tenth edge after the slices
+  // The hold level is the pin's value at the eleventh edge after the slices
   // sample fr_go, three to seven edges before an indication of the frame
   // would leave, so that the hold stops indications as late as it can.
   always_ff @(posedge read_config_clk) begin

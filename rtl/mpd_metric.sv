@@ -17,13 +17,26 @@ module mpd_metric
   localparam int ROUND_SHIFT = RAW_W - ROUNDED_W;
 
   // MAGNITUDES
+  // The larger magnitude is found from one sum of the signed parts, beside
+  // the two negations, so the stage has one carry chain before the select.
+  logic               negative_i;
+  logic               negative_q;
+  logic [TOTAL_W:0]   wide_i;
+  logic [TOTAL_W:0]   wide_q;
+  logic [TOTAL_W:0]   difference;   // |G_i| - |G_q|
   logic [TOTAL_W-1:0] abs_i;
   logic [TOTAL_W-1:0] abs_q;
   logic               i_larger;
 
-  assign abs_i = total_corr_i[TOTAL_W-1] ? -total_corr_i : total_corr_i;
-  assign abs_q = total_corr_q[TOTAL_W-1] ? -total_corr_q : total_corr_q;
-  assign i_larger = abs_i >= abs_q;
+  assign negative_i = total_corr_i[TOTAL_W-1];
+  assign negative_q = total_corr_q[TOTAL_W-1];
+  assign wide_i = {negative_i, total_corr_i};
+  assign wide_q = {negative_q, total_corr_q};
+  assign difference = (negative_i ? ~wide_i : wide_i) + (negative_q ? wide_q : ~wide_q)
+                    + (TOTAL_W + 1)'(negative_i) + (TOTAL_W + 1)'(!negative_q);
+  assign i_larger = !difference[TOTAL_W];
+  assign abs_i = negative_i ? -total_corr_i : total_corr_i;
+  assign abs_q = negative_q ? -total_corr_q : total_corr_q;
 
   // ENERGY PENALTY
   logic signed [PRODUCT_W-1:0] product;

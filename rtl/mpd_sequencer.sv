@@ -25,30 +25,34 @@ module mpd_sequencer
   localparam logic signed [METRIC_W-1:0] METRIC_MIN = {1'b1, {(METRIC_W - 1){1'b0}}};
 
   // HYPOTHESIS CONSTANTS
-  function automatic logic [31:0] window_of(input logic [HYPS-1:0] hyp);
-    logic [31:0] value;
+  // The first peak is declared in the frame that is L frames after it, so
+  // the age counted before that frame reaches L - 1.
+  function automatic logic [8:0] declare_age_of(input logic [HYPS-1:0] hyp);
+    logic [8:0] value;
     value = '0;
     for (int h = 0; h < HYPS; h++) begin
-      if (hyp[h]) value = value | 32'(WINDOW[h]);
+      if (hyp[h]) value = value | 9'(WINDOW[h] - 1);
     end
     return value;
   endfunction
 
-  function automatic logic [31:0] half_window_of(input logic [HYPS-1:0] hyp);
-    logic [31:0] value;
+  function automatic logic [8:0] half_window_of(input logic [HYPS-1:0] hyp);
+    logic [8:0] value;
     value = '0;
     for (int h = 0; h < HYPS; h++) begin
-      if (hyp[h]) value = value | 32'(WINDOW[h] / 2);
+      if (hyp[h]) value = value | 9'(WINDOW[h] / 2);
     end
     return value;
   endfunction
 
-  // From the first peak to the first sample of its confirmation window.
-  function automatic logic [31:0] start_offset_of(input logic [HYPS-1:0] hyp);
-    logic [31:0] value;
+  // Frames from the one after a first peak is declared to the last of its
+  // window. The first peak lies exactly L frames before its declaration, so
+  // the window's last frame is N + L/4 frames after it.
+  function automatic logic [11:0] window_length_of(input logic [HYPS-1:0] hyp);
+    logic [11:0] value;
     value = '0;
     for (int h = 0; h < HYPS; h++) begin
-      if (hyp[h]) value = value | 32'(LAG[h] + WINDOW[h] - WINDOW[h] / 4);
+      if (hyp[h]) value = value | 12'(LAG[h] + WINDOW[h] / 4 - 1);
     end
     return value;
   endfunction
@@ -68,13 +72,15 @@ module mpd_sequencer
   logic signed [METRIC_W-1:0] winner;
   logic [HYPS-1:0]            armed;
   logic                       took;             // a take in the frame now being decided
+  logic [8:0]                 winner_age;       // frames after the last take, up to the frame before the read stage's
 
   // PEAK AND CONFIRMATION STATE
   logic                       searching;
   logic [HYPS-1:0]            candidate;
-  logic [31:0]                window_start;
+  logic [11:0]                window_count;     // frames from the read stage's frame to the window's last
   logic signed [METRIC_W-1:0] peak_value;       // the winner's peak, or the candidate's in a window
   logic [31:0]                peak_sample;
+  logic [8:0]                 peak_timing;      // window_count at the candidate's peak
   logic [31:0]                frame_count;      // sample index of the frame in the read stage
 
   // DECISION STAGE REGISTERS
@@ -134,26 +140,22 @@ module mpd_sequencer
   assign confirm_slot = (|(candidate & read_hyp)) && !frame_restart && !searching && !decide_close && !declaring;
 
   // CONFIRMATION WINDOW
-  logic [31:0] half_window;
-  logic [31:0] window_offset;
-  logic [31:0] peak_offset;
-  logic        peak_inside;
-  logic        update;
-  logic        close;
-  logic        confirmed;
+  logic [8:0] half_window;
+  logic       peak_inside;
+  logic       update;
+  logic       close;
+  logic       confirmed;
 
   assign half_window = half_window_of(candidate);
-  assign window_offset = frame_count - window_start;
-  assign peak_offset = peak_sample - window_start;
-  assign peak_inside = (peak_offset != 0) && (peak_offset < half_window);
-  assign update = confirm_slot && (window_offset <= half_window) && above_peak;
-  assign close = confirm_slot && (window_offset == half_window);
+  assign peak_inside = (peak_timing != '0) && (peak_timing < half_window);
+  assign update = confirm_slot && (window_count <= 12'(half_window)) && above_peak;
+  assign close = confirm_slot && (window_count == '0);
   assign confirmed = close && !above_peak && peak_above_threshold && peak_inside;
 
   // FIRST PEAK
   logic declare_ready;
 
-  assign declare_ready = read_end && !frame_restart && searching && (frame_count - peak_sample >= window_of(winner_hyp));
+  assign declare_ready = read_end && !frame_restart && searching && (winner_age >= declare_age_of(winner_hyp));
 
   // READ STAGE
   always_ff @(posedge clk) begin
@@ -217,6 +219,8 @@ module mpd_sequencer
       searching <= 1'b1;
       candidate <= '0;
       frame_count <= '0;
+      winner_age <= '0;
+      window_count <= '0;
     end else begin
       if (clear) begin
         winner_valid <= 1'b0;
@@ -255,6 +259,20 @@ module mpd_sequencer
       if (read_end) begin
         frame_count <= frame_count + 32'd1;
       end
+
+      if (slot_decide[HYPS]) begin
+        if (took) begin
+          winner_age <= '0;
+        end else if (winner_age != '1) begin
+          winner_age <= winner_age + 9'd1;
+        end
+      end
+
+      if (declaring) begin
+        window_count <= window_length_of(winner_hyp);
+      end else if (read_end && !searching) begin
+        window_count <= window_count - 12'd1;
+      end
     end
   end
 
@@ -278,20 +296,7 @@ module mpd_sequencer
       peak_value <= decide_metric;
     end
     peak_sample <= frame_count;
-  end
-
-  // WINDOW START
-  logic window_clk;
-
-  mpd_clock_gate u_window_gate (
-    .clk         (clk),
-    .enable      (declaring),
-    .test_enable (scan_en),
-    .gclk        (window_clk)
-  );
-
-  always_ff @(posedge window_clk) begin
-    window_start <= peak_sample + start_offset_of(winner_hyp);
+    peak_timing <= window_count[8:0];
   end
 
   // OUTPUTS
@@ -299,7 +304,7 @@ module mpd_sequencer
   assign vector_capture = decide_update;
   assign indicate = decide_confirmed;
   assign indicate_hyp = encode(candidate);
-  assign indicate_timing = half_window[9:0] - peak_offset[9:0];
+  assign indicate_timing = {1'b0, peak_timing};
   assign indicate_peak = peak_sample;
 
 endmodule
