@@ -62,6 +62,8 @@ slice-gp: $(SLICE_BUILD)/gp.done
 slice-place: $(SLICE_BUILD)/place.done
 
 all: slice-place slice-timing slice-picture slice-placed-check
+TOP_ALL ?= $(if $(wildcard tools/top.mk),top-place top-timing top-picture)
+all: $(TOP_ALL)
 synth: slice-synth
 floorplan: slice-floorplan
 place: slice-place
