@@ -134,4 +134,9 @@ module mpd_cordic
     end
   end
 
+  // CHECKS
+  // Confirmations are at least a symbol apart, far longer than an iteration.
+  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
+    !(busy && (start || vector_capture)));
+
 endmodule

@@ -41,7 +41,7 @@ module mpd_detect
   assign search_rst_n = core_rst_n && ingest_rst_n;
 
   // FRAME TIMING
-  // Bit k is high in the cycle after the k-th edge that follows frame_go.
+  // Bit k is high in the cycle that starts k edges after the slices sample fr_go.
   logic [PIPE_DEPTH-1:0] frame_pipe;
 
   always_ff @(posedge clk) begin
