@@ -1,0 +1,131 @@
+Top placement, first runs
+=========================
+
+We took ``mpd_top`` through synthesis, floorplan, global placement, placement
+repair, detailed placement and the repair after placement, with the eight
+slices as hardened macros. The slice views were written from the slice's
+global placement (194.886 x 102.33 um), one corner a session, so the slices'
+port timing is that of an unrouted slice under ideal clocks. Synthesis gives
+18,484 cells, 6,136 of them registers, and 3,085 um2 of cell area. The die is
+837.594 x 246.780 um, generated from the slice outline with channels of
+11.61 um.
+
+All figures are at SS with the sign-off constraints (5% derates, 30 ps of
+setup uncertainty) under ideal clocks, with parasitics estimated from the
+placement.
+
+Strip logic in the middle channel
+---------------------------------
+
+The first run missed setup by 684 ps, and the worst paths wandered across
+the die. The credit FIFO's read select left the east margin for the strip
+above the fourth column and came back::
+
+    Startpoint: u_replay.u_fifo.read_ptr[0]$_DFFE_PP_
+    Endpoint: u_replay.u_skid.out_data[143]$_DFF_P_
+      163.3  413.0 v load_slew30745/Y (BUFx12f_ASAP7_75t_SL)
+      152.0  564.9 v rebuffer15834/Y (BUFx12f_ASAP7_75t_SL)
+      156.0  720.9 v load_slew31016/Y (BUFx12f_ASAP7_75t_SL)
+      247.8  968.7 v load_slew31017/Y (BUFx6f_ASAP7_75t_SL)
+                            -683.6   slack (VIOLATED)
+
+Two faults in the floorplan caused this. First, the flat netlist named only
+the registers by their module, so the regions held each unit's registers
+and left its gates free. The fenced sequencer even had its own logic pushed
+outside the fence. Synthesis now optimises across module borders and writes
+every cell under its module's path (``u_detect.u_sequencer._0840_``), and the
+regions find their members by that prefix. This alone moved WNS to -667 ps,
+now led by the combiner's second level.
+
+Second, the placer keeps every cell out of a region it does not belong to,
+also where the region is inclusive. The four combiner regions spanned the
+strip above whole columns, so the metric, CORDIC, configuration, frame
+controller and replay control were all placed in the middle channel (mean y
+of 99 to 115 um), and the column sums travelled down to it. Each column's
+first level now has a region of 40 um at the column centre, and the
+sequencer fence starts at the top of the slices instead of 0.83 um inside
+them. The strip units then sit in the strip (mean y of 230 to 237 um), with
+the second level and the metric at the centre beside the sequencer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS (ps)
+     - TNS (ps)
+     - failing ends
+     - hold (ps)
+   * - regions over whole columns, gates unnamed
+     - -683.6
+     - -126,389
+     -
+     - +26.0
+   * - cells named by module
+     - -666.7
+     - -91,668
+     - 463
+     - +25.2
+   * - column regions of 40 um, fence above the slices
+     - -1.6
+     - -1.6
+     - 1
+     - +24.9
+
+The last run used the RTL of commit 8bf3250. Its SLVT share is 11.3% of the
+top's 28,748 logic cells, and the design area is 164,375 um2, of which the
+slices take 159,540 um2.
+
+Winner loop and near paths
+--------------------------
+
+The winner loop meets with 126 ps to spare (``winner`` to ``winner_hyp``,
+19 levels, mostly an ``OA332x1`` compare chain). The endpoints within 60 ps
+of failing, grouped by ``triage.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - ends
+     - worst (ps)
+   * - ``u_detect.u_cordic``
+     - ``u_detect.u_cordic``
+     - 15
+     - -1.6
+   * - ``u_detect.u_sequencer``
+     - ``u_detect.u_sequencer``
+     - 1
+     - +15.9
+   * - ``u_detect.u_combiner.g_column[3]``
+     - ``u_detect.u_combiner``
+     - 9
+     - +33.4
+   * - ``u_detect.u_metric``
+     - ``u_detect.u_metric``
+     - 11
+     - +44.4
+
+These need RTL work rather than flow settings, because the clock tree and
+routing will take more than the margin left:
+
+- ``u_detect.u_cordic``: each step shifts by the step count and adds 46 bits
+  in one cycle (``step`` to ``x``, ``y`` and ``phase``). The shifted operands
+  can be registered a cycle ahead, since the CORDIC is off the indication
+  path.
+- ``u_detect.u_combiner``: the second level adds four column sums that
+  travel up to 300 um along the strip, and the column nearest the east end
+  has 33 ps left. A register stage between the column sums and the total,
+  which the latency budget allows, removes the wire from the adder's cycle.
+- ``u_detect.u_sequencer``: the path from ``peak_sample`` to
+  ``decide_declare`` runs a ripple carry chain of about 30 ``MAJ`` and
+  ``OAI22`` cells in one cycle. It lies outside the winner loop, so its
+  arithmetic can be computed a cycle earlier.
+
+Not checked
+-----------
+
+Hold is read at SS alone, and no clock tree, FF corner, routing or
+extraction was run. The slice views come from an unrouted slice. The
+placement's scan chains were stitched (chain 16 with 6,121 flops, chain 17
+with 11), but no shift simulation ran.
