@@ -37,8 +37,8 @@ def read(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Failing endpoints grouped by the units at both ends.")
-    parser.add_argument("summary", help="report_checks -format summary of the failing endpoints")
+    parser = argparse.ArgumentParser(description="Endpoints of a slack summary grouped by the units at both ends.")
+    parser.add_argument("summary", help="report_checks -format summary of the endpoints to group")
     parser.add_argument("--rows", type=int, default=20)
     args = parser.parse_args()
 
@@ -49,7 +49,7 @@ def main():
     for start, end, slack in rows:
         groups[(unit_of(start), unit_of(end))].append(slack)
 
-    print(f"{len(rows)} failing endpoints, worst {min(slack for _, _, slack in rows):.1f} ps, "
+    print(f"{len(rows)} endpoints, worst {min(slack for _, _, slack in rows):.1f} ps, "
           f"total {sum(slack for _, _, slack in rows):.1f} ps")
     print(f"{'from':42} {'to':42} {'ends':>5} {'worst':>8} {'total':>10}")
     ranked = sorted(groups.items(), key=lambda item: min(item[1]))
