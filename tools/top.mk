@@ -88,6 +88,8 @@ top-gp: $(TOP_BUILD)/gp.done
 top-place: $(TOP_BUILD)/place.done
 
 # REPORTS
+$(TOP_BUILD)/placed_timing.log $(TOP_BUILD)/placed_triage.txt top-gate: THREADS := $(TOP_THREADS)
+
 $(TOP_BUILD)/placed_timing.log: $(TOP_BUILD)/place.done
 	RESULTS=$(TOP_RESULTS) STAGE=3_6_place_repair_timing SDC=$(TOP_SDC) VIEW_LIB=$(SLICE_LIB) SCRIPT=flow/common/timing.tcl \
 	  $(call run_router_script,flow/mpd_top/with_slice.tcl,$@)
@@ -97,8 +99,18 @@ runs/mpd_top_placed.png: $(TOP_BUILD)/place.done flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(TOP_BUILD)/placed.def PICTURE=$@ WIDTH=800 \
 	  VIEW_LEF=$(SLICE_LEF) SCRIPT=flow/common/picture.tcl openroad -exit flow/mpd_top/with_slice.tcl > $(TOP_BUILD)/picture.log 2>&1
 
-.PHONY: top-timing top-picture top-early top-gate
+# Failing and near-critical endpoints of the placed top, grouped by unit.
+TOP_TRIAGE_MARGIN ?= 60
+$(TOP_BUILD)/placed_triage.txt: $(TOP_BUILD)/place.done flow/mpd_top/endpoints.tcl flow/mpd_top/triage.py
+	RESULTS=$(TOP_RESULTS) STAGE=3_6_place_repair_timing SDC=$(TOP_SDC) VIEW_LIB=$(SLICE_LIB) \
+	  SCRIPT="flow/common/timing.tcl flow/mpd_top/endpoints.tcl" SLACK_MAX=$(TOP_TRIAGE_MARGIN) \
+	  ENDPOINTS=$(TOP_BUILD)/placed_endpoints.txt $(call run_router_script,flow/mpd_top/with_slice.tcl,$(TOP_BUILD)/placed_triage.log)
+	$(PYTHON) flow/mpd_top/triage.py $(TOP_BUILD)/placed_endpoints.txt > $@
+	cat $@
+
+.PHONY: top-timing top-triage top-picture top-early top-gate
 top-timing: $(TOP_BUILD)/placed_timing.log
+top-triage: $(TOP_BUILD)/placed_triage.txt
 top-picture: runs/mpd_top_placed.png
 
 top-early: $(TOP_BUILD)/synth.v
