@@ -107,19 +107,17 @@ def straps(layout):
 
 
 def feed_points(layout):
+    # Every M7 strap is fed along its length, the first point FEED_PITCH / 2
+    # above the core's south edge, as the chip grid's vias land on all of them.
     _, bottom, _, top = layout["core"]
     points = {}
     for net, centres in straps(layout).items():
         points[net] = []
-        x = FEED_PITCH / 2
-        while x < layout["die"][2]:
-            strap = min(centres, key=lambda centre: abs(centre - x))
-            y = FEED_PITCH / 2
+        for x in centres:
+            y = bottom + FEED_PITCH / 2
             while y < top:
-                if y > bottom:
-                    points[net].append((strap, round(y, 3)))
+                points[net].append((x, round(y, 3)))
                 y += FEED_PITCH
-            x += FEED_PITCH
     return points
 
 
