@@ -108,7 +108,11 @@ $(TOP_BUILD)/placed_triage.txt: $(TOP_BUILD)/place.done flow/mpd_top/endpoints.t
 	$(PYTHON) flow/mpd_top/triage.py $(TOP_BUILD)/placed_endpoints.txt > $@
 	cat $@
 
-.PHONY: top-timing top-triage top-picture top-early top-gate
+top-check: $(TOP_BUILD)/place.done
+	$(PYTHON) flow/mpd_top/check_placed.py --def $(TOP_BUILD)/placed.def --lef $(SLICE_LEF) --config $(TOP_CONFIG) \
+	  --chains "$$(grep -h 'Scan chain' $(TOP_LAYOUT)/logs/asap7/mpd_top/base/3_1_place_gp_skip_io.log)"
+
+.PHONY: top-timing top-triage top-picture top-early top-gate top-check
 top-timing: $(TOP_BUILD)/placed_timing.log
 top-triage: $(TOP_BUILD)/placed_triage.txt
 top-picture: runs/mpd_top_placed.png
