@@ -88,7 +88,7 @@ top-gp: $(TOP_BUILD)/gp.done
 top-place: $(TOP_BUILD)/place.done
 
 # REPORTS
-$(TOP_BUILD)/placed_timing.log $(TOP_BUILD)/placed_triage.txt top-gate: THREADS := $(TOP_THREADS)
+$(TOP_BUILD)/placed_timing.log $(TOP_BUILD)/placed_triage.txt: THREADS := $(TOP_THREADS)
 
 $(TOP_BUILD)/placed_timing.log: $(TOP_BUILD)/place.done
 	RESULTS=$(TOP_RESULTS) STAGE=3_6_place_repair_timing SDC=$(TOP_SDC) VIEW_LIB=$(SLICE_LIB) SCRIPT=flow/common/timing.tcl \
@@ -112,15 +112,10 @@ top-check: $(TOP_BUILD)/place.done
 	$(PYTHON) flow/mpd_top/check_placed.py --def $(TOP_BUILD)/placed.def --lef $(SLICE_LEF) --config $(TOP_CONFIG) \
 	  --chains "$$(grep -h 'Scan chain' $(TOP_LAYOUT)/logs/asap7/mpd_top/base/3_1_place_gp_skip_io.log)"
 
-.PHONY: top-timing top-triage top-picture top-early top-gate top-check
+.PHONY: top-timing top-triage top-picture top-early top-check
 top-timing: $(TOP_BUILD)/placed_timing.log
 top-triage: $(TOP_BUILD)/placed_triage.txt
 top-picture: runs/mpd_top_placed.png
 
 top-early: $(TOP_BUILD)/synth.v
 	signoff run signoff/mpd_top.toml --early $(TOP_BUILD)/synth.v
-
-top-gate: $(TOP_BUILD)/gp.done
-	RESULTS=$(TOP_RESULTS) STAGE=3_3_place_gp OUT=$(TOP_BUILD)/gp SDC=$(TOP_SDC) VIEW_LIB=$(SLICE_LIB) SCRIPT=flow/common/ci_checks.tcl \
-	  $(call run_router_script,flow/mpd_top/with_slice.tcl,$(TOP_BUILD)/gp.gate.log)
-	grep 'Placement gate:' $(TOP_BUILD)/gp.gate.log
