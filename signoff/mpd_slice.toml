@@ -1,10 +1,14 @@
 include = "signoff/mpd_slice.limits.toml"
 design = "designs/mpd_slice.json"
 
+# A placed layout can be judged in place of the final one with -D layout=placed.
+[vars]
+layout = "final"
+
 [files]
 synth = "build/mpd_slice/synth.v"
-def = "build/mpd_slice/final.def"
-gds = "build/mpd_slice/final.gds"
+def = "build/mpd_slice/$layout.def"
+gds = "build/mpd_slice/$layout.gds"
 
 # MODES
 [[mode]]
@@ -82,25 +86,25 @@ name = "fakeram_256x128"
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress.write_gray$*"]
-to = ["u_ingress.u_write_sync.stage1$*"]
+from = ["u_ingress.write_gray"]
+to = ["u_ingress.u_write_sync.stage1"]
 reason = "Gray write pointer of the ingress FIFO into the core domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress.read_gray$*"]
-to = ["u_ingress.u_read_sync.stage1$*"]
+from = ["u_ingress.read_gray"]
+to = ["u_ingress.u_read_sync.stage1"]
 reason = "Gray read pointer of the ingress FIFO into the front-end domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress.overrun_fe$*"]
-to = ["u_ingress.u_overrun_sync.stage1$*"]
+from = ["u_ingress.overrun_fe"]
+to = ["u_ingress.u_overrun_sync.stage1"]
 reason = "sticky overrun flag of the front-end side, reported on st_overrun"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ingress.g_entry*.word$*"]
+from = ["u_ingress.g_entry[*].word"]
 reason = "FIFO words, read in the core domain only at entries that the synchronized write pointer has announced"
 
 [[crossing]]
