@@ -125,5 +125,21 @@ Checks
   on ``clk`` and chain 1 281 on ``fe_clk``.
 - SLVT is 5.1% of the placed cells (1,218 of 23,741), all from repair.
 
+We also ran sign-off's logic checks on the detailed placement
+(``-D layout=placed``). size, structure, equiv and rtl pass; rtl rests 410 of
+18,034 compare points (the multipliers' partial products) on random cycles.
+crossings passes the Gray pointers and the overrun flag and fails the FIFO
+words as qualified::
+
+    fail qualified/u_ingress.g_entry[*].word: g_mult[0].u_mult.a_i[0] takes
+    u_ingress.g_entry[*].word with no select, enable or clock gate that follows
+    from a listed synchroniser out of fe_clk
+
+The words are popped on ``fr_go``, which the top returns after counting
+``fr_new``, so their qualification passes through the level above, where the
+slice's netlist cannot show it. Gating the pop inside the slice with the
+announced count (``read_bin != announced_bin``, which the RTL already
+asserts) would make it visible. The entry stays as qualified until then.
+
 Not run yet: the clock tree, routing, extraction and the whole sign-off run,
 so hold at the fast corner, clock skew, IR drop and DRC are unchecked.
