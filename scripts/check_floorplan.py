@@ -223,24 +223,49 @@ def check(def_path, config_path, lef_paths, legalized):
             frontier = [item for item in following if item]
         return None, False
 
+    def source_flop(net):
+        """The flop that drives the net through buffers and inverters."""
+        for _ in range(8):
+            if net not in driver:
+                return None
+            component, _ = driver[net]
+            master = components[component]["master"]
+            if re.match(r"(SDF|DFF)", master):
+                return component
+            if not re.match(r"(BUF|INV|HB)", master):
+                return None
+            net = net_of.get((component, "A"))
+        return None
+
+    def clock_of(flop):
+        return clock_root(net_of.get((flop, "CLK")))
+
     for chain, clock in CHAIN_CLOCKS.items():
         net = port_net.get("scan_in[%d]" % chain)
         end = port_net.get("scan_out[%d]" % chain)
         length = 0
         foreign = 0
+        split = 0
         reached = False
+        first_stage = None
         while net is not None and length <= len(components):
             flop, reached = next_link(net)
+            if first_stage and source_flop(net_of.get((flop, "D"))) != first_stage:
+                split += 1
             if flop is None:
                 break
             length += 1
-            if clock_root(net_of.get((flop, "CLK"))) != clock:
+            if clock_of(flop) != clock:
                 foreign += 1
+            source = source_flop(net_of.get((flop, "D")))
+            first_stage = flop if source and clock_of(source) != clock_of(flop) else None
             net = net_of.get((flop, "QN"))
         if not reached or length == 0:
             failures.append("chain %d does not run from scan_in[%d] to scan_out[%d]" % (chain, chain, chain))
         elif foreign:
             failures.append("chain %d holds %d flops not clocked by %s" % (chain, foreign, clock))
+        elif split:
+            failures.append("chain %d leaves %d synchronizer first stages for another flop" % (chain, split))
         else:
             print("chain %d on %s: %d flops" % (chain, clock, length))
 

@@ -25,13 +25,15 @@ def dbu(value):
     return int(round(value * 1000))
 
 
-def slice_def(turned=None, pin_side=None, keep_out=True):
-    """Four SRAMs in two R0/MY pairs, one chain per clock of two flops each."""
+def slice_def(turned=None, pin_side=None, keep_out=True, split_synchronizer=False):
+    """Four SRAMs in two R0/MY pairs and one chain per clock. The core chain
+    holds a two-stage synchronizer from the front-end domain."""
     west = MARGIN + STRIP
     east = MARGIN + CORE_WIDTH - STRIP - 2 * SRAM_WIDTH
     banks = [("bank0", west, "N"), ("bank1", west + SRAM_WIDTH, "FN"),
              ("bank2", east, "N"), ("bank3", east + SRAM_WIDTH, "FN")]
-    flops = [("core_a", 60.0), ("core_b", 61.0), ("front_a", 62.0), ("front_b", 63.0)]
+    flops = [("core_a", 60.0), ("core_b", 61.0), ("front_a", 62.0), ("front_b", 63.0),
+             ("sync_1", 64.0), ("sync_2", 65.0)]
     die_x = 2 * MARGIN + CORE_WIDTH
     die_y = 2 * MARGIN + ROWS * ROW_HEIGHT
     lines = ["VERSION 5.8 ;", "DESIGN mpd_slice ;", "UNITS DISTANCE MICRONS 1000 ;",
@@ -77,14 +79,20 @@ def slice_def(turned=None, pin_side=None, keep_out=True):
                      "        + LAYER M6 ( -500 -144 ) ( 500 144 )\n      + FIXED ( %d 10000 ) N ;"
                      % (supply, supply, dbu(die_x / 2)))
     lines.append("END PINS")
-    nets = [("clk", "( PIN clk ) ( core_a CLK ) ( core_b CLK )"),
+    nets = [("clk", "( PIN clk ) ( core_a CLK ) ( core_b CLK ) ( sync_1 CLK ) ( sync_2 CLK )"),
             ("fe_clk", "( PIN fe_clk ) ( front_a CLK ) ( front_b CLK )"),
             ("scan_in[0]", "( PIN scan_in[0] ) ( core_a SI )"),
-            ("link_0", "( core_a QN ) ( core_b SI )"),
+            ("link_0", "( core_a QN ) ( sync_1 SI )"),
+            ("sync_middle", "( sync_1 QN ) ( sync_2 D ) ( sync_2 SI )"),
+            ("link_2", "( sync_2 QN ) ( core_b SI )"),
             ("scan_out[0]", "( PIN scan_out[0] ) ( core_b QN )"),
             ("scan_in[1]", "( PIN scan_in[1] ) ( front_a SI )"),
-            ("link_1", "( front_a QN ) ( front_b SI )"),
+            ("link_1", "( front_a QN ) ( front_b SI ) ( sync_1 D )"),
             ("scan_out[1]", "( PIN scan_out[1] ) ( front_b QN )")]
+    if split_synchronizer:
+        nets[4] = ("sync_middle", "( sync_1 QN ) ( sync_2 D ) ( core_b SI )")
+        nets[5] = ("link_2", "( core_b QN ) ( sync_2 SI )")
+        nets[6] = ("scan_out[0]", "( PIN scan_out[0] ) ( sync_2 QN )")
     lines.append("NETS %d ;" % len(nets))
     for name, terminals in nets:
         lines.append("    - %s %s + USE SIGNAL ;" % (name, terminals))
@@ -105,7 +113,7 @@ def run_check(tmp_path, text):
 def test_slice_as_drawn_passes(tmp_path):
     result = run_check(tmp_path, slice_def())
     assert result.returncode == 0, result.stdout
-    assert "chain 0 on clk: 2 flops" in result.stdout
+    assert "chain 0 on clk: 4 flops" in result.stdout
     assert "chain 1 on fe_clk: 2 flops" in result.stdout
 
 
@@ -121,6 +129,12 @@ def test_missing_keep_out_fails(tmp_path):
     assert "no placement blockage covers bank0" in result.stdout
 
 
+def test_split_synchronizer_fails(tmp_path):
+    result = run_check(tmp_path, slice_def(split_synchronizer=True))
+    assert result.returncode == 1
+    assert "chain 0 leaves 1 synchronizer first stages for another flop" in result.stdout
+
+
 def test_pin_on_wrong_edge_fails(tmp_path):
     result = run_check(tmp_path, slice_def(pin_side="fe_clk north"))
     assert result.returncode == 1
@@ -130,7 +144,7 @@ def test_pin_on_wrong_edge_fails(tmp_path):
 @pytest.mark.parametrize("broken", ["link_0", "link_1"])
 def test_broken_chain_fails(tmp_path, broken):
     text = "\n".join(line for line in slice_def().splitlines() if f"- {broken} " not in line) + "\n"
-    text = text.replace("NETS 8 ;", "NETS 7 ;")
+    text = text.replace("NETS 10 ;", "NETS 9 ;")
     result = run_check(tmp_path, text)
     assert result.returncode == 1
     assert "does not run from scan_in" in result.stdout
