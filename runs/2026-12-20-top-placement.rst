@@ -78,7 +78,7 @@ slices take 159,540 um2.
 Winner loop and near paths
 --------------------------
 
-The winner loop meets with 126 ps to spare (``winner`` to ``winner_hyp``,
+In the run on 8bf3250 the winner loop met with 126 ps to spare (``winner`` to ``winner_hyp``,
 19 levels, mostly an ``OA332x1`` compare chain). The endpoints within 60 ps
 of failing, grouped by ``triage.py``:
 
@@ -106,7 +106,7 @@ of failing, grouped by ``triage.py``:
      - 11
      - +44.4
 
-These need RTL work rather than flow settings, because the clock tree and
+These needed RTL work rather than flow settings, because the clock tree and
 routing will take more than the margin left:
 
 - ``u_detect.u_cordic``: each step shifts by the step count and adds 46 bits
@@ -121,6 +121,51 @@ routing will take more than the margin left:
   ``decide_declare`` runs a ripple carry chain of about 30 ``MAJ`` and
   ``OAI22`` cells in one cycle. It lies outside the winner loop, so its
   arithmetic can be computed a cycle earlier.
+
+Placed slice and shortened detection path
+-----------------------------------------
+
+Commit ad7bd7f then gave the combiner a stage for the west and east pairs
+of columns, took the 32-bit subtraction out of the sequencer's read stage and
+sped up the metric's magnitude. We wrote the slice views again from the
+slice's detailed placement (194.994 x 102.33 um), regenerated the floorplan
+numbers (die 838.998 x 246.780 um, channels of 11.934 and 11.610 um) and
+placed the top from commit 37b1321. Synthesis gives 18,242 cells, 6,387 of
+them registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS (ps)
+     - TNS (ps)
+     - winner loop (ps)
+     - hold (ps)
+     - SLVT
+   * - RTL of 8bf3250, slice at global placement
+     - -1.6
+     - -1.6
+     - +126.0
+     - +24.9
+     - 11.3%
+   * - RTL of 37b1321, slice at detailed placement
+     - +50.4
+     - 0
+     - +168.5
+     - +25.5
+     - 9.2%
+
+No endpoint fails. The nearest, within 120 ps, by unit::
+
+    from                           to                       ends   worst
+    u_replay                       u_replay                    9    50.4
+    u_detect.u_combiner.g_column[0] (inside)                   5    63.9
+    u_detect.u_combiner            u_detect.u_metric          41    71.3
+    u_detect.u_cordic              u_detect.u_cordic          52    72.8
+
+The replay's 32-bit ``next_index`` increment is the worst path now, and the
+CORDIC's step keeps 73 ps. Both may still need the restructuring above once
+the clock tree and routing take their share.
 
 Not checked
 -----------

@@ -3,22 +3,22 @@
 set ::floorplan_slices [dict create \
   u_slice0 {5.184 124.200} \
   u_slice4 {5.184 10.260} \
-  u_slice1 {211.680 124.200} \
-  u_slice5 {211.680 10.260} \
-  u_slice2 {418.176 124.200} \
-  u_slice6 {418.176 10.260} \
-  u_slice3 {624.672 124.200} \
-  u_slice7 {624.672 10.260} \
+  u_slice1 {212.112 124.200} \
+  u_slice5 {212.112 10.260} \
+  u_slice2 {419.040 124.200} \
+  u_slice6 {419.040 10.260} \
+  u_slice3 {625.968 124.200} \
+  u_slice7 {625.968 10.260} \
 ]
 
-set ::floorplan_channels {{200.070 10.260 211.680 226.530} {406.566 10.260 418.176 226.530} {613.062 10.260 624.672 226.530}}
-set ::floorplan_sequencer {403.797 226.530 433.797 245.700}
-set ::floorplan_combiners {{82.627 226.530 122.627 245.700} {289.123 226.530 329.123 245.700} {495.619 226.530 535.619 245.700} {702.115 226.530 742.115 245.700}}
-set ::floorplan_replay {819.558 1.080 836.514 245.700}
+set ::floorplan_channels {{200.178 10.260 212.112 226.530} {407.106 10.260 419.040 226.530} {614.034 10.260 625.968 226.530}}
+set ::floorplan_sequencer {404.499 226.530 434.499 245.700}
+set ::floorplan_combiners {{82.681 226.530 122.681 245.700} {289.609 226.530 329.609 245.700} {496.537 226.530 536.537 245.700} {703.465 226.530 743.465 245.700}}
+set ::floorplan_replay {820.962 1.080 837.918 245.700}
 
 set ::floorplan_north_row_ingress {98.395 138.395}
 set ::floorplan_south_row_ingress {0.000 30.260}
-set ::floorplan_indication {398.797 438.797}
+set ::floorplan_indication {399.499 439.499}
 
 set ::floorplan_strap_width 0.544
 set ::floorplan_strap_pitch 10.8
