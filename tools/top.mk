@@ -11,24 +11,23 @@ TOP_PLACE_SCRIPTS := flow/common/scan_stitch.tcl
 TOP_THREADS := 4
 
 # SLICE VIEWS
-# top-slice-views writes the slice's views from its placed database, one
-# session a corner, so each view keeps its own corner's delays. They are a
-# snapshot, because the slice's flow rebuilds its database in place. Until
-# they exist, the stand-in views from the slice's port list serve placement.
-TOP_SLICE_DB ?= $(BUILD)/mpd_slice/layout/results/asap7/mpd_slice/base/3_place.odb
+# The slice's views are written from its placed database, one session a
+# corner, so each view keeps its own corner's delays. They are written into a
+# new folder and moved into place whole. TOP_SLICE_VIEWS=abstract takes the
+# stand-in views from the slice's port list instead, for placement trials.
+TOP_SLICE_DB := $(BUILD)/mpd_slice/layout/results/asap7/mpd_slice/base/3_place.odb
 TOP_VIEWS := $(TOP_BUILD)/slice_views
 TOP_ABSTRACT := $(TOP_BUILD)/slice_abstract
-TOP_SLICE_LEF := $(if $(wildcard $(TOP_VIEWS)/mpd_slice.lef),$(TOP_VIEWS)/mpd_slice.lef,$(TOP_ABSTRACT)/mpd_slice.lef)
-TOP_SLICE_LIB := $(if $(wildcard $(TOP_VIEWS)/mpd_slice.lef),$(TOP_VIEWS)/mpd_slice_slow.lib,$(TOP_ABSTRACT)/mpd_slice.lib)
+TOP_SLICE_VIEWS ?= placed
+TOP_SLICE_LEF := $(if $(filter abstract,$(TOP_SLICE_VIEWS)),$(TOP_ABSTRACT)/mpd_slice.lef,$(TOP_VIEWS)/mpd_slice.lef)
+TOP_SLICE_LIB := $(if $(filter abstract,$(TOP_SLICE_VIEWS)),$(TOP_ABSTRACT)/mpd_slice.lib,$(TOP_VIEWS)/mpd_slice_slow.lib)
 export SLICE_LEF := $(abspath $(TOP_SLICE_LEF))
 export SLICE_LIB := $(abspath $(TOP_SLICE_LIB))
 
 $(TOP_ABSTRACT)/mpd_slice.lef: flow/mpd_top/slice_abstract.py rtl/mpd_slice.sv
 	$(PYTHON) flow/mpd_top/slice_abstract.py --out $(dir $@)
 
-.PHONY: top-slice-views
-top-slice-views:
-	test -f $(TOP_SLICE_DB)
+$(TOP_VIEWS)/mpd_slice.lef: $(BUILD)/mpd_slice/place.done flow/mpd_top/slice_views.tcl constraints/mpd_slice_func.sdc
 	rm -rf $(TOP_VIEWS).new && mkdir -p $(TOP_VIEWS).new
 	for view in slow:SS typical:TT fast:FF; do \
 	  VIEW_ROLE=$${view%:*} VIEW_CORNER=$${view#*:} SLICE_DB=$(TOP_SLICE_DB) SLICE_SDC=constraints/mpd_slice_func.sdc \
@@ -36,6 +35,9 @@ top-slice-views:
 	    > $(TOP_VIEWS).new/$${view%:*}.log 2>&1 || { tail -20 $(TOP_VIEWS).new/$${view%:*}.log; exit 1; }; \
 	done
 	rm -rf $(TOP_VIEWS) && mv $(TOP_VIEWS).new $(TOP_VIEWS)
+
+.PHONY: top-slice-views
+top-slice-views: $(TOP_SLICE_LEF)
 
 # FLOORPLAN NUMBERS
 # The committed floorplan files must match the slice outline in use.
