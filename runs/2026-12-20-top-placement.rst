@@ -6,7 +6,7 @@ repair, detailed placement and the repair after placement, with the eight
 slices as hardened macros. The slice views were written from the slice's
 global placement (194.886 x 102.33 um), one corner a session, so the slices'
 port timing is that of an unrouted slice under ideal clocks. Synthesis gives
-18,484 cells, 6,136 of them registers, and 3,085 um2 of cell area. The die is
+about 18,450 cells, 6,136 of them registers, and 3,085 um2 of cell area. The die is
 837.594 x 246.780 um, generated from the slice outline with channels of
 11.61 um.
 
@@ -18,8 +18,8 @@ Strip logic in the middle channel
 ---------------------------------
 
 The first run missed setup by 684 ps, and the worst paths wandered across
-the die. The credit FIFO's read select left the east margin for the strip
-above the fourth column and came back::
+the die. The credit FIFO's read select left the east margin for the middle
+channel and the strip at the west end of the fourth column, and came back::
 
     Startpoint: u_replay.u_fifo.read_ptr[0]$_DFFE_PP_
     Endpoint: u_replay.u_skid.out_data[143]$_DFF_P_
