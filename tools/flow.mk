@@ -22,6 +22,12 @@ define run_synthesis
 	grep -E 'FLOW-040|FLOW-042' $(2)/synth.log
 endef
 
+# Cells, registers and area of a synthesis run, on one line.
+# $(1) build folder
+define synthesis_summary
+grep -h -E '^(cells|registers|area) ' $(1)/synth_results.txt | paste -sd ' '
+endef
+
 # LAYOUT
 # The stock flow runs on the router's own executable. Each stage is called by
 # its do- target, since the stamps of the Makefile decide what to redo.
@@ -56,3 +62,22 @@ define run_equivalence
 	cd $$(realpath $(2)) && $(EQUIV_TOOL) --config job.yaml > check.log 2>&1; status=$$?; tail -5 check.log; exit $$status
 endef
 comma := ,
+
+# PLACEMENT GATE
+# Any warning while the constraints are read counts as an error.
+# $(1) results folder, $(2) stage, $(3) output prefix, $(4) SDC
+define run_placement_gate
+	RESULTS=$(1) STAGE=$(2) OUT=$(3) SDC=$(4) \
+	  $(call run_router_script,flow/common/ci_checks.tcl,$(3).gate.log)
+	awk '/^CONSTRAINTS BEGIN/ {on = 1; next} /^CONSTRAINTS END/ {on = 0} on && /WARNING|Warning|ERROR|Error/' \
+	  $(3).gate.log > $(3).sdc_warnings.txt
+	if [ -s $(3).sdc_warnings.txt ]; then cat $(3).sdc_warnings.txt; echo "constraint warnings count as errors"; exit 1; fi
+	grep 'Placement gate:' $(3).gate.log
+endef
+
+# TIMING REPORT
+# $(1) results folder, $(2) stage, $(3) report, $(4) SDC
+define run_timing_report
+	RESULTS=$(1) STAGE=$(2) SDC=$(4) $(call run_router_script,flow/common/timing.tcl,$(3))
+	grep -E '^worst slack|^tns' $(3)
+endef
