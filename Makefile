@@ -109,7 +109,7 @@ $(foreach pipes,$(SLICE_PIPES),$(eval $(SLICE_BUILD)/pipes_$(pipes)/synth.v: $(S
 
 .PHONY: slice-pipes
 slice-pipes: $(foreach pipes,$(SLICE_PIPES),$(SLICE_BUILD)/pipes_$(pipes)/synth.v)
-	@for pipes in $(SLICE_PIPES); do printf 'MUL_PIPES %s: ' $$pipes; grep -h 'FLOW-040' $(SLICE_BUILD)/pipes_$$pipes/synth.log; done
+	@$(foreach pipes,$(SLICE_PIPES),printf 'MUL_PIPES $(pipes): '; $(call synthesis_summary,$(SLICE_BUILD)/pipes_$(pipes));)
 
 # CONTINUOUS INTEGRATION
 # Each level's lock, design and bench checks, the project's tests, the slice
