@@ -9,6 +9,11 @@ all:
 include tools/flow.mk
 -include tools/top.mk
 
+# A macro that the tool include lacks would expand to nothing and skip its
+# step without a word, so a missing one stops make at once.
+TOOL_STEPS := run_synthesis synthesis_summary run_layout run_router_script run_equivalence run_placement_gate run_timing_report
+$(foreach step,$(TOOL_STEPS),$(if $(value $(step)),,$(error tools/flow.mk defines no $(step))))
+
 # CONTENT STAMPS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one
 # of them changes, so stages are redone on content, not on dates.
