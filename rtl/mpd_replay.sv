@@ -32,20 +32,19 @@ module mpd_replay
   localparam int BEAT_W = SLICES * SAMPLE_W;
   localparam int LENGTH_W = 12;
 
-  // A credit comes back in the cycle its beat leaves the FIFO. From the issue
-  // decision, the request is registered here and in the relay, the slice
-  // answers HR_LATENCY edges after it samples the request, and the answer is
-  // registered in the relay and written into the FIFO. One more cycle passes
-  // before that entry can leave, so one credit more than the round trip keeps
-  // the sample beats back to back.
+  // A request is registered here and in the relay, answered HR_LATENCY edges
+  // after the slice samples it, and registered again in the relay and the
+  // FIFO. One credit more than that round trip keeps sample beats back to back.
   localparam int ROUND_TRIP = 2 + HR_LATENCY + 2;
   localparam int CREDITS = ROUND_TRIP + 1;
   localparam int CREDIT_W = $clog2(CREDITS + 1);
   localparam int DRAIN_W = $clog2(ROUND_TRIP + 1);
 
-  // The sample after the newest popped one is counted, so a sample is older
-  // than OVERWRITE_AGE when the difference exceeds OVERWRITE_AGE + 1.
-  localparam logic [31:0] AGE_LIMIT = 32'(OVERWRITE_AGE + 1);
+  // The oldest sample not yet requested is peak + 1 - requests_left, and
+  // sample_count is one past the newest popped sample, so that sample is
+  // older than OVERWRITE_AGE when (sample_count - peak) + requests_left
+  // exceeds OVERWRITE_AGE + 2.
+  localparam logic [32:0] AGE_LIMIT = 33'(OVERWRITE_AGE + 2);
 
   function automatic logic [LENGTH_W-1:0] symbol_length(input logic [2:0] hypothesis);
     symbol_length = '0;
@@ -68,22 +67,22 @@ module mpd_replay
   end
 
   // REPLAY STATE
-  logic                busy;
-  logic                phase_ready;
-  logic                header_sent;
-  logic                abort_pending;
-  logic                abort_sent;
-  logic [DRAIN_W-1:0]  drain;
-  logic [2:0]          hyp;
-  logic [9:0]          timing;
-  logic [31:0]         peak;
-  logic [15:0]         phase_value;
-  logic [LENGTH_W-1:0] length;
-  logic [31:0]         next_index;
-  logic [LENGTH_W-1:0] requests_left;
-  logic [LENGTH_W-1:0] beats_sent;
-  logic [CREDIT_W-1:0] credits_used;
-  logic                stale;
+  logic                   busy;
+  logic                   phase_ready;
+  logic                   header_sent;
+  logic                   abort_pending;
+  logic                   abort_sent;
+  logic [DRAIN_W-1:0]     drain;
+  logic [2:0]             hyp;
+  logic [9:0]             timing;
+  logic [31:0]            peak;
+  logic [15:0]            phase_value;
+  logic [LENGTH_W-1:0]    length;
+  logic [HIST_ADDR_W-1:0] next_address;
+  logic [LENGTH_W-1:0]    requests_left;
+  logic [LENGTH_W-1:0]    beats_sent;
+  logic [CREDIT_W-1:0]    credits_used;
+  logic                   stale;
 
   // BEAT SELECTION
   logic                push_ready;
@@ -127,7 +126,7 @@ module mpd_replay
       peak <= '0;
       phase_value <= '0;
       length <= '0;
-      next_index <= '0;
+      next_address <= '0;
       requests_left <= '0;
       beats_sent <= '0;
     end else if (accept) begin
@@ -140,7 +139,7 @@ module mpd_replay
       timing <= conf_timing;
       peak <= conf_peak;
       length <= symbol_length(conf_hyp);
-      next_index <= conf_peak - 32'(symbol_length(conf_hyp)) + 1'b1;
+      next_address <= conf_peak[HIST_ADDR_W-1:0] - HIST_ADDR_W'(symbol_length(conf_hyp)) + 1'b1;
       requests_left <= symbol_length(conf_hyp);
       beats_sent <= '0;
     end else begin
@@ -152,7 +151,7 @@ module mpd_replay
         header_sent <= 1'b1;
       end
       if (issue) begin
-        next_index <= next_index + 1'b1;
+        next_address <= next_address + 1'b1;
         requests_left <= requests_left - 1'b1;
       end
       if (send_sample) begin
@@ -176,13 +175,23 @@ module mpd_replay
   end
 
   // OVERWRITE CHECK
-  // The sticky abort needs only the oldest sample not yet requested, and the
-  // 32-bit counts keep the difference exact however long rp_ready stays low.
+  // The 32-bit counts keep the difference exact however long rp_ready stays
+  // low. The check takes two registered steps, and checking keeps it off
+  // until both hold values of this replay.
+  logic [31:0] since_peak;
+  logic        checking;
+
+  always_ff @(posedge clk) begin
+    since_peak <= sample_count - peak;
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
+      checking <= 1'b0;
       stale <= 1'b0;
     end else begin
-      stale <= busy && !abort_pending && (requests_left != '0) && ((sample_count - next_index) > AGE_LIMIT);
+      checking <= busy;
+      stale <= busy && checking && !abort_pending && (requests_left != '0) && (({1'b0, since_peak} + 33'(requests_left)) > AGE_LIMIT);
     end
   end
 
@@ -209,7 +218,7 @@ module mpd_replay
       request_address <= '0;
     end else begin
       request <= issue;
-      request_address <= next_index[HIST_ADDR_W-1:0];
+      request_address <= next_address;
     end
   end
 

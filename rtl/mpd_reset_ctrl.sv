@@ -12,11 +12,9 @@ module mpd_reset_ctrl
   output logic [SLICES-1:0] slice_fe_rst_n
 );
 
-  // The request to the front-end side must stay high long enough to be seen
-  // there and acknowledged, so that an acknowledge left over from an earlier
-  // request can never release the core side. Three front-end periods through
-  // the synchronizer, the distribution and acknowledge registers and the way
-  // back take at most 28 core cycles.
+  // Hold the front-end side for at least 32 core cycles, so that an
+  // acknowledge left from an earlier request can never release it. A fresh
+  // acknowledge takes at most 28 cycles to come back.
   localparam int HOLD_CYCLES = 32;
   localparam int HOLD_W = $clog2(HOLD_CYCLES);
 
