@@ -125,6 +125,18 @@ Checks
   on ``clk`` and chain 1 281 on ``fe_clk``.
 - SLVT is 5.1% of the placed cells (1,218 of 23,741), all from repair.
 
+Each gate was seen to fail once on a bad input: check_setup on the stand-in
+netlist used for bring-up, whose false path from the scan inputs left two
+``SI`` pins unconstrained; the constraint reading on an SDC copy with a port
+that does not exist (``STA-0366 port 'no_such_port' not found``); the macro
+check on a copy of the database with bank 1 moved onto bank 0; the supply
+check on a globally placed database checked as if legalized (``PSM-0069``);
+the equivalence check on the stand-in, which ended with no answer (exit 2);
+and the floorplan check on the placed DEF with bank 1 turned to R0.
+
+In shift mode the placed slice has +501 ps of setup, where the crossing
+bound is the tightest, and +16.8 ps of hold, under ideal clocks.
+
 We also ran sign-off's logic checks on the detailed placement
 (``-D layout=placed``). size, structure, equiv and rtl pass; rtl rests 410 of
 18,034 compare points (the multipliers' partial products) on random cycles.
