@@ -1,7 +1,8 @@
 # PIN SIDES
-# The ingress and its clock enter on the south edge between the SRAM pairs,
-# where the top runs the antenna streams. Every other port faces the top's
-# strip on the north edge, with the core clock in the middle.
+# The ingress and fe_clk enter on the south edge between the SRAM pairs, from
+# the channel where the top runs each row's antenna streams. The resets come
+# from the top's reset controller and every other port goes to the top's
+# strip, so they sit on the north edge, with the core clock in its middle.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
