@@ -61,7 +61,7 @@ module mpd_replay_queue
 
   // ASSERTIONS
   queue_no_underflow : assert property (
-    @(posedge clk) disable iff (!core_rst_n)
+    @(posedge clk) disable iff (core_rst_n !== 1'b1)
     pop |-> not_empty
   );
 

@@ -98,8 +98,13 @@ module mpd_reset_ctrl
   // One register to every slice and one to the top's own ingest logic, so all
   // of them enter and leave reset on the same edge.
   always_ff @(posedge clk) begin
-    slice_rst_n <= {SLICES{run}};
-    ingest_rst_n <= run;
+    if (!core_rst_n) begin
+      slice_rst_n <= '0;
+      ingest_rst_n <= 1'b0;
+    end else begin
+      slice_rst_n <= {SLICES{run}};
+      ingest_rst_n <= run;
+    end
   end
 
   // FRONT-END DISTRIBUTION
