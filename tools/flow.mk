@@ -1,6 +1,4 @@
-# Tool invocations of the slice flow. The Makefile includes this file and
-# keeps the stages, stamps and targets.
-
+# PROGRAMS
 SYNTH_TOOL := gatesyn
 PNR_TOOL := /usr/local/bin/laypnr
 EQUIV_TOOL := eqcheck
