@@ -1,5 +1,3 @@
-"""The floorplan check on a small slice-like DEF: it passes as drawn and fails on each fault."""
-
 import pathlib
 import subprocess
 import sys
