@@ -21,9 +21,9 @@ FIRST_LINE = RESET_LINES + mpd.ACCEPT_EDGE - 1
 MAX_LINES = 16384
 MAX_STALLS = 4
 
-# Reads into a full reply queue: the queue's four entries always answer, and
-# at most two more can wait in the two-entry output stage of the east port.
-GROUP_MAXIMUM = mpd.REPLY_QUEUE + 2
+# Reads into a full reply queue while a sample beat waits on the port: only
+# the queue's four entries can hold a reply, so exactly four answer.
+GROUP_MAXIMUM = mpd.REPLY_QUEUE
 
 KIND_INDICATION = 1
 KIND_REPLAY = 2
@@ -122,6 +122,28 @@ class Builder:
         values *= level / np.sqrt(2)
         self.signal[line:line + length] = values
         self.signal[line + copy_lag:line + copy_lag + length] = values
+
+    def qpsk(self, start, stop, level, anchor=None, lag=512, window=128):
+        """Constant-envelope QPSK on every antenna, with a cyclic prefix of
+        window samples per symbol when anchor names a symbol's last line."""
+        values = (self.rng.choice([-1, 1], (stop - start, ANTENNAS))
+                  + 1j * self.rng.choice([-1, 1], (stop - start, ANTENNAS))) * level
+        if anchor is not None:
+            symbol = lag + window
+            end = anchor - ((anchor - start) // symbol + 1) * symbol
+            while end - symbol + 1 < stop:
+                for k in range(end - symbol + 1, end - lag + 1):
+                    if start <= k < stop and start <= k + lag < stop:
+                        values[k + lag - start] = values[k - start]
+                end += symbol
+        self.signal[start:stop] = values
+
+    def rotated_burst(self, line, length, copy_lag, level, angle):
+        """A Gaussian burst and its copy rotated by angle."""
+        shape = (length, ANTENNAS)
+        values = (self.rng.normal(size=shape) + 1j * self.rng.normal(size=shape)) * level
+        self.signal[line:line + length] = values
+        self.signal[line + copy_lag:line + copy_lag + length] = values * np.exp(1j * angle)
 
     def silence(self, start, stop):
         self.signal[start:stop] = 0
@@ -250,7 +272,7 @@ def case_noise():
 
 
 def case_ties():
-    b = Builder("ties", 105, 6800)
+    b = Builder("ties", 105, 12900)
     b.silence(FIRST_LINE, b.lines)
     b.setup(FIRST_LINE, 0x000100, 0)
     # legacy tie: a 48-sample burst fits both legacy windows, so h0 and h1
@@ -269,7 +291,44 @@ def case_ties():
     centre = peak + 2048 + 128
     second = centre - 9 - 2048 - 63
     b.burst(second, 64, 2048)
-    return b, {"indications": 2, "hyps": {0, 2}}
+    # a full-scale h1 signal saturates the metric for tens of frames, so the
+    # first saturated frame must be the peak
+    b.write(6800, mpd.REG_THRESHOLD, 0x7FFF00)
+    b.qpsk(6900, 8400, 20000, anchor=7560)
+    # the same level without structure at the full weight saturates negative
+    b.write(8400, mpd.REG_RHO, 255)
+    b.write(8401, mpd.REG_THRESHOLD, 0x000001)
+    b.qpsk(8500, 9500, 20000)
+    exact_threshold(b, 9600, just_above=True)
+    exact_threshold(b, 11000, just_above=False)
+    return b, {"indications": 4, "hyps": {0, 1, 2}}
+
+
+def exact_threshold(b, start, just_above):
+    """A weak h0 burst whose peak metric is exactly one above the threshold,
+    or equal to it, then a stronger one a symbol later. Only the first case
+    confirms, so any change of one LSB in the metric shows."""
+    rho = 100
+    b.write(start, mpd.REG_RHO, rho)
+    first = start + 600
+    second = first + 576
+    low = first - 600
+    wanted = 0 if just_above else 255
+    for _ in range(5000):
+        b.silence(first, second + 512 + 64)
+        b.rotated_burst(first, 64, 512, 64, 0.7)
+        local = b.signal[low:second + 600]
+        i = np.clip(np.round(local.real), -32768, 32767).astype(np.int64)
+        q = np.clip(np.round(local.imag), -32768, 32767).astype(np.int64)
+        metrics = mpd.metric(*mpd.combine(*mpd.window_sums(i, q)), rho)
+        value = int(metrics[0, first + 512 + 63 - low])
+        if value % 256 == wanted:
+            break
+    else:
+        raise ValueError(f"{b.name}: no burst hits the threshold exactly")
+    b.rotated_burst(second, 64, 512, 90, -2.2)
+    threshold = (value - 1) >> 8 if just_above else value >> 8
+    b.write(start + 1, mpd.REG_THRESHOLD, threshold)
 
 
 def case_restart():

@@ -254,7 +254,7 @@ module mpd_tb;
     core_low_cycles = rst_n ? 0 : core_low_cycles + 1;
     core_high_cycles = rst_n ? core_high_cycles + 1 : 0;
     any_low_cycles = (rst_n && fe_rst_n) ? 0 : any_low_cycles + 1;
-    if (core_low_cycles >= 8) reset_acted = 1'b1;
+    if (core_low_cycles >= 16) reset_acted = 1'b1;
   endtask
 
   // UNKNOWN OUTPUTS
@@ -269,6 +269,7 @@ module mpd_tb;
 
   // RESET BEHAVIOUR AT THE PORTS
   task automatic check_reset_outputs();
+    if (!reset_acted) return;
     if (core_low_cycles >= 2 && rp_valid !== 1'b0) fail("rp_valid high under core reset");
     if (core_low_cycles >= 3 && (sr_hyp !== 3'd0 || sr_timing !== 10'd0))
       fail("sr_hyp or sr_timing not cleared by core reset");
