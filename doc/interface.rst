@@ -394,6 +394,12 @@ A restart happens in every frame in which ``CTRL.enable`` of that frame is
 0 or ``sr_cca_hold`` is high, after every ingest restart, and whenever a
 confirmation window closes.
 
+In a frame with ``CTRL.enable`` 0 or ``sr_cca_hold`` high, no slot does
+anything and the frame ends with the state cleared. The sequencer takes
+``sr_cca_hold`` from the register beside its pin at the 11th core edge after
+the slices sample the frame's ``fr_go``. A level that stands at the pin from
+the 9th to the 11th edge is therefore seen by that frame.
+
 **Search.** In the slot of hypothesis h of frame n, with metric m:
 
 - If h is not armed, it becomes armed when ``m < T``. Nothing else happens.
@@ -418,7 +424,8 @@ The sequencer enters confirmation for hypothesis ``c = wh``, with centre
 ``z - L/4 <= n <= z + L/4`` the peak is updated when ``m > peak(c)``. In the
 slot of frame ``n = z + L/4`` (the completing sample) the window closes.
 The candidate is confirmed when ``peak(c).value > T`` and
-``z - L/4 < peak(c).sample < z + L/4``. A restart follows in either case.
+``z - L/4 < peak(c).sample < z + L/4``. A restart follows in either case, at once, so the
+later slots of the same frame search again and can arm.
 
 **Indication.** A confirmation raises ``sr_detect`` for one cycle with
 ``sr_hyp = c`` and ``sr_timing = z + L/4 - peak(c).sample``, and starts a
@@ -427,6 +434,8 @@ replayed, and sets ``STATUS.missed``. ``sr_hyp`` and ``sr_timing`` hold
 their values until the next indication and reset to zero with ``rst_n``.
 ``sr_detect`` rises at most 30 core cycles after the cycle in which the
 completing sample leaves the ingress synchronizer of the last slice.
+Because a confirming peak lies strictly inside its window, ``sr_timing`` is
+always below 256.
 
 **Frequency offset.** The phase of ``(G_i, G_q)`` of hypothesis c at the
 confirmed peak is computed by a 16-step CORDIC in vectoring mode, on 46-bit
@@ -476,6 +485,12 @@ reset, which clears ``rp_valid`` at once. With ``rp_ready`` held high and no
 reply waiting, a replay's sample beats leave on consecutive cycles, so the
 2,560 samples of h4 take 2,560 cycles from the first to the last.
 
+An abort clears the samples that were read and not yet sent. Its count is
+the number of sample beats that had entered the output stage, and when the
+header had not left yet the abort beat goes alone with a count of zero. A
+stall that begins after the last sample has been read ends the replay
+normally, since no sample is left to lose.
+
 A reply waiting in the reply queue goes before the next header or sample
 beat. The order of reply beats among themselves is the order of the reads.
 Sample beats keep their order. The bench may not assume more.
@@ -494,7 +509,7 @@ A packet is one 32-bit word: ``[31:30]`` operation (1 write, 2 read, 0 and 3
 ignored), ``[29:24]`` register address, ``[23:0]`` data. A write carried at
 sample position n applies from sample n+1 on, at every stage of the
 pipeline. A read puts one reply beat into the reply queue of four entries.
-A read that finds the queue full is dropped, counted in ``DROPS`` and sets
+The queue counts as full before a pop in the same cycle. A read that finds the queue full is dropped, counted in ``DROPS`` and sets
 ``STATUS.reply_drop``. Reads of an unlisted address return zero, and writes
 to it or to a read-only register do nothing.
 
@@ -547,7 +562,10 @@ to it or to a read-only register do nothing.
      - 0
      - [23:0] indications since reset, wrapping
 
-A write to ``STATUS`` clears the bits that are 1 in its data. A core reset
+A write to ``STATUS`` clears the bits that are 1 in its data. A bit that
+is set and cleared in the same cycle stays set. ``STATUS.overrun`` is set
+when a slice's ``st_overrun`` rises, so a clear sticks until the next
+overrun. A core reset
 (``rst_n``) returns every register to its reset value, so after it the
 detector is disabled and the threshold is at its maximum.
 

@@ -27,7 +27,6 @@ module mpd_detect
   output logic [15:0]                  phase
 );
 
-  localparam int ROUNDED_W = TOTAL_W - 2;
 
   // Counted in edges after the slices sample fr_go, h0 reaches the combiner's
   // output register at 10 and the metric register at 12. The sequencer reads

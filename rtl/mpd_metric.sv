@@ -1,9 +1,7 @@
 // Forms the timing metric 2|G| - rho*S of one hypothesis in two stages.
 module mpd_metric
   import mpd_pkg::*;
-#(
-  localparam int ROUNDED_W = TOTAL_W - 2
-) (
+(
   input  logic                      clk,
   input  logic [7:0]                rho,
   input  logic [TOTAL_W-1:0]        total_corr_i,

@@ -10,6 +10,7 @@ package mpd_pkg;
   localparam int SAMPLE_W = 32;
   localparam int SUM_W = 40;
   localparam int TOTAL_W = 43;
+  localparam int ROUNDED_W = TOTAL_W - 2;
   localparam int METRIC_W = 32;
   localparam int HIST_ADDR_W = 12;
   localparam int CFG_W = 32;

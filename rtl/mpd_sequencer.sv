@@ -1,9 +1,7 @@
 // Finds the metric's peaks, confirms them one symbol later and raises the indication.
 module mpd_sequencer
   import mpd_pkg::*;
-#(
-  localparam int ROUNDED_W = TOTAL_W - 2
-) (
+(
   input  logic                        clk,
   input  logic                        rst_n,            // search reset, low on an ingest or core reset
   input  logic                        scan_en,
