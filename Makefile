@@ -35,8 +35,8 @@ SLICE_CONFIG := flow/mpd_slice/config.mk
 SLICE_FLOORPLAN_SCRIPTS := $(SLICE_CONFIG) flow/mpd_slice/outline.tcl flow/mpd_slice/macros.tcl flow/mpd_slice/pdn.tcl flow/common/scan_swap.tcl
 SLICE_PLACE_SCRIPTS := $(SLICE_CONFIG) flow/mpd_slice/pins.tcl flow/common/scan_stitch.tcl
 
-$(eval $(call content_stamp,$(SLICE_BUILD)/synth.inputs,$(SLICE_SOURCES) tools/synth.tcl $(SLICE_SDC)))
-$(eval $(call content_stamp,$(SLICE_BUILD)/floorplan.inputs,$(SLICE_BUILD)/synth.v $(SLICE_SDC) $(SLICE_FLOORPLAN_SCRIPTS)))
+$(eval $(call content_stamp,$(SLICE_BUILD)/synth.inputs,$(SLICE_SOURCES) tools/synth.tcl tools/flow.mk $(SLICE_SDC)))
+$(eval $(call content_stamp,$(SLICE_BUILD)/floorplan.inputs,$(SLICE_BUILD)/synth.v $(SLICE_SDC) tools/flow.mk $(SLICE_FLOORPLAN_SCRIPTS)))
 $(eval $(call content_stamp,$(SLICE_BUILD)/gp.inputs,$(SLICE_BUILD)/floorplan.inputs $(SLICE_PLACE_SCRIPTS)))
 $(eval $(call content_stamp,$(SLICE_BUILD)/place.inputs,$(SLICE_BUILD)/gp.inputs))
 
