@@ -45,9 +45,9 @@ still gives every row its taps and leaves room for the outer banks' input
 drivers and hold buffers.
 
 With the narrower strips ``place_macro`` moved the first bank 20 nm onto its
-pin track, and the mirrored bank then overlapped it (``MPL-0041``). The
-script now starts each mirrored bank one site past the edge where its
-partner actually ends.
+pin track, and the mirrored bank then overlapped it, which stopped the macro
+placement step. The script now starts each mirrored bank one site past the
+edge where its partner actually ends.
 
 Keep-outs
 ---------
@@ -125,14 +125,18 @@ Checks
   on ``clk`` and chain 1 281 on ``fe_clk``.
 - SLVT is 5.1% of the placed cells (1,218 of 23,741), all from repair.
 
-Each gate was seen to fail once on a bad input: check_setup on the stand-in
-netlist used for bring-up, whose false path from the scan inputs left two
-``SI`` pins unconstrained; the constraint reading on an SDC copy with a port
-that does not exist (``STA-0366 port 'no_such_port' not found``); the macro
-check on a copy of the database with bank 1 moved onto bank 0; the supply
-check on a globally placed database checked as if legalized (``PSM-0069``);
-the equivalence check on the stand-in, which ended with no answer (exit 2);
-and the floorplan check on the placed DEF with bank 1 turned to R0.
+Each gate was seen to fail once on a bad input:
+
+- check_setup on an earlier version of the constraints, whose false path
+  from the scan inputs left the first flop of each chain unconstrained;
+- the constraint reading on an SDC copy that names a port that does not
+  exist;
+- the macro check on a copy of the database with bank 1 moved onto bank 0;
+- the supply check on a globally placed database checked as if legalized,
+  where the cells are cut off from the rails;
+- the equivalence check on a bring-up netlist, which ended with no answer
+  (exit 2);
+- the floorplan check on the placed DEF with bank 1 turned to R0.
 
 In shift mode the placed slice has +501 ps of setup, where the crossing
 bound is the tightest, and +16.8 ps of hold, under ideal clocks.
