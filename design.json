@@ -54,7 +54,30 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "mpd_tb",
+    "files": [
+      "tb/mpd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=legacy",
+      "+test=he",
+      "+test=noise",
+      "+test=ties",
+      "+test=weaker",
+      "+test=restart",
+      "+test=reset_core",
+      "+test=reset_fe",
+      "+test=stall",
+      "+test=config",
+      "+test=cca_hold"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/mpd_model.py",
   "macros": [
