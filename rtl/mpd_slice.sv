@@ -176,6 +176,15 @@ module mpd_slice
     return 3'(lane_base) + offset;
   endfunction
 
+  // RESET REGISTER
+  // The top's reset reaches several hundred flops here, so it is registered
+  // at the edge like every other slice port and fans out from inside.
+  logic core_rst_n;
+
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_n;
+  end
+
   // FRAME CONTROL
   logic [PHASES-1:0]      phase;          // bit k is high in cycle E + k
   logic                   pop;
@@ -185,7 +194,7 @@ module mpd_slice
   assign pop = phase[0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       phase <= '0;
       position <= '1;
       fill <= '0;
@@ -203,11 +212,12 @@ module mpd_slice
   // INGRESS
   logic [SAMPLE_W-1:0] head_data;
   logic                head_tag;
+  logic                head_ready;
   logic [SAMPLE_W-1:0] head_sample;
 
   mpd_slice_ingress u_ingress (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (core_rst_n),
     .fe_clk     (fe_clk),
     .fe_rst_n   (fe_rst_n),
     .scan_en    (scan_en),
@@ -217,6 +227,7 @@ module mpd_slice
     .pop        (pop),
     .head_data  (head_data),
     .head_tag   (head_tag),
+    .head_ready (head_ready),
     .fr_new     (fr_new),
     .st_overrun (st_overrun)
   );
@@ -231,7 +242,7 @@ module mpd_slice
 
   mpd_clock_gate u_sample_gate (
     .clk         (clk),
-    .enable      (pop),
+    .enable      (pop && head_ready),
     .test_enable (scan_en),
     .gclk        (sample_clk)
   );
@@ -247,7 +258,7 @@ module mpd_slice
   logic cfg_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       cfg_valid <= 1'b0;
     end else begin
       cfg_valid <= phase[1] && sample_tag;
@@ -256,13 +267,13 @@ module mpd_slice
 
   mpd_clock_gate u_cfg_gate (
     .clk         (clk),
-    .enable      ((phase[1] && sample_tag) || !rst_n),
+    .enable      ((phase[1] && sample_tag) || !core_rst_n),
     .test_enable (scan_en),
     .gclk        (cfg_clk)
   );
 
   always_ff @(posedge cfg_clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       cfg_word <= '0;
     end else begin
       cfg_word <= sample_data;
@@ -285,7 +296,7 @@ module mpd_slice
     .STREAM_USED  (streams_used())
   ) u_history (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (core_rst_n),
     .scan_en              (scan_en),
     .pop                  (pop),
     .position             (position),
@@ -304,7 +315,7 @@ module mpd_slice
   // REPLAY READ PATH
   mpd_slice_replay u_replay (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .hr_req      (hr_req),
     .hr_addr     (hr_addr),
@@ -344,7 +355,7 @@ module mpd_slice
           assign live = fill >= HIST_ADDR_W'(DELAY + (CYCLE == 1 ? 0 : 1));
           assign slot_operand[pipe][slot][operand] = live ? stream_window[STREAM][index * SAMPLE_W +: SAMPLE_W] : '0;
 
-          a_stream_ready: assert property (@(posedge clk) disable iff (!rst_n)
+          a_stream_ready: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
             !(phase[slot] && live) || (index[2] ? stream_next_valid[STREAM] : stream_current_valid[STREAM]));
         end
       end
@@ -377,7 +388,7 @@ module mpd_slice
   for (genvar pipe = 0; pipe < MUL_PIPES; pipe++) begin : g_mult
     mpd_slice_mult u_mult (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (core_rst_n),
       .scan_en   (scan_en),
       .load      (pipe_load[pipe]),
       .a_next    (pipe_a[pipe]),
@@ -430,7 +441,7 @@ module mpd_slice
     .ACTIVE (hyps_active())
   ) u_sums (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (core_rst_n),
     .scan_en    (scan_en),
     .update     (update),
     .enter_i    (enter_i),
@@ -453,6 +464,6 @@ module mpd_slice
   assign scan_out = '0;
 
   // CHECKS
-  a_frame_spacing: assert property (@(posedge clk) disable iff (!rst_n) !(pop && |phase[FRAME_CYCLES-1:1]));
+  a_frame_spacing: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) !(pop && |phase[FRAME_CYCLES-1:1]));
 
 endmodule

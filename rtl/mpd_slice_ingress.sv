@@ -13,6 +13,7 @@ module mpd_slice_ingress
   input  logic                pop,
   output logic [SAMPLE_W-1:0] head_data,
   output logic                head_tag,
+  output logic                head_ready,     // the head entry has been announced
   output logic                fr_new,
   output logic                st_overrun
 );
@@ -120,7 +121,7 @@ module mpd_slice_ingress
       if (announce) begin
         announced_bin <= announced_bin + 1'b1;
       end
-      if (pop) begin
+      if (pop && head_ready) begin
         read_bin <= read_bin_next;
         read_gray <= read_bin_next ^ (read_bin_next >> 1);
       end
@@ -130,9 +131,12 @@ module mpd_slice_ingress
     end
   end
 
+  // The head is taken only once announced, so the FIFO words are read under
+  // the synchronized write pointer and never ahead of it.
+  assign head_ready = read_bin != announced_bin;
   assign {head_tag, head_data} = memory[read_bin[INDEX_W-1:0]];
 
   // CHECKS
-  a_pop_announced: assert property (@(posedge clk) disable iff (!rst_n) !pop || read_bin != announced_bin);
+  a_pop_announced: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pop || read_bin != announced_bin);
 
 endmodule
