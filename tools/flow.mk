@@ -74,8 +74,8 @@ define run_placement_gate
 endef
 
 # TIMING REPORT
-# $(1) results folder, $(2) stage, $(3) report, $(4) SDC
+# $(1) results folder, $(2) stage, $(3) report, $(4) SDC, $(5) corner (SS if empty)
 define run_timing_report
-	RESULTS=$(1) STAGE=$(2) SDC=$(4) $(call run_router_script,flow/common/timing.tcl,$(3))
+	RESULTS=$(1) STAGE=$(2) SDC=$(4) TIMING_CORNER=$(or $(5),SS) $(call run_router_script,flow/common/timing.tcl,$(3))
 	grep -E '^worst slack|^tns' $(3)
 endef
