@@ -42,6 +42,10 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
 
+# LATER STAGES
+# Kept in files of their own, so that a change there redoes only its stages.
+include $(SLICE_FLOW)/clock.mk
+
 # RUN
 export NUM_CORES = 6
 export SKIP_REPORT_METRICS = 1
