@@ -167,6 +167,50 @@ The replay's 32-bit ``next_index`` increment is the worst path now, and the
 CORDIC's step keeps 73 ps. Both may still need the restructuring above once
 the clock tree and routing take their share.
 
+Combiner pairs and the new RTL
+------------------------------
+
+Commit a748c94 brought the replay's shortened index, the combiner's west
+and east pair adders and the slice's reset register. Synthesis now gives
+18,170 cells, 6,400 of them registers. We gave each pair adder a region of
+40 um in the strip above the channel between its two columns (columns 0 and
+1, 2 and 3). Synthesis names only the pair registers, so the region script
+collects their gates as the registers' fan-in within the combiner, which
+gives 579 and 575 members.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS (ps)
+     - TNS (ps)
+     - winner loop (ps)
+     - hold (ps)
+     - SLVT
+   * - RTL of 37b1321
+     - +50.4
+     - 0
+     - +168.5
+     - +25.5
+     - 9.2%
+   * - RTL of a748c94, pair regions
+     - +33.9
+     - 0
+     - +167.2
+     - +27.6
+     - 8.4%
+
+The worst path is now the second level, from a west pair register to the
+total (``west_corr_i[2]`` to ``total_corr_i[31]``). Its wire from the pair
+region to the strip's centre takes about 270 ps in six buffers, and its
+adder is a ripple of eight full adders. The nearest ends, within 60 ps::
+
+    from                           to                       ends   worst
+    u_detect.u_combiner            u_detect.u_combiner         7    33.9
+    u_detect.u_cordic              u_detect.u_cordic           9    38.4
+    u_detect.u_combiner.g_column[1] u_detect.u_combiner        1    46.9
+    u_replay                       u_replay                    2    51.4
+
 Not checked
 -----------
 

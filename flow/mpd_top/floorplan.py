@@ -17,6 +17,7 @@ CORE_INSET = 1.08  # four rows, twenty sites
 # REGIONS, um
 SEQUENCER = (30.0, 20.0)
 COMBINER_WIDTH = 40.0  # each column's first level, centred above its slices
+PAIR_WIDTH = 40.0  # the west and east pair adders, above the channel between their columns
 PIN_WINDOW = 40.0
 
 # GRID STEPS, um
@@ -74,6 +75,10 @@ def plan(width, height):
                  for x in columns]
     replay = (round(east_of_slices, 3), core[1], core[2], core[3])
     channels = [(round(x + width, 3), south, round(x + column_pitch, 3), strip_bottom) for x in columns[:-1]]
+    pairs = []
+    for channel in (channels[0], channels[2]):
+        centre = (channel[0] + channel[2]) / 2
+        pairs.append((round(centre - PAIR_WIDTH / 2, 3), strip_bottom, round(centre + PAIR_WIDTH / 2, 3), core[3]))
 
     middle_channel = round(south + height + (north_row - south - height) / 2, 3)
     windows = {
@@ -87,6 +92,7 @@ def plan(width, height):
         "slices": slices,
         "sequencer": sequencer,
         "combiners": combiners,
+        "pairs": pairs,
         "replay": replay,
         "channels": channels,
         "windows": windows,
@@ -141,6 +147,7 @@ def write_tcl(layout, path):
     lines.append(f"set ::floorplan_channels {{{' '.join(box(channel) for channel in layout['channels'])}}}")
     lines.append(f"set ::floorplan_sequencer {box(layout['sequencer'])}")
     lines.append(f"set ::floorplan_combiners {{{' '.join(box(region) for region in layout['combiners'])}}}")
+    lines.append(f"set ::floorplan_pairs {{{' '.join(box(region) for region in layout['pairs'])}}}")
     lines.append(f"set ::floorplan_replay {box(layout['replay'])}")
     lines.append("")
     for name, (low, high) in layout["windows"].items():
