@@ -35,12 +35,14 @@ SLICE_CONFIG := flow/mpd_slice/config.mk
 SLICE_FLOORPLAN_SCRIPTS := $(SLICE_CONFIG) flow/mpd_slice/outline.tcl flow/mpd_slice/macros.tcl flow/mpd_slice/pdn.tcl flow/common/scan_swap.tcl
 SLICE_PLACE_SCRIPTS := $(SLICE_CONFIG) flow/mpd_slice/pins.tcl flow/common/scan_stitch.tcl
 SLICE_CTS_SCRIPTS := flow/mpd_slice/clock.mk flow/common/wire_rc.tcl flow/common/sram_clock_detach.tcl flow/common/post_cts.tcl
+SLICE_ROUTE_SCRIPTS := flow/mpd_slice/route.mk
 
 $(eval $(call content_stamp,$(SLICE_BUILD)/synth.inputs,$(SLICE_SOURCES) tools/synth.tcl tools/flow.mk $(SLICE_SDC)))
 $(eval $(call content_stamp,$(SLICE_BUILD)/floorplan.inputs,$(SLICE_BUILD)/synth.v $(SLICE_SDC) tools/flow.mk $(SLICE_FLOORPLAN_SCRIPTS)))
 $(eval $(call content_stamp,$(SLICE_BUILD)/gp.inputs,$(SLICE_BUILD)/floorplan.inputs $(SLICE_PLACE_SCRIPTS)))
 $(eval $(call content_stamp,$(SLICE_BUILD)/place.inputs,$(SLICE_BUILD)/gp.inputs))
 $(eval $(call content_stamp,$(SLICE_BUILD)/cts.inputs,$(SLICE_BUILD)/place.inputs $(SLICE_CTS_SCRIPTS)))
+$(eval $(call content_stamp,$(SLICE_BUILD)/route.inputs,$(SLICE_BUILD)/cts.inputs $(SLICE_ROUTE_SCRIPTS)))
 
 $(SLICE_BUILD)/synth.v: $(SLICE_BUILD)/synth.inputs
 	$(call run_synthesis,mpd_slice,$(SLICE_BUILD),$(SLICE_SOURCES),$(SLICE_SDC))
@@ -68,12 +70,54 @@ $(SLICE_BUILD)/cts.done: $(SLICE_BUILD)/cts.inputs $(SLICE_BUILD)/place.done
 	  $(call run_router_script,flow/common/export.tcl,$(SLICE_BUILD)/cts_export.log)
 	touch $@
 
-.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts
+$(SLICE_BUILD)/grt.done: $(SLICE_BUILD)/route.inputs $(SLICE_BUILD)/cts.done
+	$(call run_layout,$(SLICE_CONFIG),$(SLICE_LAYOUT),do-5_1_grt)
+	touch $@
+
+$(SLICE_BUILD)/route.done: $(SLICE_BUILD)/grt.done
+	$(call run_layout,$(SLICE_CONFIG),$(SLICE_LAYOUT),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	touch $@
+
+# The final stage writes the database and DEF before extraction, since
+# extraction drops the router's patches. Sign-off reads the DEF.
+$(SLICE_BUILD)/final.def: $(SLICE_BUILD)/route.done
+	$(call run_layout,$(SLICE_CONFIG),$(SLICE_LAYOUT),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_BUILD)/final.v
+	cp $(SLICE_RESULTS)/6_final.def $@
+
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def
+	$(call run_layout,$(SLICE_CONFIG),$(SLICE_LAYOUT),do-gds)
+	cp $(SLICE_RESULTS)/6_final.gds $@
+
+# VIEWS FOR THE TOP
+# LEF and one Liberty file a corner, each written in a session of its own,
+# into a new folder that is moved into place whole.
+SLICE_VIEWS := $(SLICE_BUILD)/views
+
+# $(1) role, $(2) corner
+define slice_view
+	VIEW_ROLE=$(1) VIEW_CORNER=$(2) VIEW_DB=$(SLICE_RESULTS)/6_final.odb VIEW_SDC=$(SLICE_SDC) VIEW_OUT=$(SLICE_VIEWS).new \
+	  $(call run_router_script,flow/common/views.tcl,$(SLICE_VIEWS).new/$(1).log)
+endef
+
+$(SLICE_VIEWS)/mpd_slice.lef: $(SLICE_BUILD)/final.def flow/common/views.tcl $(SLICE_SDC)
+	rm -rf $(SLICE_VIEWS).new && mkdir -p $(SLICE_VIEWS).new
+	$(call slice_view,slow,SS)
+	$(call slice_view,typical,TT)
+	$(call slice_view,fast,FF)
+	rm -rf $(SLICE_VIEWS) && mv $(SLICE_VIEWS).new $(SLICE_VIEWS)
+
+.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-grt slice-route slice-final slice-gds slice-views
 slice-synth: $(SLICE_BUILD)/synth.v
 slice-floorplan: $(SLICE_BUILD)/floorplan.done
 slice-gp: $(SLICE_BUILD)/gp.done
 slice-place: $(SLICE_BUILD)/place.done
 slice-cts: $(SLICE_BUILD)/cts.done
+slice-grt: $(SLICE_BUILD)/grt.done
+slice-route: $(SLICE_BUILD)/route.done
+slice-final: $(SLICE_BUILD)/final.def
+slice-gds: $(SLICE_BUILD)/final.gds
+slice-views: $(SLICE_VIEWS)/mpd_slice.lef
 
 all: slice-place slice-timing slice-picture slice-placed-check
 TOP_ALL ?= $(if $(wildcard tools/top.mk),top-place top-timing top-picture)

@@ -45,6 +45,7 @@ export TNS_END_PERCENT = 100
 # LATER STAGES
 # Kept in files of their own, so that a change there redoes only its stages.
 include $(SLICE_FLOW)/clock.mk
+include $(SLICE_FLOW)/route.mk
 
 # RUN
 export NUM_CORES = 6
