@@ -338,7 +338,6 @@ class Segment:
     core_reset: bool
     end_line: int
     end_core: bool
-    end_fe: bool
 
 
 def segments_of(stim):
@@ -378,8 +377,7 @@ def segments_of(stim):
             stop += 1
         result.append(Segment(lines=np.asarray(members, dtype=np.int64), core_reset=core_reset,
                               end_line=end,
-                              end_core=bool(np.any(~stim.rst_n[end:stop])),
-                              end_fe=bool(np.any(~stim.fe_rst_n[end:stop]))))
+                              end_core=bool(np.any(~stim.rst_n[end:stop]))))
     return result
 
 
@@ -573,16 +571,13 @@ class Model:
             replays.append(replay)
             reset_line = segment.end_line if segment.end_line < stim.lines else None
 
-            def interrupted(low, high):
-                return reset_line is not None and low - 2 <= reset_line <= high + 2
-
             stall = stalls.get(number)
             if stall is None:
                 end_low = line + length / CORE_CYCLES_PER_LINE
                 end_high = line + START_LINES + pace(length + 9)
                 if reset_line is not None and reset_line <= end_high + 2:
-                    if reset_line >= end_low - 2:
-                        raise Ambiguous(f"reset at line {reset_line} near the end of a replay")
+                    if reset_line >= end_low - 2 or reset_line < line + START_LINES:
+                        raise Ambiguous(f"reset at line {reset_line} near the start or end of a replay")
                     self.reset_end(replay, segment, 0, length - 1, events, reset_line)
                     busy_low, busy_high = reset_line - 2, reset_line + ACCEPT_EDGE + 4
                 else:
@@ -594,8 +589,8 @@ class Model:
                 raise Ambiguous(f"stall of replay {number} released before beat {stall.beat} can be offered")
             unread_low = start + stall.beat + 1
             unread_high = unread_low + READ_AHEAD
-            abort_low = self.line_of(segment, unread_low + OVERWRITE_AGE + 1, stim.lines)
-            abort_high = self.line_of(segment, unread_high + OVERWRITE_AGE + 1, stim.lines)
+            abort_low = self.line_of(segment, unread_low + OVERWRITE_AGE + 1)
+            abort_high = self.line_of(segment, unread_high + OVERWRITE_AGE + 1)
             if reset_line is not None and reset_line <= stall.release + 2 and reset_line >= stall_on - 2:
                 if reset_line <= stall_on + 2:
                     raise Ambiguous(f"reset at line {reset_line} before beat {stall.beat} is offered")
@@ -615,13 +610,13 @@ class Model:
                 raise Ambiguous(f"stall of replay {number} released near the overwrite limit")
             end_low = stall.release + (length - stall.beat) / CORE_CYCLES_PER_LINE
             end_high = stall.release + START_LINES + pace(length - stall.beat + 9)
-            if interrupted(line, end_high):
+            if reset_line is not None and line - 2 <= reset_line <= end_high + 2:
                 raise Ambiguous(f"reset at line {reset_line} during a stalled replay outside the stall")
             busy_low, busy_high = end_low - 2, end_high + 2
         return replays, events
 
     @staticmethod
-    def line_of(segment, sample, lines):
+    def line_of(segment, sample):
         if sample < len(segment.lines):
             return int(segment.lines[sample])
         return None
