@@ -13,6 +13,7 @@ module mpd_tb;
   localparam int LATENCY_LIMIT = 30;
   localparam int DRAIN_LINES = 4000;
   localparam int TAIL_CYCLES = 400;
+  localparam int REPLY_LIMIT = 200;
 
   logic [LINE_W-1:0] stim [MAX_LINES];
   logic [EXPECT_W-1:0] expect_mem [MAX_EXPECT];
@@ -382,6 +383,11 @@ module mpd_tb;
     if (word !== expected)
       fail($sformatf("reply %0d (read on line %0d): %08h, expected %08h", reply_seen,
                      reply_line[reply_seen], word, expected));
+    // A reply goes before the next header or sample beat, so without a stall
+    // it leaves within a few frames of its read.
+    if (stall_count == 0 && cycle - edge_cycle[reply_line[reply_seen]] > REPLY_LIMIT)
+      fail($sformatf("reply %0d left %0d cycles after its read", reply_seen,
+                     cycle - edge_cycle[reply_line[reply_seen]]));
     reply_seen++;
   endtask
 
