@@ -112,7 +112,9 @@ module mpd_tb;
     path = {"tests/cases/", test_name, "/"};
     for (int i = 0; i < 17; i++) params[i] = 'x;
     $readmemh({path, "params.hex"}, params);
-    if ($isunknown(params[0]) || $isunknown(params[16])) begin
+    // A missing file leaves the words unknown, or zero in a two-state
+    // simulator, and either must end the run as a failure.
+    if ($isunknown(params[0]) || $isunknown(params[16]) || params[0] == 0) begin
       fail({"cannot read the case files of ", test_name});
       $finish;
     end
