@@ -184,7 +184,21 @@ TOP_CI ?= $(if $(wildcard tools/top.mk),top-early)
 ci-tests:
 	$(PYTHON) -m pytest -q tests
 
+# Both levels run side by side, each on half the machine. Mutants and
+# coverage ride along, since the bench passes.
+CI_CHECKS := lock,design,bench,coverage,mutants
+CI_CORES := 7
+
 ci-bench:
-	status=0; for config in $(LEVEL_CONFIGS); do signoff run $$config --only lock,design,bench || status=1; done; exit $$status
+	@mkdir -p $(BUILD)/signoff
+	status=0; pids=""; \
+	for config in $(LEVEL_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config --only $(CI_CHECKS) -j $(CI_CORES) --out $(BUILD)/signoff/ci_$$name > $(BUILD)/signoff/ci_$$name.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(LEVEL_CONFIGS); do cat $(BUILD)/signoff/ci_$$(basename $$config .toml).log; done; \
+	exit $$status
 
 ci: ci-tests ci-slice $(TOP_CI) ci-bench

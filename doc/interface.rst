@@ -584,7 +584,8 @@ ingest restart follows either reset:
 
 While either reset pin is low, or the restart is in progress, words on
 ``rx_`` are discarded, ``sr_detect`` stays low and ``sr_cca_hold`` is
-ignored. A running replay ends with an abort beat. ``rp_valid`` is low while
+ignored. A replay that is running when ``fe_rst_n`` alone falls ends with an
+abort beat. A core reset ends it with no beat at all. ``rp_valid`` is low while
 ``rst_n`` is low and until the core reset has left the synchronizer. A
 ``fe_rst_n`` pulse alone keeps the configuration registers, the reply queue
 and the beat on the port.
