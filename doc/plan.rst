@@ -439,6 +439,11 @@ completing sample. The interface counts from the last slice, which can only
 shorten the figure. The six cycles from the FIFO head to the slice output
 register are the slice's fixed latency from ``fr_go`` to the sums of h0.
 
+As built, the combiner has a third level (the west and east pairs of
+columns), which makes the count 23 by this table. The bench measures at most
+22 cycles from the last slice's synchronizer (run ``workload`` and the other
+indicating runs), inside the limit of 30.
+
 Winner loop
 -----------
 
@@ -645,6 +650,10 @@ be 73% in this outline or a slice of about 232 x 116 um at 52%. The
 synthesized cell area replaces this estimate, and the outline script sizes
 the core from it.
 
+As built with ``MUL_PIPES`` = 2, synthesis gives 22,455 cells, and the core
+that the outline script derives is 190.67 x 98.01 um at 52.1%, with 23,741
+placed cells beside 2,643 taps (run record "Slice placement, first runs").
+
 Pins and regions:
 
 - The ``rx_`` pins and the FIFO sit on the south edge.
@@ -674,6 +683,12 @@ as follows:
 
 Core insets and the placement grid bring this to about 845 x 240 um, near
 7:2. The channels are 12 um, the specification's largest.
+
+As built, the slice's LEF is 194.994 x 102.33 um. A 12 um east margin leaves
+rows of 8.9 um beside the slices, which get no taps, so the floorplan
+generator keeps 18 um there. The die comes out at 838.998 x 246.78 um
+(aspect 3.40) with channels of 11.934 um between columns and 11.610 um
+between rows (run record "Top placement").
 
 - The north strip holds the frame controller, combiner, metric, sequencer
   and configuration. The sequencer and the ``sr_`` registers are at its
