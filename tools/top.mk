@@ -4,25 +4,61 @@ TOP_LAYOUT := $(TOP_BUILD)/layout
 TOP_RESULTS := $(TOP_LAYOUT)/results/asap7/mpd_top/base
 TOP_SOURCES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOP_SDC := constraints/mpd_top_func.sdc
+TOP_SHIFT_SDC := constraints/mpd_top_shift.sdc
 TOP_CONFIG := flow/mpd_top/config.mk
 TOP_FLOORPLAN_SCRIPTS := $(TOP_CONFIG) flow/mpd_top/floorplan.mk flow/mpd_top/floorplan.tcl flow/mpd_top/macro_place.tcl \
   flow/mpd_top/pdn.tcl flow/mpd_top/pins.tcl flow/mpd_top/regions.tcl flow/common/scan_swap.tcl
-TOP_PLACE_SCRIPTS := flow/common/scan_stitch.tcl
+TOP_GP_SCRIPTS := flow/common/scan_stitch.tcl
+TOP_PLACE_SCRIPTS := flow/mpd_top/scan_enable.tcl
+TOP_CTS_SCRIPTS := flow/mpd_top/clock.mk flow/common/wire_rc.tcl flow/mpd_top/post_cts.tcl flow/mpd_top/clock_balance.tcl
+TOP_ROUTE_SCRIPTS := flow/mpd_top/route.mk
 TOP_THREADS := 4
 
 # SLICE VIEWS
-# The slice's views are written from its placed database, one session a
-# corner, so each view keeps its own corner's delays. They are written into a
-# new folder and moved into place whole. TOP_SLICE_VIEWS=abstract takes the
-# stand-in views from the slice's port list instead, for placement trials.
+# The routed slice's views (TOP_SLICE_VIEWS=routed) are the slice's own
+# products. TOP_SLICE_VIEWS=placed writes views from the slice's placed
+# database, one session a corner, and abstract takes stand-in views from the
+# slice's port list, both for placement trials only.
 TOP_SLICE_DB := $(BUILD)/mpd_slice/layout/results/asap7/mpd_slice/base/3_place.odb
 TOP_VIEWS := $(TOP_BUILD)/slice_views
 TOP_ABSTRACT := $(TOP_BUILD)/slice_abstract
-TOP_SLICE_VIEWS ?= placed
-TOP_SLICE_LEF := $(if $(filter abstract,$(TOP_SLICE_VIEWS)),$(TOP_ABSTRACT)/mpd_slice.lef,$(TOP_VIEWS)/mpd_slice.lef)
-TOP_SLICE_LIB := $(if $(filter abstract,$(TOP_SLICE_VIEWS)),$(TOP_ABSTRACT)/mpd_slice.lib,$(TOP_VIEWS)/mpd_slice_slow.lib)
+TOP_ROUTED_VIEWS := $(BUILD)/mpd_slice/views
+TOP_SLICE_VIEWS ?= routed
+ifeq ($(TOP_SLICE_VIEWS),abstract)
+TOP_SLICE_LEF := $(TOP_ABSTRACT)/mpd_slice.lef
+TOP_SLICE_LIBS := $(TOP_ABSTRACT)/mpd_slice.lib $(TOP_ABSTRACT)/mpd_slice.lib
+else ifeq ($(TOP_SLICE_VIEWS),placed)
+TOP_SLICE_LEF := $(TOP_VIEWS)/mpd_slice.lef
+TOP_SLICE_LIBS := $(TOP_VIEWS)/mpd_slice_slow.lib $(TOP_VIEWS)/mpd_slice_fast.lib
+else
+TOP_SLICE_LEF := $(TOP_ROUTED_VIEWS)/mpd_slice.lef
+TOP_SLICE_LIBS := $(TOP_ROUTED_VIEWS)/mpd_slice_slow.lib $(TOP_ROUTED_VIEWS)/mpd_slice_fast.lib
+endif
+TOP_SLICE_GDS := $(BUILD)/mpd_slice/final.gds
 export SLICE_LEF := $(abspath $(TOP_SLICE_LEF))
-export SLICE_LIB := $(abspath $(TOP_SLICE_LIB))
+export SLICE_LIB := $(abspath $(word 1,$(TOP_SLICE_LIBS)))
+export SLICE_LIB_FAST := $(abspath $(word 2,$(TOP_SLICE_LIBS)))
+export SLICE_GDS := $(abspath $(TOP_SLICE_GDS))
+
+# CONTENT STAMPS
+# As the Makefile's stamps, with a third list of files that another level
+# builds: their content counts, but the top builds them only when they are
+# missing, so a top run never starts the slice's flow on its own.
+# $(1) stamp, $(2) inputs, $(3) inputs from another level
+define top_stamp
+$(1): FORCE $(2) $$(foreach file,$(3),$$(if $$(wildcard $$(file)),,$$(file)))
+	@mkdir -p $$(dir $$@)
+	@sha256sum $(2) $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $$(notdir $$(basename $$@)) changed"; fi
+endef
+
+$(eval $(call top_stamp,$(TOP_BUILD)/synth.inputs,$(TOP_SOURCES) tools/synth.tcl $(TOP_SDC)))
+$(eval $(call top_stamp,$(TOP_BUILD)/floorplan.inputs,$(TOP_BUILD)/synth.v $(TOP_SDC) tools/flow.mk $(TOP_FLOORPLAN_SCRIPTS),$(TOP_SLICE_LEF) $(TOP_SLICE_LIBS)))
+$(eval $(call top_stamp,$(TOP_BUILD)/gp.inputs,$(TOP_BUILD)/floorplan.inputs $(TOP_GP_SCRIPTS)))
+$(eval $(call top_stamp,$(TOP_BUILD)/place.inputs,$(TOP_BUILD)/gp.inputs $(TOP_PLACE_SCRIPTS)))
+$(eval $(call top_stamp,$(TOP_BUILD)/cts.inputs,$(TOP_BUILD)/place.inputs $(TOP_CTS_SCRIPTS)))
+$(eval $(call top_stamp,$(TOP_BUILD)/route.inputs,$(TOP_BUILD)/cts.inputs $(TOP_ROUTE_SCRIPTS)))
+$(eval $(call top_stamp,$(TOP_BUILD)/gds.inputs,$(TOP_BUILD)/route.inputs,$(TOP_SLICE_GDS)))
 
 $(TOP_ABSTRACT)/mpd_slice.lef: flow/mpd_top/slice_abstract.py rtl/mpd_slice.sv
 	$(PYTHON) flow/mpd_top/slice_abstract.py --out $(dir $@)
@@ -53,7 +89,7 @@ top-floorplan-check: $(TOP_SLICE_LEF)
 # optimised across module borders, and the netlist is written again flat with
 # every cell named by its module's path, so the floorplan's regions can find
 # the gates of a unit as well as its registers.
-$(TOP_BUILD)/synth.v: $(TOP_SOURCES) tools/synth.tcl $(TOP_SDC)
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
 	mkdir -p $(TOP_BUILD)
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$(TOP_BUILD) NUM_CORES=$(TOP_THREADS) SYNTH_TOP=mpd_top \
 	SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_SDC=$(TOP_SDC) \
@@ -63,31 +99,71 @@ $(TOP_BUILD)/synth.v: $(TOP_SOURCES) tools/synth.tcl $(TOP_SDC)
 	grep -E 'FLOW-040|FLOW-042' $(TOP_BUILD)/synth.log
 
 # LAYOUT
-$(TOP_BUILD)/floorplan.done $(TOP_BUILD)/gp.done $(TOP_BUILD)/place.done: THREADS := $(TOP_THREADS)
+# Every stage runs on four threads and leaves its DEF and Verilog beside the
+# stage's database, which the next stage starts from.
+TOP_STAGES := floorplan gp place cts grt route final gds
+$(foreach stage,$(TOP_STAGES),$(TOP_BUILD)/$(stage).done) $(TOP_BUILD)/final.def: THREADS := $(TOP_THREADS)
 
-$(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_FLOORPLAN_SCRIPTS) $(TOP_SLICE_LEF)
+# $(1) stage database, $(2) output prefix
+define top_export
+	RESULTS=$(TOP_RESULTS) STAGE=$(1) OUT=$(TOP_BUILD)/$(2) \
+	  $(call run_router_script,flow/common/export.tcl,$(TOP_BUILD)/$(2)_export.log)
+endef
+
+$(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/floorplan.inputs
 	$(PYTHON) flow/mpd_top/floorplan.py --check $(SLICE_LEF)
 	rm -rf $(TOP_LAYOUT)
 	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),do-yosys do-1_synth do-floorplan)
 	touch $@
 
-$(TOP_BUILD)/gp.done: $(TOP_BUILD)/floorplan.done $(TOP_PLACE_SCRIPTS)
+$(TOP_BUILD)/gp.done: $(TOP_BUILD)/gp.inputs $(TOP_BUILD)/floorplan.done
 	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
-	RESULTS=$(TOP_RESULTS) STAGE=3_3_place_gp OUT=$(TOP_BUILD)/gp \
-	  $(call run_router_script,flow/common/export.tcl,$(TOP_BUILD)/gp_export.log)
+	$(call top_export,3_3_place_gp,gp)
 	touch $@
 
-$(TOP_BUILD)/place.done: $(TOP_BUILD)/gp.done
+# The clock tree starts from the placement that was repaired and given its
+# scan enable tree, which the stock flow would leave aside.
+$(TOP_BUILD)/place.done: $(TOP_BUILD)/place.inputs $(TOP_BUILD)/gp.done
 	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing)
-	RESULTS=$(TOP_RESULTS) STAGE=3_6_place_repair_timing OUT=$(TOP_BUILD)/placed \
-	  $(call run_router_script,flow/common/export.tcl,$(TOP_BUILD)/placed_export.log)
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(call top_export,3_6_place_repair_timing,placed)
 	touch $@
 
-.PHONY: top-synth top-floorplan top-gp top-place
+$(TOP_BUILD)/cts.done: $(TOP_BUILD)/cts.inputs $(TOP_BUILD)/place.done
+	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),do-4_1_cts do-4_cts)
+	$(call top_export,4_cts,cts)
+	touch $@
+
+$(TOP_BUILD)/grt.done: $(TOP_BUILD)/route.inputs $(TOP_BUILD)/cts.done
+	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),do-5_1_grt)
+	touch $@
+
+$(TOP_BUILD)/route.done: $(TOP_BUILD)/grt.done
+	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	touch $@
+
+# The final stage writes the database and DEF before extraction, which drops
+# the router's patches. Sign-off reads the DEF.
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/route.done
+	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+	cp $(TOP_RESULTS)/6_final.def $@
+
+# The slices' own GDS is merged in place of their abstracts.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs $(TOP_BUILD)/final.def
+	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),do-gds)
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+.PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final top-gds
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.done
 top-gp: $(TOP_BUILD)/gp.done
 top-place: $(TOP_BUILD)/place.done
+top-cts: $(TOP_BUILD)/cts.done
+top-grt: $(TOP_BUILD)/grt.done
+top-route: $(TOP_BUILD)/route.done
+top-final: $(TOP_BUILD)/final.def
+top-gds: $(TOP_BUILD)/final.gds
 
 # REPORTS
 $(TOP_BUILD)/placed_timing.log $(TOP_BUILD)/placed_triage.txt: THREADS := $(TOP_THREADS)
@@ -96,6 +172,26 @@ $(TOP_BUILD)/placed_timing.log: $(TOP_BUILD)/place.done
 	RESULTS=$(TOP_RESULTS) STAGE=3_6_place_repair_timing SDC=$(TOP_SDC) VIEW_LIB=$(SLICE_LIB) SCRIPT=flow/common/timing.tcl \
 	  $(call run_router_script,flow/mpd_top/with_slice.tcl,$@)
 	grep -E '^worst slack|^tns' $@
+
+# STAGE TIMING
+# One corner a session with the slice's view of that corner: setup at SS,
+# hold at FF.
+$(TOP_BUILD)/%_timing_SS.log $(TOP_BUILD)/%_timing_FF.log: THREADS := $(TOP_THREADS)
+TOP_STAGE_DB = $(if $(filter cts,$(1)),4_cts,$(if $(filter grt,$(1)),5_1_grt,$(if $(filter final,$(1)),6_final)))
+
+$(TOP_BUILD)/%_timing_SS.log: $(TOP_BUILD)/%.done flow/common/timing.tcl
+	RESULTS=$(TOP_RESULTS) STAGE=$(call TOP_STAGE_DB,$*) SDC=$(TOP_SDC) TIMING_CORNER=SS VIEW_LIB=$(SLICE_LIB) \
+	  SCRIPT=flow/common/timing.tcl $(call run_router_script,flow/mpd_top/with_slice.tcl,$@)
+	grep -E '^worst slack|^tns' $@
+
+$(TOP_BUILD)/%_timing_FF.log: $(TOP_BUILD)/%.done flow/common/timing.tcl
+	RESULTS=$(TOP_RESULTS) STAGE=$(call TOP_STAGE_DB,$*) SDC=$(TOP_SDC) TIMING_CORNER=FF VIEW_LIB=$(SLICE_LIB_FAST) \
+	  SCRIPT=flow/common/timing.tcl $(call run_router_script,flow/mpd_top/with_slice.tcl,$@)
+	grep -E '^worst slack|^tns' $@
+
+.PHONY: top-cts-timing top-grt-timing
+top-cts-timing: $(TOP_BUILD)/cts_timing_SS.log $(TOP_BUILD)/cts_timing_FF.log
+top-grt-timing: $(TOP_BUILD)/grt_timing_SS.log $(TOP_BUILD)/grt_timing_FF.log
 
 runs/mpd_top_placed.png: $(TOP_BUILD)/place.done flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(TOP_BUILD)/placed.def PICTURE=$@ WIDTH=800 \
