@@ -2,7 +2,7 @@ include = ["signoff/mpd_top.limits.toml", "signoff/mpd_top_power.toml"]
 design = "design.json"
 
 [vars]
-slice_views = "build/mpd_top/slice_views"
+slice_views = "build/mpd_slice/views"
 
 [files]
 synth = "build/mpd_top/synth.v"

@@ -12,15 +12,22 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/mpd_top_func.sdc
 
 # SLICE VIEWS
-# The stand-in views from slice_abstract.py serve until the slice is placed.
-SLICE_LEF ?= $(PROJECT_ROOT)/build/mpd_top/slice_abstract/mpd_slice.lef
-SLICE_LIB ?= $(PROJECT_ROOT)/build/mpd_top/slice_abstract/mpd_slice.lib
+# The routed slice's views, one Liberty file a corner.
+SLICE_LEF ?= $(PROJECT_ROOT)/build/mpd_slice/views/mpd_slice.lef
+SLICE_LIB ?= $(PROJECT_ROOT)/build/mpd_slice/views/mpd_slice_slow.lib
+SLICE_LIB_FAST ?= $(PROJECT_ROOT)/build/mpd_slice/views/mpd_slice_fast.lib
+SLICE_GDS ?= $(PROJECT_ROOT)/build/mpd_slice/final.gds
 
 # LIBRARIES
+# Every stage repairs setup at the slow corner and hold at both.
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST)
 export ADDITIONAL_LEFS = $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(SLICE_LIB)
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/wire_rc.tcl
 
 # FLOORPLAN
 include $(TOP_FLOW)/floorplan.mk
@@ -40,10 +47,16 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/regions.tcl
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS = clk 16 fe_clk 17
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/scan_enable.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
+
+# LATER STAGES
+# Kept in files of their own, so that a change there redoes only its stages.
+include $(TOP_FLOW)/clock.mk
+include $(TOP_FLOW)/route.mk
 
 # RUN
 export NUM_CORES = 4
