@@ -4,8 +4,14 @@
 # typical or fast). The LEF is written in the slow session.
 set platform $::env(PLATFORM_DIR)
 set corner $::env(VIEW_CORNER)
-foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*VT_${corner}_nldm_*.lib*] {
-  read_liberty $lib
+# The kit's folder holds a second SIMPLE_RVT_FF file of another date, so
+# the files are named one by one.
+foreach vt {R L SL} {
+  foreach group [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+                   OA_${vt}VT_${corner}_nldm_211120.lib.gz SEQ_${vt}VT_${corner}_nldm_220123.lib \
+                   SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz] {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
+  }
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_db $::env(VIEW_DB)
@@ -27,12 +33,18 @@ foreach line $lines {
 close $channel
 
 # PARASITICS
+# Extraction reaches the timer only through a SPEF file, which is read after
+# the constraints, since a load set later is timed wrongly. The constraints
+# are read first with ideal clocks so that the clock nets are known.
+set spef $::env(VIEW_OUT)/${name}_$::env(VIEW_ROLE).spef
 read_sdc $copy
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
 set ::clock_tree_built 1
 read_sdc $copy
 set_propagated_clock [all_clocks]
+read_spef $spef
 
 # VIEWS
 # The tree's own delay stays in the arcs, and the source latency is zero.
