@@ -148,6 +148,12 @@ class Builder:
     def silence(self, start, stop):
         self.signal[start:stop] = 0
 
+    def constant(self, start, stop, notch, level):
+        """A constant level on both parts of every antenna, with one zero
+        sample at line notch."""
+        self.signal[start:stop] = level * (1 + 1j)
+        self.signal[notch] = 0
+
     def config(self, line, op, address, data=0):
         if not self.valid[line]:
             raise ValueError(f"{self.name}: configuration word on idle line {line}")
@@ -234,7 +240,7 @@ def case_he():
 
 
 def case_noise():
-    b = Builder("noise", 104, 4000)
+    b = Builder("noise", 104, 8400)
     b.setup(FIRST_LINE, threshold_field(1_500_000), recommended(20))
     for address in range(8):
         b.read(100 + address, address)
@@ -266,9 +272,56 @@ def case_noise():
     b.idle(1000, 1010)
     b.idle(1500, 1501)
     b.idle(2000, 2040)
-    b.read(3900, mpd.REG_DETECTS)
-    b.read(3901, mpd.REG_STATUS)
+    # full-scale plateaus just below the threshold: h3 with its energy sum
+    # between 2^36 and 2^37, and h1 at its largest energy sum, 2^36
+    stop = energy_plateau(b, 2100, 3, -30000, 36)
+    stop = energy_plateau(b, stop + 100, 1, -32768, 36)
+    b.read(stop + 100, mpd.REG_DETECTS)
+    b.read(stop + 101, mpd.REG_STATUS)
     return b, {"indications": 0}
+
+
+def energy_plateau(b, start, hyp, level, bit):
+    """A constant sample of the given level on both parts of every antenna,
+    long enough for both windows of one hypothesis, at the full weight and
+    with the metric just below the threshold. The energy sum of that
+    hypothesis then has the given bit set in every slice, and a slice that
+    lost the bit would lower the penalty by 2^bit times the weight, lift the
+    plateau above the threshold and confirm it. A zero sample breaks the
+    plateau so that it starts again in the middle of the confirmation
+    window of its first frame, which makes the peak strictly inside."""
+    lag, window = mpd.LAG[hyp], mpd.WINDOW[hyp]
+    threshold = 1 << 20
+    b.write(start - 50, mpd.REG_RHO, 255)
+    b.write(start - 49, mpd.REG_THRESHOLD, threshold)
+    first = start + lag + window - 1
+    centre = first + lag + window
+    stop = centre + window // 4 + 16
+    b.constant(start, stop, centre - window, level)
+    stim = b.stimulus()
+    segment, metrics, _ = trace_first_peaks(stim)
+    inside = (segment.lines >= start) & (segment.lines < stop + lag + window)
+    if metrics[:, inside].max() >= mpd.threshold_value(threshold):
+        raise ValueError(f"{b.name}: the plateau at line {start} reaches the threshold")
+    found = [segment.lines[c.close] for c in confirmations_with_energy_bit_lost(stim, hyp, bit) if c.hyp == hyp]
+    if not any(start < line <= stop for line in found):
+        raise ValueError(f"{b.name}: losing bit {bit} of the h{hyp} energy sum changes no indication")
+    return stop
+
+
+def confirmations_with_energy_bit_lost(stim, hyp, bit, segment=0):
+    """Confirmations of one segment when slice 0 loses one bit of the energy
+    sum of one hypothesis."""
+    model = mpd.Model()
+    segments = mpd.segments_of(stim)
+    enable, threshold, rho = model.frame_config(stim, segments)[segment]
+    seg = segments[segment]
+    i, q = model.samples(stim, seg)
+    corr_i, corr_q, energy = mpd.window_sums(i, q, model.mul_pipes)
+    lost = (energy[hyp, :, 0] & ((1 << mpd.SUM_W) - 1)) & ~(1 << bit)
+    energy[hyp, :, 0] = mpd.wrap(lost, mpd.SUM_W)
+    metrics = mpd.metric(*mpd.combine(corr_i, corr_q, energy), rho[None, :])
+    return mpd.sequence(metrics, threshold, ~enable | model.hold_per_frame(stim, seg, 0))
 
 
 def case_ties():
