@@ -110,6 +110,47 @@ worst path has positive slack. The crossings meet their 1 ns bound with
 The change from +10.8 to -13.9 ps rests on the placement of the reset tree
 alone. Repair after the clock tree has not been run on it.
 
+Registered reset
+----------------
+
+The RTL now registers ``rst_n`` at the slice's edge, and the FIFO head is
+taken only once the synchronized write pointer has announced it. We ran
+synthesis and placement again on it. Synthesis gives 22,400 cells and 5,763
+registers. The placed slice holds 23,681 cells beside its four banks and
+2,643 taps, in 9,731 um2 (52.0%).
+
+Every failing path of the last run started at ``rst_n``. Those paths now end
+on the new register, and the worst setup path is inside a multiplier, at
++44.1 ps::
+
+    Startpoint: g_mult[0].u_mult.b_i[1]$_DFF_P_
+    Endpoint: g_mult[0].u_mult.qi[21]$_DFF_P_
+    worst slack max 44.1
+    worst slack min 22.5
+    tns max 0.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cells
+     - utilization
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+   * - keep-out blockages
+     - 23,741
+     - 52.1%
+     - -13.9
+     - -87.4
+     - +16.8
+   * - registered reset
+     - 23,681
+     - 52.0%
+     - +44.1
+     - 0
+     - +22.5
+
 Checks
 ------
 

@@ -2,10 +2,13 @@ Runs
 ====
 
 One row for each run that decided something. Times are at SS, 0.63 V, 100 C,
-with 5% derates and 30 ps of setup uncertainty, under ideal clocks before the
-clock tree. Hold is the worst hold slack at the same corner. Overflow and DRC
-count global-route overflow and router violations, and stay empty until a
-run reaches routing. Area counts cells, taps and SRAMs.
+with 5% derates and 30 ps of setup uncertainty. Before the clock tree the
+clocks are ideal and hold is read at SS. From the clock tree on the clocks
+are propagated and hold is the worst over the corners, which is FF. Rows up
+to global route use the flow's wire estimates, and routed rows the sign-off
+run's extraction. Overflow and DRC count global-route overflow and router
+violations, and stay empty until a run reaches routing. Area counts cells,
+taps and macros.
 
 .. list-table::
    :header-rows: 1
@@ -50,5 +53,97 @@ run reaches routing. Area counts cells, taps and SRAMs.
      -
      - 9734
      - 52.1%
+   * - `2026-12-20-slice-placement`_ registered reset
+     - mpd_slice
+     - detailed placement
+     - +44.1
+     - 0
+     - +22.5
+     -
+     -
+     - 9731
+     - 52.0%
+   * - `2026-12-20-slice-route`_ clock tree
+     - mpd_slice
+     - clock tree
+     - +22.8
+     - 0
+     - +14.6
+     -
+     -
+     - 10125
+     - 54.2%
+   * - `2026-12-20-slice-route`_ global route
+     - mpd_slice
+     - global route
+     - +16.6
+     - 0
+     - +13.8
+     - 0
+     -
+     - 10206
+     - 54.6%
+   * - `2026-12-20-slice-route`_ routed, sign-off
+     - mpd_slice
+     - GDS
+     - +32.3
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 10206
+     - 54.6%
+   * - `2026-12-20-top-placement`_ regions over whole columns
+     - mpd_top
+     - placement repair
+     - -683.6
+     - -126389.1
+     - +26.0
+     -
+     -
+     -
+     -
+   * - `2026-12-20-top-placement`_ cells named by module
+     - mpd_top
+     - placement repair
+     - -666.7
+     - -91668.3
+     - +25.2
+     -
+     -
+     -
+     -
+   * - `2026-12-20-top-placement`_ column regions of 40 um
+     - mpd_top
+     - placement repair
+     - -1.6
+     - -1.6
+     - +24.9
+     -
+     -
+     - 164375
+     -
+   * - `2026-12-20-top-placement`_ placed slice and shortened detection path
+     - mpd_top
+     - placement repair
+     - +50.4
+     - 0
+     - +25.5
+     -
+     -
+     - 164192
+     -
+   * - `2026-12-20-top-placement`_ pair regions
+     - mpd_top
+     - placement repair
+     - +33.9
+     - 0
+     - +27.6
+     -
+     -
+     - 164351
+     -
 
 .. _2026-12-20-slice-placement: 2026-12-20-slice-placement.rst
+.. _2026-12-20-slice-route: 2026-12-20-slice-route.rst
+.. _2026-12-20-top-placement: 2026-12-20-top-placement.rst
