@@ -56,7 +56,7 @@ $(eval $(call top_stamp,$(TOP_BUILD)/synth.inputs,$(TOP_SOURCES) tools/synth.tcl
 $(eval $(call top_stamp,$(TOP_BUILD)/floorplan.inputs,$(TOP_BUILD)/synth.v $(TOP_SDC) tools/flow.mk $(TOP_FLOORPLAN_SCRIPTS),$(TOP_SLICE_LEF) $(TOP_SLICE_LIBS)))
 $(eval $(call top_stamp,$(TOP_BUILD)/gp.inputs,$(TOP_BUILD)/floorplan.inputs $(TOP_GP_SCRIPTS)))
 $(eval $(call top_stamp,$(TOP_BUILD)/place.inputs,$(TOP_BUILD)/gp.inputs $(TOP_PLACE_SCRIPTS)))
-$(eval $(call top_stamp,$(TOP_BUILD)/cts.inputs,$(TOP_BUILD)/place.inputs $(TOP_CTS_SCRIPTS)))
+$(eval $(call top_stamp,$(TOP_BUILD)/cts.inputs,$(TOP_BUILD)/place.inputs $(TOP_CTS_SCRIPTS) tools/top_parts.tcl))
 $(eval $(call top_stamp,$(TOP_BUILD)/route.inputs,$(TOP_BUILD)/cts.inputs $(TOP_ROUTE_SCRIPTS)))
 $(eval $(call top_stamp,$(TOP_BUILD)/gds.inputs,$(TOP_BUILD)/route.inputs,$(TOP_SLICE_GDS)))
 
@@ -104,6 +104,14 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
 TOP_STAGES := floorplan gp place cts grt route final gds
 $(foreach stage,$(TOP_STAGES),$(TOP_BUILD)/$(stage).done) $(TOP_BUILD)/final.def: THREADS := $(TOP_THREADS)
 
+# From the clock tree on, the top's stages free the delay cells, which the
+# flow's list bars with every xp cell: one serves a scan link's hold where
+# two to four buffers would, and these crowded the replay column. The
+# router's crosstalk cures are turned off before the tree (top_parts.tcl).
+TOP_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+TOP_LATE := DONT_USE_CELLS='$(TOP_DONT_USE)'
+
 # $(1) stage database, $(2) output prefix
 define top_export
 	RESULTS=$(TOP_RESULTS) STAGE=$(1) OUT=$(TOP_BUILD)/$(2) \
@@ -130,28 +138,28 @@ $(TOP_BUILD)/place.done: $(TOP_BUILD)/place.inputs $(TOP_BUILD)/gp.done
 	touch $@
 
 $(TOP_BUILD)/cts.done: $(TOP_BUILD)/cts.inputs $(TOP_BUILD)/place.done
-	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),do-4_1_cts do-4_cts)
+	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),$(TOP_LATE) PRE_CTS_TCL=$(abspath tools/top_parts.tcl) do-4_1_cts do-4_cts)
 	$(call top_export,4_cts,cts)
 	touch $@
 
 $(TOP_BUILD)/grt.done: $(TOP_BUILD)/route.inputs $(TOP_BUILD)/cts.done
-	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),do-5_1_grt)
+	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),$(TOP_LATE) do-5_1_grt)
 	touch $@
 
 $(TOP_BUILD)/route.done: $(TOP_BUILD)/grt.done
-	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),$(TOP_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	touch $@
 
 # The final stage writes the database and DEF before extraction, which drops
 # the router's patches. Sign-off reads the DEF.
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/route.done
-	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),$(TOP_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
 	cp $(TOP_RESULTS)/6_final.def $@
 
 # The slices' own GDS is merged in place of their abstracts.
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs $(TOP_BUILD)/final.def
-	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),do-gds)
+	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),$(TOP_LATE) do-gds)
 	cp $(TOP_RESULTS)/6_final.gds $@
 
 .PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final top-gds
