@@ -11,7 +11,7 @@ CHANNEL = 12.0  # the specification's limit between slices
 STRIP = 20.0  # frame controller, combiner, metric, sequencer, configuration
 SOUTH_MARGIN = 10.0  # ingress of the south row, east-west traffic
 WEST_MARGIN = 5.0  # ingress pins only
-EAST_MARGIN = 18.0  # replay credit FIFO and output stage, rows of 14 um or more
+EAST_MARGIN = 36.0  # replay credit FIFO, output stage and their hold buffers
 CORE_INSET = 1.08  # four rows, twenty sites
 
 # REGIONS, um

@@ -12,14 +12,14 @@ set ::floorplan_slices [dict create \
 ]
 
 set ::floorplan_channels {{200.178 10.260 212.112 226.530} {407.106 10.260 419.040 226.530} {614.034 10.260 625.968 226.530}}
-set ::floorplan_sequencer {404.499 226.530 434.499 245.700}
+set ::floorplan_sequencer {413.490 226.530 443.490 245.700}
 set ::floorplan_combiners {{82.681 226.530 122.681 245.700} {289.609 226.530 329.609 245.700} {496.537 226.530 536.537 245.700} {703.465 226.530 743.465 245.700}}
 set ::floorplan_pairs {{186.145 226.530 226.145 245.700} {600.001 226.530 640.001 245.700}}
-set ::floorplan_replay {820.962 1.080 837.918 245.700}
+set ::floorplan_replay {820.962 1.080 855.900 245.700}
 
 set ::floorplan_north_row_ingress {98.395 138.395}
 set ::floorplan_south_row_ingress {0.000 30.260}
-set ::floorplan_indication {399.499 439.499}
+set ::floorplan_indication {408.490 448.490}
 
 set ::floorplan_strap_width 0.544
 set ::floorplan_strap_pitch 10.8
