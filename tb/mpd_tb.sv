@@ -261,12 +261,23 @@ module mpd_tb;
   endtask
 
   // UNKNOWN OUTPUTS
+  // Only a four-state simulator can see these, and only from a start with
+  // every register unknown. The first ten are printed, the rest counted.
+  int unknown_seen = 0;
+
+  task automatic report_unknown(input string message);
+    if (unknown_seen < 10) fail(message);
+    else errors++;
+    unknown_seen++;
+  endtask
+
   task automatic check_unknown();
     if (reset_acted) begin
-      if ($isunknown({rp_valid, sr_detect, sr_hyp, sr_timing, scan_out}))
-        fail("unknown value on a control output after reset");
-      if (rp_valid === 1'b1 && $isunknown({rp_data, rp_tag, rp_last}))
-        fail("unknown value on an offered replay beat");
+      if ($isunknown({rp_valid, rp_tag, rp_last, sr_detect, sr_hyp, sr_timing, scan_out}))
+        report_unknown($sformatf("unknown control output after reset: rp_valid %b rp_tag %b rp_last %b sr_detect %b sr_hyp %b sr_timing %b scan_out %b",
+                                 rp_valid, rp_tag, rp_last, sr_detect, sr_hyp, sr_timing, scan_out));
+      if (rp_valid === 1'b1 && $isunknown(rp_data))
+        report_unknown("unknown value on an offered replay beat");
     end
   endtask
 
