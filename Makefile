@@ -8,6 +8,7 @@ all:
 
 include tools/flow.mk
 -include tools/top.mk
+-include tools/verify.mk
 
 # A macro that the tool include lacks would expand to nothing and skip its
 # step without a word, so a missing one stops make at once.
