@@ -186,7 +186,7 @@ module mpd_config
   // ASSERTIONS
   write_before_next_frame : assert property (
     @(posedge clk) disable iff (core_rst_n !== 1'b1)
-    write |-> $past(frame_go, WRITE_DELAY)
+    $past(1'b1, RESET_SETTLE) |-> (write |-> $past(frame_go, WRITE_DELAY))
   );
 
   write_delay_in_frame : assert property (

@@ -137,6 +137,6 @@ module mpd_cordic
   // CHECKS
   // Confirmations are at least a symbol apart, far longer than an iteration.
   start_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
-    !(busy && (start || vector_capture)));
+    $past(1'b1, RESET_SETTLE) |-> (!(busy && (start || vector_capture))));
 
 endmodule

@@ -243,13 +243,13 @@ module mpd_detect
   end
 
   frame_spacing: assert property (@(posedge clk) disable iff (!search_rst_n)
-    !frame_go || frame_pipe[FRAME_CYCLES - 2:0] == '0);
+    $past(1'b1, RESET_SETTLE) |-> (!frame_go || frame_pipe[FRAME_CYCLES - 2:0] == '0));
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice_check
     slice_valid: assert property (@(posedge clk) disable iff (!search_rst_n)
-      cs_valid[slice] == expected_valid);
+      $past(1'b1, RESET_SETTLE) |-> (cs_valid[slice] == expected_valid));
     slice_hyp: assert property (@(posedge clk) disable iff (!search_rst_n)
-      !expected_valid || cs_hyp[slice] == expected_hyp);
+      $past(1'b1, RESET_SETTLE) |-> (!expected_valid || cs_hyp[slice] == expected_hyp));
   end
 
 endmodule

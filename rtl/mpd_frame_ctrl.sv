@@ -93,17 +93,17 @@ module mpd_frame_ctrl
   // ASSERTIONS
   frame_pops_every_slice : assert property (
     @(posedge clk) disable iff (ingest_rst_n !== 1'b1)
-    go |-> &available
+    $past(1'b1, RESET_SETTLE) |-> (go |-> &available)
   );
 
   frame_go_in_step : assert property (
     @(posedge clk) disable iff (ingest_rst_n !== 1'b1)
-    fr_go == {SLICES{frame_go}}
+    $past(1'b1, RESET_SETTLE) |-> (fr_go == {SLICES{frame_go}})
   );
 
   frame_spacing : assert property (
     @(posedge clk) disable iff (ingest_rst_n !== 1'b1)
-    frame_go |-> !($past(frame_go, 1) || $past(frame_go, 2) || $past(frame_go, 3) || $past(frame_go, 4) || $past(frame_go, 5))
+    $past(1'b1, RESET_SETTLE) |-> (frame_go |-> !($past(frame_go, 1) || $past(frame_go, 2) || $past(frame_go, 3) || $past(frame_go, 4) || $past(frame_go, 5)))
   );
 
 endmodule

@@ -21,6 +21,12 @@ package mpd_pkg;
   // SIZING
   localparam int MUL_PIPES = 2;
 
+  // CHECKS
+  // Core edges after which every register has passed through reset, when
+  // the reset pin is low from the start. Assertions wait for them, since a
+  // simulation may start from any state.
+  localparam int RESET_SETTLE = 8;
+
   // FRAME
   localparam int FRAME_CYCLES = 6;
   localparam int FIFO_DEPTH = 8;

@@ -334,22 +334,22 @@ module mpd_replay
   // ASSERTIONS
   slices_return_in_step : assert property (
     @(posedge clk) disable iff (core_rst_n !== 1'b1)
-    (return_valid == '0) || (return_valid == '1)
+    $past(1'b1, RESET_SETTLE) |-> ((return_valid == '0) || (return_valid == '1))
   );
 
   return_follows_request : assert property (
     @(posedge clk) disable iff (core_rst_n !== 1'b1)
-    return_valid[0] |-> $past(issue, ROUND_TRIP)
+    $past(1'b1, RESET_SETTLE) |-> (return_valid[0] |-> $past(issue, ROUND_TRIP))
   );
 
   request_returns : assert property (
     @(posedge clk) disable iff ((core_rst_n !== 1'b1) || (ingest_rst_n !== 1'b1))
-    $past(issue, ROUND_TRIP) |-> return_valid[0]
+    $past(1'b1, RESET_SETTLE) |-> ($past(issue, ROUND_TRIP) |-> return_valid[0])
   );
 
   credits_bounded : assert property (
     @(posedge clk) disable iff (core_rst_n !== 1'b1)
-    credits_used <= CREDIT_W'(CREDITS)
+    $past(1'b1, RESET_SETTLE) |-> (credits_used <= CREDIT_W'(CREDITS))
   );
 
 endmodule

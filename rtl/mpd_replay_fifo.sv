@@ -73,12 +73,12 @@ module mpd_replay_fifo #(
   // ASSERTIONS
   fifo_no_overflow : assert property (
     @(posedge clk) disable iff ((core_rst_n !== 1'b1) || (flush !== 1'b0))
-    write |-> count != COUNT_W'(DEPTH)
+    $past(1'b1, mpd_pkg::RESET_SETTLE) |-> (write |-> count != COUNT_W'(DEPTH))
   );
 
   fifo_no_underflow : assert property (
     @(posedge clk) disable iff ((core_rst_n !== 1'b1) || (flush !== 1'b0))
-    read |-> not_empty
+    $past(1'b1, mpd_pkg::RESET_SETTLE) |-> (read |-> not_empty)
   );
 
 endmodule

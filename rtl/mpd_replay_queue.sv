@@ -62,7 +62,7 @@ module mpd_replay_queue
   // ASSERTIONS
   queue_no_underflow : assert property (
     @(posedge clk) disable iff (core_rst_n !== 1'b1)
-    pop |-> not_empty
+    $past(1'b1, RESET_SETTLE) |-> (pop |-> not_empty)
   );
 
 endmodule

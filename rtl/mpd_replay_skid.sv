@@ -98,12 +98,12 @@ module mpd_replay_skid (
   // ASSERTIONS
   skid_push_when_ready : assert property (
     @(posedge clk) disable iff (core_rst_n !== 1'b1)
-    push |-> push_ready
+    $past(1'b1, mpd_pkg::RESET_SETTLE) |-> (push |-> push_ready)
   );
 
   skid_beat_held : assert property (
     @(posedge clk) disable iff (core_rst_n !== 1'b1)
-    (rp_valid && !rp_ready) |=> rp_valid && $stable(rp_data) && $stable(rp_tag) && $stable(rp_last)
+    $past(1'b1, mpd_pkg::RESET_SETTLE) |-> ((rp_valid && !rp_ready) |=> rp_valid && $stable(rp_data) && $stable(rp_tag) && $stable(rp_last))
   );
 
 endmodule

@@ -356,7 +356,7 @@ module mpd_slice
           assign slot_operand[pipe][slot][operand] = live ? stream_window[STREAM][index * SAMPLE_W +: SAMPLE_W] : '0;
 
           a_stream_ready: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
-            !(phase[slot] && live) || (index[2] ? stream_next_valid[STREAM] : stream_current_valid[STREAM]));
+            $past(1'b1, RESET_SETTLE) |-> (!(phase[slot] && live) || (index[2] ? stream_next_valid[STREAM] : stream_current_valid[STREAM])));
         end
       end
     end
@@ -464,6 +464,6 @@ module mpd_slice
   assign scan_out = '0;
 
   // CHECKS
-  a_frame_spacing: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) !(pop && |phase[FRAME_CYCLES-1:1]));
+  a_frame_spacing: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) $past(1'b1, RESET_SETTLE) |-> (!(pop && |phase[FRAME_CYCLES-1:1])));
 
 endmodule

@@ -220,6 +220,6 @@ module mpd_slice_history
   end
 
   // CHECKS
-  a_write_in_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !write_load || !write_pending);
+  a_write_in_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, RESET_SETTLE) |-> (!write_load || !write_pending));
 
 endmodule

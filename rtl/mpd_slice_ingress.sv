@@ -137,6 +137,6 @@ module mpd_slice_ingress
   assign {head_tag, head_data} = memory[read_bin[INDEX_W-1:0]];
 
   // CHECKS
-  a_pop_announced: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pop || read_bin != announced_bin);
+  a_pop_announced: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(1'b1, RESET_SETTLE) |-> (!pop || read_bin != announced_bin));
 
 endmodule
