@@ -120,8 +120,11 @@ Three checks fail, and the first two stand in ``signoff/pending``:
   The survivors sit in the multipliers' energy sums, a clock gate's input,
   a stream's pending flag, the read pointer synchronizer and the sums'
   resets.
-- record: ``runs/signoff.csv`` had no row for the slice yet. The last whole
-  run records it.
+- record: ``runs/signoff.csv`` had no row for the slice yet.
+
+A second whole run, which recorded its figures into ``runs/signoff.csv``,
+gave the same figures and ``SIGNOFF OPEN``, with gate simulation and mutants
+open on the pending list. Its main lines are in ``mpd_slice_signoff.txt``.
 
 .. list-table::
    :header-rows: 1
