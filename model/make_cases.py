@@ -444,8 +444,10 @@ def case_reset_fe():
     b.read(back + 1, mpd.REG_CTRL)
     b.packet(5300, 9400, anchor=5960, lag=512, window=128, cfo_hz=-40e3, snr_db=18)
     b.read(5400, mpd.REG_STATUS)
-    # a one-line front-end reset in mid-traffic
-    start = 7600
+    # a one-line front-end reset in mid-traffic, placed so that the first
+    # peak after it falls at sample 642, whose correlation window reaches
+    # back to sample 3 of every antenna
+    start = 7866
     back = b.reset(start, start + 1, core=False, front_end=True)
     b.read(back, mpd.REG_STATUS)
     b.write(back + 1, mpd.REG_STATUS, 0xF)
