@@ -206,7 +206,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {![dict size $early]} break
   dict for {leaf pins} $early {
     lassign [[[lindex $pins 0] getInst] getLocation] x y
-    set buffer [odb::dbInst_create $block [delay_cell [llength $pins]] clock_delay_$stages]
+    set buffer [odb::dbInst_create $block [delay_cell [llength $pins]] clock_delay_buffer_$stages]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect [$block findNet $leaf]

@@ -47,7 +47,7 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/regions.tcl
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS = clk 16 fe_clk 17
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/scan_enable.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW)/post_place.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.55

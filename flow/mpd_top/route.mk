@@ -1,3 +1,10 @@
+# GLOBAL ROUTE
+# Routed nets came out up to 5% over the slew limit and 2 ps short of setup
+# against the estimates of global route, so the repairs there keep margins.
+export SLEW_MARGIN = 10
+export SETUP_SLACK_MARGIN = 10
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
+
 # FILL AND GDS
 # Every row is filled, since the deck reads empty sites as gaps in the wells.
 # The slices' GDS replaces their abstracts. Their SRAMs have no drawn view,

@@ -8,11 +8,15 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set enable [$block findNet scan_en]
 
-set leaf_size 32
+set leaf_size 24
 set leaf_span [expr {40 * $dbu}]
-set branch_size 16
-set branch_span [expr {200 * $dbu}]
-set leaf_cell [$db findMaster BUFx4f_ASAP7_75t_R]
+# Each branch level drives at most four buffers over a span that grows by
+# steps, so no net of the tree is longer than a strong buffer can drive
+# within the slew limit. The enable is constant in both modes, so the flow's
+# repairs leave its nets alone.
+set branch_size 4
+set branch_spans [lmap span {80 150 250 350 500 700} { expr {$span * $dbu}}]
+set leaf_cell [$db findMaster BUFx12f_ASAP7_75t_R]
 set branch_cell [$db findMaster BUFx12f_ASAP7_75t_R]
 
 # OLD BUFFERS
@@ -80,7 +84,7 @@ proc drive_clusters {clusters cell level} {
     set ys [lmap point $cluster { lindex $point 1 }]
     set x [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)}]
     set y [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]
-    set buffer [odb::dbInst_create $block $cell scan_en_${level}_$index]
+    set buffer [odb::dbInst_create $block $cell scan_en_${level}_buffer_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block scan_en_${level}_$index]
@@ -97,27 +101,39 @@ proc drive_clusters {clusters cell level} {
 }
 
 # TREE
+# Instances and nets take different names, since a netlist reader keeps
+# both in one namespace.
 set points [lmap iterm $sinks { iterm_point $iterm }]
 set inputs [drive_clusters [split_points $points $leaf_size $leaf_span] $leaf_cell leaf]
 set levels 1
 while {[llength $inputs] > 1} {
-  set span [expr {$levels == 1 ? $branch_span : 1e12}]
+  set span [expr {$levels <= [llength $branch_spans] ? [lindex $branch_spans [expr {$levels - 1}]] : 1e12}]
   set inputs [drive_clusters [split_points $inputs $branch_size $span] $branch_cell branch$levels]
   incr levels
 }
 # The port's wire to the centre would be driven by the pad's buffer alone,
-# so the tree's root stands beside the pin.
+# so the tree's root stands beside the pin, and repeaters about every 100 um
+# carry the trunk from there to the top of the tree.
 lassign [[$block findBTerm scan_en] getFirstPinLocation] found pin_x pin_y
 set core [$block getCoreArea]
-set root [odb::dbInst_create $block $branch_cell scan_en_root]
-$root setLocation $pin_x [$core yMin]
-$root setPlacementStatus PLACED
-set trunk [odb::dbNet_create $block scan_en_root]
-[$root findITerm Y] connect $trunk
-[lindex $inputs 0 2] disconnect
-[lindex $inputs 0 2] connect $trunk
-[$root findITerm A] connect $enable
-incr levels
+set pin_y [$core yMin]
+lassign [lindex $inputs 0] top_x top_y top_pin
+set stages [expr {int(ceil((abs($top_x - $pin_x) + abs($top_y - $pin_y)) / (100.0 * $dbu)))}]
+set load $top_pin
+for {set stage $stages} {$stage >= 0} {incr stage -1} {
+  set x [expr {round($pin_x + ($top_x - $pin_x) * $stage / double($stages + 1))}]
+  set y [expr {round($pin_y + ($top_y - $pin_y) * $stage / double($stages + 1))}]
+  set repeater [odb::dbInst_create $block $branch_cell scan_en_trunk_buffer_$stage]
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+  set trunk [odb::dbNet_create $block scan_en_trunk_$stage]
+  [$repeater findITerm Y] connect $trunk
+  $load disconnect
+  $load connect $trunk
+  set load [$repeater findITerm A]
+  incr levels
+}
+$load connect $enable
 
 set buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] scan_en_*]]
 puts "Scan enable: [llength $old_buffers] repair buffers removed, $buffers tree buffers in $levels levels for [llength $sinks] sinks"
