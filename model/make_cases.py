@@ -357,29 +357,33 @@ def case_ties():
     return b, {"indications": 4, "hyps": {0, 1, 2}}
 
 
-def exact_threshold(b, start, just_above):
-    """A weak h0 burst whose peak metric is exactly one above the threshold,
-    or equal to it, then a stronger one a symbol later. Only the first case
-    confirms, so any change of one LSB in the metric shows."""
+def exact_threshold(b, start, just_above, hyp=0):
+    """A weak burst of one window whose peak metric for the hypothesis is
+    exactly one above the threshold, or equal to it, then a stronger one a
+    symbol later. Only the first case confirms, so any change of one LSB in
+    the metric shows. The hypotheses of the same lag and longer windows tie
+    with it, and the lower slot takes the tie."""
+    lag, window = mpd.LAG[hyp], mpd.WINDOW[hyp]
     rho = 100
     b.write(start, mpd.REG_RHO, rho)
     first = start + 600
-    second = first + 576
+    second = first + lag + window
     low = first - 600
+    peak = first + lag + window - 1
     wanted = 0 if just_above else 255
     for _ in range(5000):
-        b.silence(first, second + 512 + 64)
-        b.rotated_burst(first, 64, 512, 64, 0.7)
-        local = b.signal[low:second + 600]
+        b.silence(first, second + lag + window)
+        b.rotated_burst(first, window, lag, 64, 0.7)
+        local = b.signal[low:peak + 1]
         i = np.clip(np.round(local.real), -32768, 32767).astype(np.int64)
         q = np.clip(np.round(local.imag), -32768, 32767).astype(np.int64)
         metrics = mpd.metric(*mpd.combine(*mpd.window_sums(i, q)), rho)
-        value = int(metrics[0, first + 512 + 63 - low])
+        value = int(metrics[hyp, peak - low])
         if value % 256 == wanted:
             break
     else:
         raise ValueError(f"{b.name}: no burst hits the threshold exactly")
-    b.rotated_burst(second, 64, 512, 90, -2.2)
+    b.rotated_burst(second, window, lag, 90, -2.2)
     threshold = (value - 1) >> 8 if just_above else value >> 8
     b.write(start + 1, mpd.REG_THRESHOLD, threshold)
 
@@ -411,9 +415,9 @@ def case_cca_hold():
 
 
 def case_reset_core():
-    b = Builder("reset_core", 108, 7900)
+    b = Builder("reset_core", 108, 13300)
     b.setup(FIRST_LINE, threshold_field(3_000_000), recommended(18))
-    b.packet(1300 - 660, b.lines, anchor=1300, lag=512, window=128, cfo_hz=80e3, snr_db=18)
+    b.packet(1300 - 660, 7800, anchor=1300, lag=512, window=128, cfo_hz=80e3, snr_db=18)
     # core reset during the replay of the first confirmation, words sent
     # while the pin is low, and a read on the first edge that accepts
     start = 1300 + 640 + 32 + 40
@@ -429,11 +433,14 @@ def case_reset_core():
     back = b.reset(start, start + 1, core=True, front_end=False)
     b.read(back, mpd.REG_DETECTS)
     b.setup(back + 1, threshold_field(3_000_000), recommended(18))
-    return b, {"indications": 3}
+    # a weak h2 burst on the exact threshold, long after the restart, so
+    # that a lasting error of one LSB in the lag-2048 sums shows
+    exact_threshold(b, 7800, just_above=True, hyp=2)
+    return b, {"indications": 4}
 
 
 def case_reset_fe():
-    b = Builder("reset_fe", 109, 9400)
+    b = Builder("reset_fe", 109, 13100)
     b.setup(FIRST_LINE, threshold_field(4_000_000), recommended(18))
     b.packet(2400 - 2196, 5300, anchor=2400, lag=2048, window=128, cfo_hz=25e3, snr_db=18)
     b.stalls.append((0, 1000, 5200))
@@ -442,17 +449,22 @@ def case_reset_fe():
     back = b.reset(start, start + 40, core=False, front_end=True)
     b.read(back, mpd.REG_ID)
     b.read(back + 1, mpd.REG_CTRL)
-    b.packet(5300, 9400, anchor=5960, lag=512, window=128, cfo_hz=-40e3, snr_db=18)
+    b.packet(5300, 9300, anchor=5960, lag=512, window=128, cfo_hz=-40e3, snr_db=18)
     b.read(5400, mpd.REG_STATUS)
     # a one-line front-end reset in mid-traffic, placed so that the first
-    # peak after it falls at sample 642, whose correlation window reaches
-    # back to sample 3 of every antenna
+    # peak after it falls at sample 638, whose correlation window reaches
+    # back to sample 0 of every antenna
     start = 7866
     back = b.reset(start, start + 1, core=False, front_end=True)
     b.read(back, mpd.REG_STATUS)
     b.write(back + 1, mpd.REG_STATUS, 0xF)
     b.read(back + 2, mpd.REG_STATUS)
-    return b, {"indications": 3}
+    # weak h0 bursts on the exact threshold after the restart, one above it
+    # and one on it, so that any lasting error in the h0 sums shows. The
+    # history that the restart left behind holds the first packet there.
+    exact_threshold(b, 9300, just_above=True)
+    exact_threshold(b, 11100, just_above=False)
+    return b, {"indications": 4}
 
 
 def case_config():
