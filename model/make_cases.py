@@ -223,6 +223,12 @@ def case_legacy():
     b.packet(4260 - 660, 7400, anchor=4260, lag=512, window=128, cfo_hz=-150e3, snr_db=15)
     b.read(7300, mpd.REG_PHASE)
     b.read(7301, mpd.REG_DETECTS)
+    # PHASE read on every line while the first h1 confirmation's phase is
+    # computed, when the register still holds an h0 pair
+    result = mpd.Model().run(b.stimulus())
+    close = next(ind.line for ind in result.indications if ind.hyp == 1)
+    for line in range(close + 1, close + 9):
+        b.read(line, mpd.REG_PHASE)
     return b, {"indications": 4, "hyps": {0, 1}}
 
 
@@ -577,7 +583,7 @@ def expect_lines(result, stim):
         records.append(word)
     group = [reply for reply in result.replies if reply.kind == 1]
     for reply in result.replies:
-        word = (KIND_REPLY << 188) | reply.word | (reply.kind << 32) | (reply.line << 96)
+        word = (KIND_REPLY << 188) | reply.word | (reply.kind << 32) | (reply.alternative << 64) | (reply.line << 96)
         if reply.kind == 1:
             word |= (min(stim.group_minimum, len(group)) << 128) | (min(GROUP_MAXIMUM, len(group)) << 144)
         records.append(word)

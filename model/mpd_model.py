@@ -418,6 +418,7 @@ class Reply:
     line: int
     word: int
     kind: int = 0
+    alternative: int = 0
 
 
 @dataclass
@@ -682,10 +683,16 @@ class Model:
             word = int(stim.data[line, 0])
             op, address, value = word >> 30, (word >> 24) & 0x3F, word & 0xFFFFFF
             touched = address if op in (OP_READ, OP_WRITE) else None
+            changing_phase = None
             if touched is not None:
                 for event in ordered[applied:]:
                     if event.low <= line <= event.high and touched in affects[event.kind]:
                         if op == OP_WRITE and touched != REG_STATUS:
+                            continue
+                        # A read of PHASE while a new phase is computed may see
+                        # the old or the new pair, but never a mix of the two.
+                        if op == OP_READ and event.kind == "phase" and changing_phase is None:
+                            changing_phase = event
                             continue
                         raise Ambiguous(f"line {line}: access to register {touched:#x} "
                                         f"inside the window of a {event.kind} event")
@@ -701,6 +708,11 @@ class Model:
                     registers["status"] &= ~value & 0xF
                     if value & STATUS_REPLY_DROP:
                         reply_drop_open = False
+            elif op == OP_READ and changing_phase is not None:
+                if line in stim.droppable:
+                    raise Ambiguous(f"line {line}: droppable read of PHASE while it changes")
+                replies.append(Reply(line=line, word=reply_word(address, changing_phase.value), kind=4,
+                                     alternative=reply_word(address, self.read(registers, address))))
             elif op == OP_READ:
                 kind = 0
                 if line in stim.droppable:

@@ -47,6 +47,7 @@ module mpd_tb;
 
   int reply_count;
   logic [31:0] reply_word [MAX_EXPECT];
+  logic [31:0] reply_alternative [MAX_EXPECT];
   int reply_class [MAX_EXPECT];
   int reply_line [MAX_EXPECT];
   int group_min;
@@ -167,6 +168,7 @@ module mpd_tb;
         end
         4'd3: begin
           reply_word[reply_count] = e[31:0];
+          reply_alternative[reply_count] = e[95:64];
           reply_class[reply_count] = int'(e[35:32]);
           reply_line[reply_count] = int'(e[127:96]);
           if (e[35:32] == 4'd1) begin
@@ -391,6 +393,7 @@ module mpd_tb;
       1: group_taken++;
       2: expected[15:8] = (int'(expected[15:8]) + group_dropped > 255) ? 8'hFF : expected[15:8] + 8'(group_dropped);
       3: if (group_dropped > 0) expected[3] = 1'b1;
+      4: if (word === reply_alternative[reply_seen]) expected = reply_alternative[reply_seen];
       default: ;
     endcase
     if (word !== expected)
