@@ -37,8 +37,11 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 # view of the slice is read and its cells are timed where they stand.
 read_verilog $slice_netlist
 read_verilog $top_netlist
-link_design mpd_top
-set slices [lsort [lmap cell [get_cells u_slice*] { get_full_name $cell }]]
+link_design -hier mpd_top
+set slices [lsort -unique [lmap cell [get_cells u_slice*] {
+  if {![regexp {^(u_slice[0-9]+)/} [get_full_name $cell] -> slice]} continue
+  set slice
+}]]
 if {[llength $slices] != 8} {
   puts "FLAT TIMING FAIL: [llength $slices] slice instances linked, not 8"
   exit 1

@@ -1,7 +1,7 @@
 # GLOBAL ROUTE
-# Routed nets came out up to 5% over the slew limit and 2 ps short of setup
+# Routed nets came out up to 8% over the slew limit and 2 ps short of setup
 # against the estimates of global route, so the repairs there keep margins.
-export SLEW_MARGIN = 10
+export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 10
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
 

@@ -135,6 +135,43 @@ for {set stage $stages} {$stage >= 0} {incr stage -1} {
 }
 $load connect $enable
 
+# LONG BRANCHES
+# A net of the upper levels can still reach loads several hundred um away.
+# Each load further than 150 um from its driver gets its own chain of
+# repeaters along the way.
+set reach [expr {150 * $dbu}]
+set repeaters 0
+foreach net [$block getNets] {
+  if {![string match scan_en* [$net getName]]} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance <= $reach} continue
+    set stages [expr {int(ceil($distance / double($reach))) - 1}]
+    set load $iterm
+    for {set stage $stages} {$stage >= 1} {incr stage -1} {
+      set repeater [odb::dbInst_create $block $branch_cell scan_en_repeater_buffer_$repeaters]
+      $repeater setLocation [expr {round($driver_x + ($x - $driver_x) * $stage / double($stages + 1))}] \
+        [expr {round($driver_y + ($y - $driver_y) * $stage / double($stages + 1))}]
+      $repeater setPlacementStatus PLACED
+      set segment [odb::dbNet_create $block scan_en_repeater_$repeaters]
+      [$repeater findITerm Y] connect $segment
+      $load disconnect
+      $load connect $segment
+      set load [$repeater findITerm A]
+      incr repeaters
+    }
+    $load connect $net
+  }
+}
+
 set buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] scan_en_*]]
-puts "Scan enable: [llength $old_buffers] repair buffers removed, $buffers tree buffers in $levels levels for [llength $sinks] sinks"
+puts "Scan enable: [llength $old_buffers] repair buffers removed, $buffers tree buffers in $levels levels, $repeaters of them repeaters, for [llength $sinks] sinks"
 detailed_placement
