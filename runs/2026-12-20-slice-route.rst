@@ -3,8 +3,9 @@ Slice clock tree, routing and sign-off
 
 We took the placed slice with the registered reset through the clock tree,
 routing, fill and GDS, wrote its views for the top, and ran the sign-off
-command whole on it. Every physical and timing check passes. The run fails
-on gate simulation, mutants and the record, which are listed below.
+command whole on it. Every physical and timing check passes. The first run
+failed on gate simulation, mutants and the record, and the last one on
+mutants alone, which stands in ``signoff/pending``.
 
 Clock tree
 ----------
@@ -28,28 +29,34 @@ and the SRAM inputs keep +15.2 ps of hold.
 Repair runs once the constraints are read again with the tree built, so the
 port budgets count from the registers' mean arrival. It found no setup
 violation and 3,850 endpoints under the hold margin of 15 ps, with -3,752 ps
-in total, so most were about 1 ps short. Most of them are scan links from
-``QN`` to ``SI``. The 3,845 hold buffers took the utilization from 52.0% to
-54.2%. We kept the margin, because flat timing reads hold inside a block a
-few ps worse than the block alone, and the routed slice still shows only
-+12.0 ps of hold at FF.
+in total, so most were about 1 ps short. The worst of them were scan links
+from ``QN`` to ``SI``, at -43 ps. The 3,845 hold buffers took the
+utilization from 52.0% to 54.2%. We kept the margin, because flat timing
+reads hold inside a block a few ps worse than the block alone, and the
+routed slice still shows only +12.0 ps of hold at FF.
+
+We measured the price on a copy with a margin of 8 ps. It inserted 2,797
+hold buffers in place of 4,769, and routed to 10,044 um2 (53.7%) in place of
+10,206 um2 (54.6%), with +6.8 ps of hold at FF in our own report against
++12.3 ps. Less than one point of utilization did not pay for half the hold
+margin, so the margin stays at 15 ps.
 
 Routing
 -------
 
 Global route ends without overflow. The first routes overflowed 3,035
-tracks, and four rounds removed them. The tightest spot, at (69.5, 14.8) um, is
-at 102% of what detailed routing can fill. Repair at global route added 924 more hold buffers and resized 470
-cells. Detailed route ended with no violation::
+tracks, and four rounds removed them. The tightest spot, at (69.5, 14.8) um,
+is at 102% of what detailed routing can fill. Repair at global route added
+924 more hold buffers and resized 470 cells. Detailed route ended with no
+violation::
 
     [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
     Total          2020320        355033           17.57%             0 /  0 /  0
     [INFO DRT-0199]   Number of violations = 0.
 
 Filler and decap cells fill every row. The GDS is the flow's KLayout merge,
-with the SRAMs as empty cells. Their pin shapes stand on the ``.PIN``
-datatype of each metal, and sign-off's LVS traces every port to them, so no
-copy of the pin shapes was needed.
+with the SRAMs as empty cells. Sign-off's LVS traces every port of the
+merged GDS to its pin, so the pin shapes were not copied to another layer.
 
 Views
 -----
@@ -105,7 +112,7 @@ nothing beyond the stock markers (17,630), and LVS, routing, grid and
 placement pass. Paths into and out of the SRAMs rest on their typical-only
 view with 10% derates, so their slacks are estimates.
 
-Three checks fail, and the first two stand in ``signoff/pending``:
+Three checks failed in the first run:
 
 - gatesim: every run fails from three of its four starts, on both
   netlists, at 1 ns::
@@ -122,9 +129,16 @@ Three checks fail, and the first two stand in ``signoff/pending``:
   resets.
 - record: ``runs/signoff.csv`` had no row for the slice yet.
 
-A second whole run, which recorded its figures into ``runs/signoff.csv``,
-gave the same figures and ``SIGNOFF OPEN``, with gate simulation and mutants
-open on the pending list. Its main lines are in ``mpd_slice_signoff.txt``.
+A second whole run recorded its figures into ``runs/signoff.csv``. The RTL's
+assertions then came to hold only from the eighth core edge, by which time
+the reset has reached every register. Synthesis gave the same netlist, so
+the layout stayed as it was, and the last whole run passed all 24 gate
+simulation runs and the record, with the same figures, and gave
+``SIGNOFF OPEN``. With the bench's newer cases, mutants stay open at 24 of
+30 (80%). The main lines of that run are in ``mpd_slice_signoff.txt``. One
+whole run before it failed coverage on the legacy case, whose files changed
+while it ran. Coverage alone passed on the committed files, and so did the
+last whole run.
 
 .. list-table::
    :header-rows: 1
