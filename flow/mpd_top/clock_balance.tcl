@@ -56,6 +56,37 @@ proc mean {values} {
   expr {[llength $values] ? $sum / [llength $values] : 0.0}
 }
 
+# Moves a clock pin up its branch of buffers to the net whose arrival makes
+# up best for the given lateness, and returns that net's name, or nothing
+# where the pin stays.
+proc lift_clock_pin {clock_pin late} {
+  set net [$clock_pin getNet]
+  if {[net_driver $net] eq ""} {
+    return ""
+  }
+  set here [pin_arrival [net_driver $net]]
+  set best $net
+  set best_error [expr {abs($late)}]
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    set above [net_driver $net]
+    if {$above eq ""} break
+    set error [expr {abs($late - ($here - [pin_arrival $above]))}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best eq [$clock_pin getNet]} {
+    return ""
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  $best getName
+}
+
 set registers {}
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
   if {![string match u_slice* [get_full_name $pin]]} {
@@ -77,28 +108,10 @@ set moved 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set late [expr {[mean [lmap iterm [clock_sinks [[$inst findITerm GCLK] getNet]] { pin_arrival $iterm }]] - $median}]
-  set clock_pin [$inst findITerm CLK]
-  set net [$clock_pin getNet]
-  set here [get_property [get_pins -quiet "[[[net_driver $net] getInst] getName]/Y"] arrival_max_rise]
-  set best $net
-  set best_error [expr {abs($late)}]
-  for {set depth 0} {$depth < 6} {incr depth} {
-    set driver [net_driver $net]
-    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
-    set net [[[$driver getInst] findITerm A] getNet]
-    set above [net_driver $net]
-    if {$above eq ""} break
-    set error [expr {abs($late - ($here - [pin_arrival $above]))}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
-    }
-  }
-  if {$best ne [$clock_pin getNet]} {
-    $clock_pin disconnect
-    $clock_pin connect $best
+  set net [lift_clock_pin [$inst findITerm CLK] $late]
+  if {$net ne ""} {
     incr moved
-    puts [format "Clock balance: gate %s %.1f ps late, moved up to %s" [$inst getName] $late [$best getName]]
+    puts [format "Clock balance: gate %s %.1f ps late, moved up to %s" [$inst getName] $late $net]
   }
 }
 puts "Clock balance: $moved gates moved"

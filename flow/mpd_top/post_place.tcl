@@ -35,6 +35,54 @@ foreach bterm [$block getBTerms] {
   incr count
 }
 
+# DELAYED INPUTS
+# Two inputs get delay cells behind their port buffers, kept out of the
+# repairs. Timed flat, the mean arrival of fe_clk counts the slices' own
+# registers, which the tree clocks about 130 ps before the top's, and the
+# input of scan chain 17 then misses hold by 34 ps at FF; two cells (about
+# 80 ps at FF) leave its budget of 400 ps ample room. The capture register
+# of sr_cca_hold is timed against a reference register on another branch of
+# the tree, so the derates leave it a narrow window: on extracted wires it
+# missed hold by 4 ps at FF where setup kept 49 ps at SS. One small cell
+# (about 15 ps at FF, 35 ps at SS) goes in before the flow's own hold repair.
+proc delay_input {port cell stages} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set net ""
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set net [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  if {$net eq ""} {
+    error "$port has no port buffer"
+  }
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  regsub -all {[^A-Za-z0-9]+} $port _ label
+  set delays {}
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set delay [odb::dbInst_create $block $master ${label}_delay_$stage]
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    [$delay findITerm A] connect $net
+    set net [odb::dbNet_create $block ${label}_delayed_$stage]
+    [$delay findITerm Y] connect $net
+    lappend delays $delay
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach delay $delays {
+    $delay setDoNotTouch 1
+  }
+  puts "Delayed input: $port behind $stages $cell"
+}
+
+delay_input {scan_in[17]} HB4xp67_ASAP7_75t_R 2
+delay_input sr_cca_hold HB1xp67_ASAP7_75t_R 1
+
 # REGIONS AFTER PLACEMENT
 # The placer keeps every cell out of a region that it does not belong to,
 # and clock, hold and repair buffers join no region, so the clock tree put
