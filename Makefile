@@ -86,9 +86,13 @@ $(SLICE_BUILD)/final.def: $(SLICE_BUILD)/route.done
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE_BUILD)/final.v
 	cp $(SLICE_RESULTS)/6_final.def $@
 
-$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def
+# The stream format stamps dates on every cell, so the GDS is written again
+# without them and a rebuild gives the same file as the sign-off run read.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def flow/common/gds_without_dates.py
 	$(call run_layout,$(SLICE_CONFIG),$(SLICE_LAYOUT),do-gds)
-	cp $(SLICE_RESULTS)/6_final.gds $@
+	$(KLAYOUT_PYTHON) flow/common/gds_without_dates.py $(SLICE_RESULTS)/6_final.gds $@
 
 # VIEWS FOR THE TOP
 # LEF and one Liberty file a corner, each written in a session of its own,

@@ -57,6 +57,10 @@ violation::
 Filler and decap cells fill every row. The GDS is the flow's KLayout merge,
 with the SRAMs as empty cells. Sign-off's LVS traces every port of the
 merged GDS to its pin, so the pin shapes were not copied to another layer.
+The merge stamps dates on every cell, so a rebuild gave a GDS that no longer
+matched the one that sign-off had read. The GDS is now written once more
+without dates, and two builds from the same DEF give the same file. DRC and
+LVS pass on it.
 
 Views
 -----
