@@ -177,7 +177,7 @@ ci-slice: $(SLICE_BUILD)/gp.done
 
 # SIGN-OFF
 # The slice's whole run, with its views built for the top. The top's make
-# include adds its own run to the signoff target.
+# include can add its own run to the signoff target, after this one.
 .PHONY: signoff slice-signoff
 slice-signoff: $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)/mpd_slice.lef
 	signoff run signoff/mpd_slice.toml -j $(THREADS) > $(SLICE_BUILD)/signoff.log 2>&1; status=$$?; \
