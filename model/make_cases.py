@@ -78,6 +78,18 @@ class Builder:
         self.valid[stop:stop + mpd.ACCEPT_EDGE - 1] = False
         return stop + mpd.ACCEPT_EDGE - 1
 
+    def extend(self, count):
+        """Add lines of noise at the end, leaving the earlier lines as drawn."""
+        start = self.lines
+        self.lines += count
+        self.signal = np.r_[self.signal, np.zeros((count, ANTENNAS), dtype=complex)]
+        self.valid = np.r_[self.valid, np.ones(count, dtype=bool)]
+        self.tag = np.r_[self.tag, np.zeros(count, dtype=np.uint8)]
+        self.rst_n = np.r_[self.rst_n, np.ones(count, dtype=bool)]
+        self.fe_rst_n = np.r_[self.fe_rst_n, np.ones(count, dtype=bool)]
+        self.hold = np.r_[self.hold, np.zeros(count, dtype=bool)]
+        self.noise(NOISE_FLOOR, start)
+
     def idle(self, start, stop):
         self.valid[start:stop] = False
 
@@ -284,6 +296,9 @@ def case_noise():
     stop = energy_plateau(b, stop + 100, 1, -32768, 36)
     b.read(stop + 100, mpd.REG_DETECTS)
     b.read(stop + 101, mpd.REG_STATUS)
+    # a burst on the exact threshold whose products set bit 24 of a_i^2 in
+    # the lag-512 pipeline, after the h4 window that the plateaus open
+    product_bit_threshold(b, 9900, 0, (4096, 5792), (0, 3000), ENERGY_FAULTS_SHORT)
     return b, {"indications": 0}
 
 
@@ -328,6 +343,135 @@ def confirmations_with_energy_bit_lost(stim, hyp, bit, segment=0):
     energy[hyp, :, 0] = mpd.wrap(lost, mpd.SUM_W)
     metrics = mpd.metric(*mpd.combine(corr_i, corr_q, energy), rho[None, :])
     return mpd.sequence(metrics, threshold, ~enable | model.hold_per_frame(stim, seg, 0))
+
+
+# ENERGY FAULTS
+# One bit of a multiply pipeline's energy path, as (lag of its jobs, value,
+# bit, stuck level). The value is a square of one part ("a_i", "a_q", "b_i",
+# "b_q") or the sum of both squares of an operand ("a", "b").
+ENERGY_FAULTS_SHORT = {
+    "pipe 0, bit 24 of the square of a_i": (512, "a_i", 24, 0),
+}
+ENERGY_FAULTS_LONG = {
+    "pipe 1, bit 13 of the energy of a": (2048, "a", 13, 0),
+    "pipe 1, bit 10 of the square of b_q": (2048, "b_q", 10, 1),
+}
+
+
+def stuck(value, bit, level):
+    return value | (1 << bit) if level else value & ~(1 << bit)
+
+
+def faulty_energy_terms(i, q, fault):
+    """Energy terms of the fault's lag for one antenna, as the pipeline with
+    the stuck bit forms them.
+
+    A bit stuck high also lifts the leaving terms of the zero samples after a
+    restart, and the sums keep that offset. We subtract the term of zero
+    operands, which leaves the change of the products whose bit differs."""
+    lag, value, bit, level = fault
+    bi = np.zeros_like(i)
+    bq = np.zeros_like(q)
+    bi[lag:] = i[:-lag]
+    bq[lag:] = q[:-lag]
+    zero = np.zeros(1, dtype=np.int64)
+
+    def terms(ai, aq, bi, bq):
+        squares = {"a_i": ai * ai, "a_q": aq * aq, "b_i": bi * bi, "b_q": bq * bq}
+        if value in squares:
+            squares[value] = stuck(squares[value], bit, level)
+        energy_a = squares["a_i"] + squares["a_q"]
+        energy_b = squares["b_i"] + squares["b_q"]
+        if value == "a":
+            energy_a = stuck(energy_a, bit, level)
+        elif value == "b":
+            energy_b = stuck(energy_b, bit, level)
+        return (energy_a + energy_b) >> 3
+
+    return terms(i, q, bi, bq) - terms(zero, zero, zero, zero)
+
+
+def confirmations_with_fault(stim, fault, segment=0):
+    """Confirmations of one segment when the energy path of slice 0 has the
+    fault, or of the model itself for None."""
+    model = mpd.Model()
+    segments = mpd.segments_of(stim)
+    enable, threshold, rho = model.frame_config(stim, segments)[segment]
+    seg = segments[segment]
+    i, q = model.samples(stim, seg)
+    corr_i, corr_q, energy = mpd.window_sums(i, q, model.mul_pipes)
+    if fault is not None:
+        terms = faulty_energy_terms(i[:, 0], q[:, 0], fault)
+        for hyp in range(mpd.HYPS):
+            if mpd.LAG[hyp] == fault[0] and np.any(energy[hyp]):
+                energy[hyp, :, 0] = mpd.wrap(mpd.moving_sum(terms, mpd.WINDOW[hyp]), mpd.SUM_W)
+    metrics = mpd.metric(*mpd.combine(corr_i, corr_q, energy), rho[None, :])
+    return mpd.sequence(metrics, threshold, ~enable | model.hold_per_frame(stim, seg, 0))
+
+
+def bit_burst(rng, length, magnitude_i, magnitude_q, faults):
+    """Samples whose parts lie in the given magnitude ranges, with random signs,
+    and whose squares have the bit of every fault set. An exact copy of the
+    burst then gives these operands to both a and b."""
+    shape = (length, ANTENNAS)
+    i = np.zeros(shape, dtype=np.int64)
+    q = np.zeros(shape, dtype=np.int64)
+    redraw = np.ones(shape, dtype=bool)
+    while redraw.any():
+        count = int(redraw.sum())
+        i[redraw] = rng.integers(magnitude_i[0], magnitude_i[1] + 1, count) * rng.choice([-1, 1], count)
+        q[redraw] = rng.integers(magnitude_q[0], magnitude_q[1] + 1, count) * rng.choice([-1, 1], count)
+        squares = {"a_i": i * i, "a_q": q * q, "b_i": i * i, "b_q": q * q,
+                   "a": i * i + q * q, "b": i * i + q * q}
+        redraw[:] = False
+        for _, value, bit, _ in faults:
+            redraw |= ((squares[value] >> bit) & 1) == 0
+    return i + 1j * q
+
+
+def product_bit_threshold(b, start, hyp, magnitude_i, magnitude_q, faults):
+    """A burst of one window and its exact copy one lag later, with the peak
+    metric of the hypothesis exactly on the threshold, then a stronger burst a
+    symbol later. Nothing confirms in the model. Every fault lowers the energy
+    of that peak and lifts its metric above the threshold, so the weak burst
+    becomes a first peak that the strong one confirms. The generator refuses a
+    burst for which any fault, in slice 0 alone, changes no indication. The
+    case is extended to hold the block if needed."""
+    lag, window = mpd.LAG[hyp], mpd.WINDOW[hyp]
+    first = start + 600
+    second = first + lag + window
+    low = first - 600
+    peak = first + lag + window - 1
+    stop = second + lag + window
+    if stop + window // 2 > b.lines:
+        b.extend(stop + window // 2 - b.lines)
+    rho = 100
+    b.write(start, mpd.REG_RHO, rho)
+    for _ in range(5000):
+        values = bit_burst(b.rng, window, magnitude_i, magnitude_q, faults.values())
+        b.silence(first, stop)
+        b.signal[first:first + window] = values
+        b.signal[first + lag:first + lag + window] = values
+        local = b.signal[low:peak + 1]
+        i = np.round(local.real).astype(np.int64)
+        q = np.round(local.imag).astype(np.int64)
+        value = int(mpd.metric(*mpd.combine(*mpd.window_sums(i, q)), rho)[hyp, peak - low])
+        if value % 256 == 255:
+            break
+    else:
+        raise ValueError(f"{b.name}: no burst at line {first} hits the threshold exactly")
+    stronger = np.round(1.3 * bit_burst(b.rng, window, magnitude_i, magnitude_q, []))
+    b.signal[second:second + window] = stronger
+    b.signal[second + lag:second + lag + window] = stronger
+    b.write(start + 1, mpd.REG_THRESHOLD, value >> 8)
+    stim = b.stimulus()
+    reference = [(c.close, c.hyp, c.peak) for c in confirmations_with_fault(stim, None)]
+    for name, fault in faults.items():
+        found = [(c.close, c.hyp, c.peak) for c in confirmations_with_fault(stim, fault)]
+        if found == reference:
+            raise ValueError(f"{b.name}: the burst at line {first} shows no change for {name}")
+    # the strong burst is a first peak whose window closes a symbol later
+    return stop + lag + window + window // 4
 
 
 def case_ties():
@@ -504,6 +648,9 @@ def case_config():
         firsts = [first for _, hyp, first in trace.first_peaks if hyp == 1 and abs(first - peak) < 20]
         if early and firsts != [peak] or not early and (len(firsts) != 1 or firsts[0] <= peak):
             raise ValueError(f"config: threshold write at line {where} gives first peaks {firsts}, peak {peak}")
+    # a burst on the exact threshold whose products set bit 13 of |a|^2 and
+    # bit 10 of b_q^2 in the lag-2048 pipeline
+    product_bit_threshold(b, 5600, 2, (91, 118), (32, 45), ENERGY_FAULTS_LONG)
     return b, {"indications": 3, "hyps": {1}}
 
 
