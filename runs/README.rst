@@ -144,6 +144,88 @@ taps and macros.
      - 164351
      -
 
+   * - `2026-12-20-top-route`_ stock clock tree
+     - mpd_top
+     - clock tree
+     - +9.4
+     - 0
+     - -21.3
+     -
+     -
+     -
+     -
+   * - `2026-12-20-top-route`_ gates lifted, delay cells freed
+     - mpd_top
+     - clock tree
+     - -7.4
+     - -30.4
+     - +10.0
+     -
+     -
+     -
+     -
+   * - `2026-12-20-top-route`_ crosstalk cures on
+     - mpd_top
+     - global route
+     -
+     -
+     -
+     - 20646
+     -
+     -
+     -
+   * - `2026-12-20-top-route`_ 17 um east column
+     - mpd_top
+     - global route
+     -
+     -
+     -
+     - 1842
+     -
+     -
+     -
+   * - `2026-12-20-top-route`_ 36 um east column, first whole run
+     - mpd_top
+     - detailed route
+     - met
+     - 0
+     - met
+     - 140
+     - 0
+     -
+     -
+   * - `2026-12-20-top-route`_ regions removed after placement
+     - mpd_top
+     - detailed route
+     - +7.8
+     - 0
+     - +9.3
+     - 27
+     - 0
+     -
+     -
+   * - `2026-12-20-top-route`_ scan enable repeaters, slew margin
+     - mpd_top
+     - detailed route
+     - +16.2
+     - 0
+     - +8.5
+     - 23
+     - 0
+     -
+     -
+   * - `2026-12-20-top-route`_ chain 17 input delayed
+     - mpd_top
+     - detailed route
+     - +12.2
+     - 0
+     - -4.4
+     - 11
+     - 0
+     -
+     -
+
 .. _2026-12-20-slice-placement: 2026-12-20-slice-placement.rst
 .. _2026-12-20-slice-route: 2026-12-20-slice-route.rst
 .. _2026-12-20-top-placement: 2026-12-20-top-placement.rst
+.. _2026-12-20-top-route: 2026-12-20-top-route.rst
