@@ -69,6 +69,8 @@ name = "mpd_slice"
 lef = "$slice_views/mpd_slice.lef"
 gds = "build/mpd_slice/final.gds"
 lib = { slow = "$slice_views/mpd_slice_slow.lib", typical = "$slice_views/mpd_slice_typical.lib", fast = "$slice_views/mpd_slice_fast.lib" }
+# The slice's whole run, rather than the latest of its partial runs.
+report = "build/signoff/mpd_slice/report.json"
 
 # CROSSINGS
 [[crossing]]
