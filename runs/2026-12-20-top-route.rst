@@ -71,7 +71,7 @@ registers at SS, and the top's registers lay within 51 ps of each other.
    * - regions removed after placement
      - 616 - 666
      - 12
-     - 2,787
+     - 2,585
      - under 60
 
 The slices' clock pins are reached earlier than the top's registers by the
@@ -172,3 +172,89 @@ level runs do not see:
     Endpoint: u_reset_ctrl.slice_fe_rst_n[4]$_DFF_P_
 
 The worst hold paths across the slice boundary kept at least 29.8 ps at FF.
+
+Whole sign-off run
+------------------
+
+The last whole run (``make top-signoff``, four jobs, 95 minutes, 90 of them
+in DRC on 430 of the die's 2,150 windows) judged the layout built by the
+flow of commit 4d52ffd. It passed 28 checks and failed two: ``levels``,
+which read a partial run of the slice instead of its whole run, and
+``record``, which found no row for the top. The slice's macro entry now
+names its whole run, which passes (``--only levels`` then passed), and a
+partial run with ``--record`` wrote the top's figures. Excerpts are in
+``runs/mpd_top_signoff.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS (ps)
+     - setup FF (ps)
+     - hold SS (ps)
+     - hold TT (ps)
+     - hold FF (ps)
+   * - func
+     - +33.4
+     - +175.6
+     - +27.9
+     - +12.7
+     - +3.8
+   * - shift
+     - +751.4
+     - +870.4
+     - +27.9
+     - +12.7
+     - +3.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - placed cells (no fill or taps), synthesized cells
+     - 32,315, 18,162
+   * - cell area, slices, utilization
+     - 4,765 um2, 159,630 um2, 78.7%
+   * - clock latency (mean), skew, port registers from the mean, slew at TT
+     - 633 ps, 59 ps, 17 ps, 29.4 ps
+   * - wire, vias, router violations, DRC beyond stock
+     - 692,719 um, 325,402, 0, 0 (127,177 stock markers)
+   * - global-route overflow
+     - 14 tracks before detailed route
+
+That run counted the slices at no power, because the partial slice run it
+read has none: it gave 13.0 mW and 0.67% of drop. With each slice at its own
+run's 34.47 mW the top draws 288.8 mW, and ``--only power,ir`` gives::
+
+    fail drop/VDD: 3.6789 % (at most 2.5), 25.8 mV at u_slice2 (516.537, 173.157)
+    fail drop/VSS: 3.2536 % (at most 2.5), 22.8 mV at u_slice4 (102.681, 61.533)
+
+Sign-off draws each slice's current from one node at the slice's centre,
+where the top has only its M7 straps, so the worst nodes are the slices'
+centres; the top's own cells see at most 1.4%. Both rails stand in
+``signoff/pending``. Denser or wider M7 straps over the slices, or feed
+points closer than 50 um, are the remedies to try; none was run.
+
+Flat timing on the final layout (``make top-flat-timing``) passes in both
+modes. The worst paths across the slice boundary are scan links into and
+out of the slices, with +156 ps of setup at SS and +29.8 ps of hold at FF
+or more::
+
+    mode func corner SS: setup WNS 27.3 ps, TNS 0.0 ps, hold WNS 27.9 ps
+    mode func corner FF: setup WNS 167.8 ps, TNS 0.0 ps, hold WNS 4.9 ps
+    mode shift corner SS: setup WNS 504.8 ps, TNS 0.0 ps, hold WNS 27.9 ps
+    mode shift corner FF: setup WNS 743.7 ps, TNS 0.0 ps, hold WNS 4.9 ps
+
+Stage times on four threads: floorplan 7 s, placement 34 s, clock tree
+22 s, global route 23 s, detailed route 12 s, fill and final report 10 s,
+GDS merge 18 s, so the top goes from synthesis to GDS in about 3 minutes.
+
+Not checked
+-----------
+
+No scan shift simulation through chains 16 and 17 was run at the top. The
+IR drop models each slice as one load at its centre, not through its own
+grid. The top's tree is deep (latency 633 ps at SS), so about 60 ps of each
+port path goes to the derates, which the plan's 30 ps allowance for a late
+port register does not count.

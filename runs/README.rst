@@ -224,6 +224,16 @@ taps and macros.
      - 0
      -
      -
+   * - `2026-12-20-top-route`_ last whole run
+     - mpd_top
+     - sign-off
+     - +33.4
+     - 0
+     - +3.8
+     - 14
+     - 0
+     - 164395
+     - 78.7%
 
 .. _2026-12-20-slice-placement: 2026-12-20-slice-placement.rst
 .. _2026-12-20-slice-route: 2026-12-20-slice-route.rst
