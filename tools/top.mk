@@ -101,8 +101,8 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
 	grep -E 'FLOW-040|FLOW-042' $(TOP_BUILD)/synth.log
 
 # LAYOUT
-# Every stage runs on four threads and leaves its DEF and Verilog beside the
-# stage's database, which the next stage starts from.
+# Every stage runs on four threads. Placement, the tree and the final stage
+# leave a DEF and Verilog beside their databases.
 TOP_STAGES := floorplan gp place cts grt route final gds
 $(foreach stage,$(TOP_STAGES),$(TOP_BUILD)/$(stage).done) $(TOP_BUILD)/final.def: THREADS := $(TOP_THREADS)
 
@@ -241,11 +241,18 @@ top-early: $(TOP_BUILD)/synth.v
 	signoff run signoff/mpd_top.toml --early $(TOP_BUILD)/synth.v
 
 # SIGN-OFF
-# The whole run, on four jobs, with its log under the build folder.
-.PHONY: top-signoff
+# The whole run, on four jobs, with its log under the build folder. In the
+# project's signoff target it follows the slice's run, whose verdict the
+# top's levels check reads, and the flat timing follows it.
+.PHONY: top-signoff top-signoff-after-slice
 top-signoff: $(TOP_BUILD)/final.gds
 	signoff run signoff/mpd_top.toml -j $(TOP_THREADS) > $(TOP_BUILD)/signoff.log 2>&1; status=$$?; \
-	  grep -E '^SIGNOFF' $(TOP_BUILD)/signoff.log; exit $$status
+	  grep -E '^(FAIL|ERROR|SIGNOFF)' $(TOP_BUILD)/signoff.log; exit $$status
+
+signoff: top-signoff-after-slice
+top-signoff-after-slice: slice-signoff
+	$(MAKE) --no-print-directory top-signoff
+	$(MAKE) --no-print-directory top-flat-timing
 
 # FLAT TIMING
 # The top and the eight slices as one netlist, from each level's final
