@@ -28,7 +28,7 @@ SLICE_STEP_Y = 0.54  # row pairs
 
 # SUPPLY, um
 STRAP_WIDTH = 0.544
-STRAP_PITCH = 10.8
+STRAP_PITCH = 5.4  # each slice draws 34.5 mW through the straps over it
 STRAP_OFFSET = 2.16
 FEED_PITCH = 50.0
 

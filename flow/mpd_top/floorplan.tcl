@@ -22,5 +22,5 @@ set ::floorplan_south_row_ingress {0.000 30.260}
 set ::floorplan_indication {408.490 448.490}
 
 set ::floorplan_strap_width 0.544
-set ::floorplan_strap_pitch 10.8
+set ::floorplan_strap_pitch 5.4
 set ::floorplan_strap_offset 2.16
