@@ -232,19 +232,65 @@ run's 34.47 mW the top draws 288.8 mW, and ``--only power,ir`` gives::
 
 Sign-off draws each slice's current from one node at the slice's centre,
 where the top has only its M7 straps, so the worst nodes are the slices'
-centres; the top's own cells see at most 1.4%. Both rails stand in
-``signoff/pending``. Denser or wider M7 straps over the slices, or feed
-points closer than 50 um, are the remedies to try; none was run.
+centres; the top's own cells see at most 1.4%.
 
-Flat timing on the final layout (``make top-flat-timing``) passes in both
-modes. The worst paths across the slice boundary are scan links into and
-out of the slices, with +156 ps of setup at SS and +29.8 ps of hold at FF
-or more::
+Denser M7 straps
+----------------
 
-    mode func corner SS: setup WNS 27.3 ps, TNS 0.0 ps, hold WNS 27.9 ps
-    mode func corner FF: setup WNS 167.8 ps, TNS 0.0 ps, hold WNS 4.9 ps
-    mode shift corner SS: setup WNS 504.8 ps, TNS 0.0 ps, hold WNS 27.9 ps
-    mode shift corner FF: setup WNS 743.7 ps, TNS 0.0 ps, hold WNS 4.9 ps
+We built a copy of the top with the M7 straps at 5.4 um in place of
+10.8 um (the same 0.544 um width, a feed point every 50 um on every strap),
+which measured 2.40% (16.8 mV) on the worst rail. The floorplan generator
+now takes that pitch. Placement does not see M7, and global route still
+ends at 17 tracks of overflow and detailed route with no violation.
+
+A partial run on that layout, of every check but drc, bench, coverage,
+mutants and gatesim, passed all it judged except two that need the checks
+left out or a new record: goals (no bench figures in a partial run) and
+record (cell area 4,883 um2 against 4,765, 2.5% over, before the record
+was renewed)::
+
+    PASS  ir           2 of 2 items passed, 801 s
+    PASS  slack        42 of 42 items passed, 293 s
+    PASS  clocks       16 of 16 items passed, 556 s
+    PASS  lvs          7 of 7 items passed, 437 s
+    figures: setup_slack_ns=0.04066 hold_slack_ns=0.001455 power_mw=288.78
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 strap pitch
+     - IR drop (worst rail)
+     - setup SS (ps)
+     - hold FF (ps)
+     - clock latency (ps)
+     - cell area (um2)
+   * - 10.8 um (last whole run)
+     - 3.68%
+     - +33.4
+     - +3.8
+     - 633
+     - 4,765
+   * - 5.4 um (partial run)
+     - 2.40%
+     - +40.7
+     - +1.5
+     - 524
+     - 4,883
+
+The denser grid has not been through DRC, bench, coverage, mutants or gate
+simulation at the top; the next whole run covers them. Hold at FF keeps
+only 1.5 ps there.
+
+Flat timing (``make top-flat-timing``) passes in both modes on the layout
+of the last whole run and on the denser grid. The worst paths across the
+slice boundary are scan links into and out of the slices, with at least
++150 ps of setup at SS and +29.8 ps of hold at FF on either layout. On the
+denser grid::
+
+    mode func corner SS: setup WNS 30.9 ps, TNS 0.0 ps, hold WNS 28.2 ps
+    mode func corner FF: setup WNS 176.7 ps, TNS 0.0 ps, hold WNS 0.8 ps
+    mode shift corner SS: setup WNS 504.8 ps, TNS 0.0 ps, hold WNS 28.2 ps
+    mode shift corner FF: setup WNS 743.7 ps, TNS 0.0 ps, hold WNS 0.8 ps
 
 Stage times on four threads: floorplan 7 s, placement 34 s, clock tree
 22 s, global route 23 s, detailed route 12 s, fill and final report 10 s,

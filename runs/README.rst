@@ -234,6 +234,16 @@ taps and macros.
      - 0
      - 164395
      - 78.7%
+   * - `2026-12-20-top-route`_ M7 straps at 5.4 um, partial run
+     - mpd_top
+     - sign-off, no drc
+     - +40.7
+     - 0
+     - +1.5
+     - 17
+     - 0
+     - 164513
+     - 78.7%
 
 .. _2026-12-20-slice-placement: 2026-12-20-slice-placement.rst
 .. _2026-12-20-slice-route: 2026-12-20-slice-route.rst

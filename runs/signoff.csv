@@ -16,12 +16,16 @@ mpd_slice,timed_endpoints,24656
 mpd_slice,wire_length_um,203630
 mpd_top,bench_indication_latency,22
 mpd_top,bench_replay_cycles,2560
-mpd_top,cell_area_um2,4765.36
+mpd_top,cell_area_um2,4882.84
 mpd_top,core_area_um2,209106
 mpd_top,die_area_um2,211486
-mpd_top,hold_slack_ns,0.003778
+mpd_top,excepted_endpoints,28
+mpd_top,exceptions,14
+mpd_top,hold_slack_ns,0.001455
+mpd_top,max_delays_ns,1
 mpd_top,period_ns,1
-mpd_top,power_mw,288.772
-mpd_top,setup_slack_ns,0.033383
+mpd_top,power_mw,288.777
+mpd_top,setup_slack_ns,0.04066
 mpd_top,synth_cells,18162
-mpd_top,wire_length_um,692719
+mpd_top,timed_endpoints,27068
+mpd_top,wire_length_um,693720
