@@ -686,9 +686,11 @@ Core insets and the placement grid bring this to about 845 x 240 um, near
 
 As built, the slice's LEF is 194.994 x 102.33 um. A 12 um east margin leaves
 rows of 8.9 um beside the slices, which get no taps, so the floorplan
-generator keeps 18 um there. The die comes out at 838.998 x 246.78 um
-(aspect 3.40) with channels of 11.934 um between columns and 11.610 um
-between rows (run record "Top placement").
+generator first kept 18 um there. The replay column then needed 36 um to
+route, and the die is 856.98 x 246.78 um (aspect 3.47) with channels of 11.934 um between columns and 11.610 um
+between rows (run records "Top placement" and "Top clock tree, routing and
+sign-off"). The M7 straps stand every 5.4 um, which the slices' current
+needs to keep the top's drop within 2.5%.
 
 - The north strip holds the frame controller, combiner, metric, sequencer
   and configuration. The sequencer and the ``sr_`` registers are at its
