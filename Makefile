@@ -185,6 +185,16 @@ slice-signoff: $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)/mpd_slice.lef
 
 signoff: slice-signoff
 
+# OWN CHECKS
+# The project's checks on each routed level, run by the signoff target after
+# the sign-off command: the placed floorplan, the scan shift through every
+# chain and the four-state reset run. The top's make include adds its own.
+.PHONY: own-checks slice-own-checks
+slice-own-checks: $(SLICE_BUILD)/final.def
+	$(MAKE) --no-print-directory slice-placed-check scan-shift four-state
+
+own-checks: slice-own-checks
+
 # SIZING STUDY
 # Cell counts of the slice at each accepted MUL_PIPES, from a copy of the
 # package with the value changed.
