@@ -251,8 +251,23 @@ top-signoff: $(TOP_BUILD)/final.gds
 
 signoff: top-signoff-after-slice
 top-signoff-after-slice: slice-signoff
-	$(MAKE) --no-print-directory top-signoff
-	$(MAKE) --no-print-directory top-flat-timing
+	status=0; \
+	$(MAKE) --no-print-directory top-signoff || status=1; \
+	$(MAKE) --no-print-directory top-flat-timing || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# The top's own checks on its placed and routed databases: floorplan and
+# chains, the scan shift through the slices' and the top's chains, and the
+# SLVT share of each level and of the whole design.
+.PHONY: top-own-checks slvt-share
+top-own-checks: $(TOP_BUILD)/final.def
+	$(MAKE) --no-print-directory top-check scan-shift-top slvt-share
+
+slvt-share: $(BUILD)/mpd_slice/final.def $(TOP_BUILD)/final.def
+	$(PYTHON) scripts/slvt_share.py --slice $(BUILD)/mpd_slice/final.def --top $(TOP_BUILD)/final.def
+
+own-checks: top-own-checks
 
 # FLAT TIMING
 # The top and the eight slices as one netlist, from each level's final
