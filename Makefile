@@ -191,7 +191,20 @@ signoff: slice-signoff
 # chain and the four-state reset run. The top's make include adds its own.
 .PHONY: own-checks slice-own-checks
 slice-own-checks: $(SLICE_BUILD)/final.def
-	$(MAKE) --no-print-directory slice-placed-check scan-shift four-state
+	$(MAKE) --no-print-directory slice-placed-check scan-shift four-state slice-clock-arrivals
+
+# Insertion delay and spread of each clock at the registers, port registers
+# apart, from the slice's sign-off netlist and parasitics at SS and FF.
+SLICE_ARRIVALS := $(SLICE_BUILD)/clock_arrivals
+.PHONY: slice-clock-arrivals
+slice-clock-arrivals:
+	rm -rf $(SLICE_ARRIVALS) && mkdir -p $(SLICE_ARRIVALS)
+	for corner in SS FF; do \
+	  ARRIVAL_LEVEL=mpd_slice ARRIVAL_CORNER=$$corner ARRIVAL_SLICE=$(BUILD)/signoff/mpd_slice \
+	    ARRIVAL_REPORT=$(SLICE_ARRIVALS)/$$corner.txt \
+	    $(call run_router_script,scripts/clock_arrivals.tcl,$(SLICE_ARRIVALS)/$$corner.log); \
+	  cat $(SLICE_ARRIVALS)/$$corner.txt; \
+	done
 
 own-checks: slice-own-checks
 
