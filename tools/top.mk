@@ -262,7 +262,22 @@ top-signoff-after-slice: slice-signoff
 # SLVT share of each level and of the whole design.
 .PHONY: top-own-checks slvt-share
 top-own-checks: $(TOP_BUILD)/final.def
-	$(MAKE) --no-print-directory top-check scan-shift-top slvt-share
+	$(MAKE) --no-print-directory top-check scan-shift-top slvt-share top-clock-arrivals
+
+# Insertion delay and spread of each clock at the top's registers, port
+# registers apart, with the slices' registers read flat beside them, from
+# both levels' sign-off netlists and parasitics at SS and FF.
+TOP_ARRIVALS := $(TOP_BUILD)/clock_arrivals
+.PHONY: top-clock-arrivals
+top-clock-arrivals:
+	rm -rf $(TOP_ARRIVALS) && mkdir -p $(TOP_ARRIVALS)
+	for corner in SS FF; do \
+	  ARRIVAL_LEVEL=mpd_top ARRIVAL_CORNER=$$corner ARRIVAL_SLICE=$(BUILD)/signoff/mpd_slice \
+	    ARRIVAL_TOP=$(BUILD)/signoff/mpd_top ARRIVAL_REPORT=$(TOP_ARRIVALS)/$$corner.txt \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_TOOL) -threads $(TOP_THREADS) -exit scripts/clock_arrivals.tcl \
+	    > $(TOP_ARRIVALS)/$$corner.log 2>&1 || { tail -30 $(TOP_ARRIVALS)/$$corner.log; exit 1; }; \
+	  cat $(TOP_ARRIVALS)/$$corner.txt; \
+	done
 
 slvt-share: $(BUILD)/mpd_slice/final.def $(TOP_BUILD)/final.def
 	$(PYTHON) scripts/slvt_share.py --slice $(BUILD)/mpd_slice/final.def --top $(TOP_BUILD)/final.def
