@@ -163,10 +163,11 @@ $(TOP_BUILD)/final.def: $(TOP_BUILD)/route.done
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
 	cp $(TOP_RESULTS)/6_final.def $@
 
-# The slices' own GDS is merged in place of their abstracts.
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs $(TOP_BUILD)/final.def
+# The slices' own GDS is merged in place of their abstracts, and the file is
+# written again without the stream's dates, as the slice's is.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs $(TOP_BUILD)/final.def flow/common/gds_without_dates.py
 	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),$(TOP_LATE) do-gds)
-	cp $(TOP_RESULTS)/6_final.gds $@
+	$(KLAYOUT_PYTHON) flow/common/gds_without_dates.py $(TOP_RESULTS)/6_final.gds $@
 
 .PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final top-gds
 top-synth: $(TOP_BUILD)/synth.v
