@@ -245,8 +245,9 @@ of: fixed in the specification, already handled, not built yet, still open.
        with port registers within 30 ps of it, which is the sign-off
        convention. Chip integration sees the insertion delay in the top's
        timing views.
-     - sign-off clocks and sdc checks of ``mpd_top`` once the tree is built
-       (not built yet)
+     - sign-off clocks and sdc checks of ``mpd_top`` in its whole run
+       (passed, port registers within 12.7 ps of the mean at SS), and
+       ``make top-clock-arrivals``
    * - S4
      - Configuration words sent just after a reset are lost silently.
      - A write sent a few ``fe_clk`` edges after the reset pins rise reaches

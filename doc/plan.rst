@@ -846,6 +846,46 @@ SRAMs, which leaves no margin.
 The sign-off command's IR check replaces these estimates with figures from
 the routed grid at the workload's power.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``b9b5990``, its last change, which let the
+assertions wait until the reset has reached every register. The whole
+sign-off runs of both levels, the flat timing and our own checks ran on that
+RTL. From now on a change to ``rtl/`` needs a reason from a report, a review
+or a failing test, written in its commit. The hysteresis change does not
+touch ``rtl/``. It is a patch that the ECO applies to a copy.
+
+The frozen netlists give these outlines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - frozen netlist
+     - area at 52% utilization
+     - die outline
+     - die area
+   * - ``mpd_slice``
+     - 22,400 cells (5,763 registers), 3,390 um2 of cells and 5,618 um2 of
+       SRAM, 3,504 um2 of cells once the flops are scan flops
+     - 18,688 um2 of core, for the cells grown by 17% and the SRAMs
+     - 194.99 x 102.33 um (core 190.67 x 98.01 um)
+     - 19,954 um2
+   * - ``mpd_top``
+     - 18,170 cells (6,400 registers), 3,104 um2 of cells, and eight slices
+     - 5,969 um2 for the top's own cells
+     - 856.98 x 246.78 um (core 854.82 x 244.62 um)
+     - 211,485 um2
+
+The slice's outline is sized from its netlist as derived under Floorplan.
+The top's outline follows from the eight slices, the channels and the north
+strip instead, because the 5,969 um2 that its own cells need at 52% are a
+small part of the 49,476 um2 of core outside the slices. After routing the
+top's cells and taps take 5,008 um2 of it (10%), and utilization with the
+slices counted is 78.7%. The slice ends at 54.6% after routing, because of
+its hold buffers (run record "Slice clock tree, routing and sign-off").
+
 Hysteresis change
 -----------------
 

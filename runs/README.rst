@@ -244,8 +244,19 @@ taps and macros.
      - 0
      - 164513
      - 78.7%
+   * - `2026-12-21-top-signoff`_ whole run on the 5.4 um grid
+     - mpd_top
+     - sign-off
+     - +40.7
+     - 0
+     - +1.5
+     - 17
+     - 0
+     - 164513
+     - 78.7%
 
 .. _2026-12-20-slice-placement: 2026-12-20-slice-placement.rst
 .. _2026-12-20-slice-route: 2026-12-20-slice-route.rst
 .. _2026-12-20-top-placement: 2026-12-20-top-placement.rst
 .. _2026-12-20-top-route: 2026-12-20-top-route.rst
+.. _2026-12-21-top-signoff: 2026-12-21-top-signoff.rst
