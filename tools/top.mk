@@ -60,7 +60,7 @@ $(eval $(call top_stamp,$(TOP_BUILD)/gp.inputs,$(TOP_BUILD)/floorplan.inputs $(T
 $(eval $(call top_stamp,$(TOP_BUILD)/place.inputs,$(TOP_BUILD)/gp.inputs $(TOP_PLACE_SCRIPTS)))
 $(eval $(call top_stamp,$(TOP_BUILD)/cts.inputs,$(TOP_BUILD)/place.inputs $(TOP_CTS_SCRIPTS) tools/top_parts.tcl,,TOP_LATE TOP_CTS_ARGS))
 $(eval $(call top_stamp,$(TOP_BUILD)/route.inputs,$(TOP_BUILD)/cts.inputs $(TOP_ROUTE_SCRIPTS)))
-$(eval $(call top_stamp,$(TOP_BUILD)/gds.inputs,$(TOP_BUILD)/route.inputs,$(TOP_SLICE_GDS)))
+$(eval $(call top_stamp,$(TOP_BUILD)/gds.inputs,$(TOP_BUILD)/route.inputs flow/common/gds_without_dates.py,$(TOP_SLICE_GDS)))
 
 $(TOP_ABSTRACT)/mpd_slice.lef: flow/mpd_top/slice_abstract.py rtl/mpd_slice.sv
 	$(PYTHON) flow/mpd_top/slice_abstract.py --out $(dir $@)
@@ -165,7 +165,7 @@ $(TOP_BUILD)/final.def: $(TOP_BUILD)/route.done
 
 # The slices' own GDS is merged in place of their abstracts, and the file is
 # written again without the stream's dates, as the slice's is.
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs $(TOP_BUILD)/final.def flow/common/gds_without_dates.py
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs $(TOP_BUILD)/final.def
 	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),$(TOP_LATE) do-gds)
 	$(KLAYOUT_PYTHON) flow/common/gds_without_dates.py $(TOP_RESULTS)/6_final.gds $@
 
