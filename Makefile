@@ -208,6 +208,52 @@ slice-clock-arrivals:
 
 own-checks: slice-own-checks
 
+# HAND-OFF VIEWS
+# Each level's GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist
+# and constraints of both modes, in build/handoff/<level>, with a list of
+# their hashes. The top's views are written as the slice's are, one session
+# a corner, with the slice's view of that corner for its eight macros.
+HANDOFF := $(BUILD)/handoff
+TOP_HANDOFF_VIEWS := $(TOP_BUILD)/views
+
+# $(1) role, $(2) corner
+define top_view
+	VIEW_ROLE=$(1) VIEW_CORNER=$(2) VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=$(TOP_SDC) VIEW_OUT=$(TOP_HANDOFF_VIEWS).new \
+	  VIEW_MACRO_LIBS=$(SLICE_VIEWS)/mpd_slice_$(1).lib \
+	  $(call run_router_script,flow/common/views.tcl,$(TOP_HANDOFF_VIEWS).new/$(1).log)
+endef
+
+$(TOP_HANDOFF_VIEWS)/mpd_top.lef: THREADS := $(TOP_THREADS)
+$(TOP_HANDOFF_VIEWS)/mpd_top.lef: $(TOP_BUILD)/final.def $(SLICE_VIEWS)/mpd_slice.lef flow/common/views.tcl $(TOP_SDC)
+	rm -rf $(TOP_HANDOFF_VIEWS).new && mkdir -p $(TOP_HANDOFF_VIEWS).new
+	$(call top_view,slow,SS)
+	$(call top_view,typical,TT)
+	$(call top_view,fast,FF)
+	rm -rf $(TOP_HANDOFF_VIEWS) && mv $(TOP_HANDOFF_VIEWS).new $(TOP_HANDOFF_VIEWS)
+
+# $(1) level, $(2) its build folder, $(3) its views
+define handoff_level
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(3)/$(1).lef $(HANDOFF)/$(1)/$(1).lef
+	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
+	for pair in slow:SS typical:TT fast:FF; do \
+	  cp $(3)/$(1)_$${pair%%:*}.lib $(HANDOFF)/$(1)/$(1)_$${pair#*:}.lib; \
+	  cp $(3)/$(1)_$${pair%%:*}.spef $(HANDOFF)/$(1)/$(1)_$${pair#*:}.spef; \
+	done
+endef
+
+.PHONY: handoff top-views
+top-views: $(TOP_HANDOFF_VIEWS)/mpd_top.lef
+
+handoff: $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)/mpd_slice.lef $(TOP_BUILD)/final.gds $(TOP_HANDOFF_VIEWS)/mpd_top.lef
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	$(call handoff_level,mpd_slice,$(SLICE_BUILD),$(SLICE_VIEWS))
+	$(call handoff_level,mpd_top,$(TOP_BUILD),$(TOP_HANDOFF_VIEWS))
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+	cat $(HANDOFF)/SHA256SUMS
+
 # SIZING STUDY
 # Cell counts of the slice at each accepted MUL_PIPES, from a copy of the
 # package with the value changed.

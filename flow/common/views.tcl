@@ -14,6 +14,14 @@ foreach vt {R L SL} {
   }
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+
+# Hardened blocks inside the level are timed by their own view of the same
+# corner (VIEW_MACRO_LIBS).
+if {[info exists ::env(VIEW_MACRO_LIBS)]} {
+  foreach lib $::env(VIEW_MACRO_LIBS) {
+    read_liberty $lib
+  }
+}
 read_db $::env(VIEW_DB)
 set name [[ord::get_db_block] getName]
 
