@@ -844,7 +844,12 @@ estimate of that case gives about 2.3% at the average load and more over the
 SRAMs, which leaves no margin.
 
 The sign-off command's IR check replaces these estimates with figures from
-the routed grid at the workload's power.
+the routed grid at the workload's power. It counts each slice at its own
+run's 34.47 mW, drawn at the slice's centre, where only the top's straps
+carry it. With one strap of each net every 10.8 um the top then dropped
+3.68%, so the straps stand every 5.4 um, which gives 2.40% on ``VDD`` and
+2.24% on ``VSS`` (run record "Top sign-off on the denser grid and RTL
+freeze").
 
 RTL freeze
 ----------

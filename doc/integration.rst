@@ -1,0 +1,187 @@
+Integration notes
+=================
+
+``mpd_top`` is handed to chip integration as a hardened block with the
+eight antenna slices inside it. ``make handoff`` writes its views, and the
+slice's, into ``build/handoff`` with their SHA-256 sums. The behaviour at
+the ports is specified in the interface document, and this note covers what
+the chip needs to place, clock, power and test the block.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``mpd_top.gds``
+     - layout with the slices' layout merged, SRAMs as empty cells
+   * - ``mpd_top.lef``
+     - abstract, pins and obstructions on M1 to M7
+   * - ``mpd_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model of each corner, written in a session of its own
+   * - ``mpd_top.v``
+     - netlist of the top, with the slices as instances of ``mpd_slice``
+   * - ``mpd_top_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of the top's nets
+   * - ``mpd_top_func.sdc``, ``mpd_top_shift.sdc``
+     - the block's constraints in each mode
+   * - ``mpd_slice.*``
+     - the same views of the slice, for flat timing of the whole block
+
+The timing models leave out the path exceptions that name ``-through`` or
+``-to`` points, so they are tighter than the block's own timing on those
+paths. They are written from the constraints without ``set_driving_cell``,
+since a driving cell would be counted into every arc.
+
+Outline and pins
+----------------
+
+The die is 856.98 x 246.78 um. Signals and supplies use M1 to M7, and the
+chip may route over the block on M8 and M9 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - ports
+   * - west
+     - 272
+     - ``rx_data``, ``rx_valid``, ``rx_tag``
+   * - east
+     - 261
+     - ``rp_data``, ``rp_tag``, ``rp_last``, ``rp_valid``, ``rp_ready``
+   * - north
+     - 15
+     - ``sr_detect``, ``sr_hyp``, ``sr_timing``, ``sr_cca_hold``
+   * - south
+     - 41
+     - ``clk``, ``fe_clk``, ``rst_n``, ``fe_rst_n``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+
+Clocks and port budgets
+-----------------------
+
+``clk`` runs at 1.0 GHz and ``fe_clk`` at 160 MHz, asynchronous to each
+other. Both enter on the south edge. The block's own tree then reaches its
+registers after the insertion delay below, which the Liberty views carry as
+the clock pin's clock tree path. The chip's tree must treat each clock pin
+as a sink that is that much early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``, mean arrival at the registers (ps)
+     - 524
+     - 387
+     - 307
+   * - ``fe_clk``, mean arrival at the registers (ps)
+     - 519
+     - 381
+     - 304
+
+The port budgets count from the mean arrival at the block's registers, and
+the port registers lie within 13 ps of it at SS. The chip must meet them at
+the block's pins, with a ``BUFx2`` driving each input and 5 fF on each
+output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay (ns)
+     - output delay (ns)
+   * - ``rx_*``
+     - ``fe_clk``
+     - up to 2.8
+     -
+   * - ``rp_ready``
+     - ``clk``
+     - up to 0.5
+     -
+   * - ``rp_*`` outputs
+     - ``clk``
+     -
+     - up to 0.5
+   * - ``sr_*``
+     - ``clk``
+     - up to 0.65
+     - up to 0.65
+
+``rst_n`` and ``fe_rst_n`` are asynchronous. Each is synchronized inside the
+block and only needs to reach its synchronizer within one core period.
+
+Power
+-----
+
+The supplies are ``VDD`` and ``VSS`` at 0.7 V (0.63 V at SS). The block's
+M7 straps are 0.544 um wide, one ``VDD`` and one ``VSS`` strap in every
+5.4 um, running north and south. The chip grid must feed every M7 strap
+through its M8 straps at points no more than 50 um apart along the strap,
+the first 25 um from the south edge of the core. The IR drop figures below
+rest on that feed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power at TT on the workload
+     - 288.8 mW, of which the eight slices 275.8 mW
+   * - static IR drop of the top's grid, ``VDD`` and ``VSS``
+     - 2.40% and 2.24%, against its share of 2.5%
+   * - static IR drop inside a slice, ``VDD`` and ``VSS``
+     - 0.30% and 0.33%, against its share of 0.5%
+
+The two shares take the whole 3% of each rail, and both figures assume
+ideal supplies at the feed points. The chip's grid must therefore hold the
+M8 feed points at the supply.
+
+Test
+----
+
+Every flop is on one of 18 scan chains except the reset synchronizers. The
+chains shift at up to 100 MHz with ``scan_en`` high, and with both reset
+pins held high. ``scan_en`` is also the test enable of every clock gate, so
+every flop is clocked during shift. The scan flops have only an inverted
+output, so some chains shift out the complement of what was shifted in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - out
+   * - 0, 2, ..., 14 (slice ``s`` on ``2s``)
+     - ``clk``
+     - 5,482
+     - as shifted in
+   * - 1, 3, ..., 15 (slice ``s`` on ``2s+1``)
+     - ``fe_clk``
+     - 281
+     - inverted
+   * - 16
+     - ``clk``
+     - 6,385
+     - inverted
+   * - 17
+     - ``fe_clk``
+     - 11
+     - inverted
+
+Known limits
+------------
+
+- Hold at the fast corner keeps 1.5 ps at the block's own registers, and
+  0.8 ps when the slices are timed flat.
+- Timing into and out of the 32 SRAMs rests on their typical-only view with
+  a 10% derate, so its figures are estimates.
+- DRC of the block ran on 430 of its 2,150 windows.
