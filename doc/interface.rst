@@ -449,6 +449,55 @@ signed ``x = G_i`` and ``y = G_q``:
 ``A(i)`` for i = 0 to 15 is 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20,
 10, 5, 3, 1, 1, 0 (``round(atan(2^-i) * 32768 / pi)``).
 
+Hysteresis change
+-----------------
+
+The hysteresis change is made after RTL freeze, as an ECO with its patch in
+``eco/``, and is described here as it behaves once applied. Without it
+``CTRL[2:1]`` reads as zero and the sequencer is as described above.
+
+With the change, ``CTRL[2:1]`` is the read-write field ``hysteresis``, reset
+to 0. Like every register, a write carried at sample position n applies
+from frame n+1 on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``hysteresis``
+     - bias
+     - shift s
+   * - 0
+     - none
+     -
+   * - 1
+     - 1/32
+     - 5
+   * - 2
+     - 1/16
+     - 4
+   * - 3
+     - 1/8
+     - 3
+
+A rewrite or take-over in frame n with metric m stores the winner's value as
+``W = m + (|m| >> s)``, with the field of frame n, or as ``W = m`` when the
+field is 0. The shift rounds the magnitude down, so W is never below m, for
+either sign. W is exact and not saturated (it reaches 1.125 x (2^31 - 1)).
+
+The rules of the search stay as they are:
+
+- A challenger takes over when it is armed, ``m > T``, and either no winner
+  is valid or ``m > W``. It must therefore beat the biased value.
+- The winner's own hypothesis rewrites the winner when ``m > peak(h)``,
+  where ``peak(h)`` holds the unbiased metric. Its rewrite stores the biased
+  value of its new metric.
+- ``peak(h)``, the first peak and the confirmation use the unbiased metric,
+  so ``sr_timing`` and the replay are unchanged.
+
+For example, with the field at 3 a winner written with m = 800 stores
+W = 900. A challenger needs 901 to take over, and the winner itself rewrites
+at 801. With m = -800 the winner stores W = -700.
+
 Replay
 ------
 
@@ -530,7 +579,7 @@ to it or to a read-only register do nothing.
      - ``CTRL``
      - read, write
      - 0
-     - [0] ``enable``; [2:1] reserved for the hysteresis field, read as zero; other bits read as zero
+     - [0] ``enable``; [2:1] reserved for the hysteresis field (section Hysteresis change), read as zero; other bits read as zero
    * - 0x02
      - ``THRESHOLD``
      - read, write
