@@ -55,3 +55,15 @@ scan-shift:
 
 scan-shift-top:
 	$(call run_scan_shift,$(SCAN_TOP_NETLISTS),mpd_top,$(SCAN_TOP_CHAINS),$(VERIFY_BUILD)/scan_mpd_top)
+
+# BENCH RUN IN A TREE
+# One bench run from another source tree (the ECO's patched copy), run in
+# that tree so that the bench finds its cases.
+# $(1) tree, $(2) test, $(3) log, relative to the tree
+define run_tree_bench
+	cd $(1) && $(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_BUILD_THREADS) \
+	  $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  tests/models/*.sv tb/mpd_tb.sv --top mpd_tb +test=$(2) > $(3) 2>&1; \
+	  $(call check_sim_log,$(3),BENCH PASS)
+endef
+
