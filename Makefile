@@ -254,6 +254,33 @@ handoff: $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)/mpd_slice.lef $(TOP_BUILD)/fina
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 	cat $(HANDOFF)/SHA256SUMS
 
+# HYSTERESIS CHANGE
+# The change is made after RTL freeze, so rtl/ and the tests stay as they
+# are. Its patches in eco/ apply to a copy in build/eco/tree, where the
+# change's own case is generated, and the bench runs there.
+ECO_TREE := $(BUILD)/eco/tree
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TESTS := $(patsubst +test=%,%,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')) hysteresis
+
+$(ECO_TREE)/design.json: $(ECO_PATCHES) $(wildcard rtl/*.sv model/*.py tb/*.sv tests/*.py tests/cases/README.rst) design.json
+	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
+	cp -r rtl model tb tests design.json $(ECO_TREE)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
+	cd $(ECO_TREE) && $(PYTHON) model/make_cases.py hysteresis > cases.log
+
+.PHONY: eco-tree eco-tests eco-bench
+eco-tree: $(ECO_TREE)/design.json
+
+eco-tests: $(ECO_TREE)/design.json
+	cd $(ECO_TREE) && $(PYTHON) -m pytest -q tests
+
+eco-bench: $(ECO_TREE)/design.json
+	@mkdir -p $(ECO_TREE)/logs
+	status=0; for test in $(ECO_TESTS); do \
+	  echo "bench $$test"; \
+	  ( $(call run_tree_bench,$(ECO_TREE),$$test,logs/$$test.log) ) || status=1; \
+	done; exit $$status
+
 # SIZING STUDY
 # Cell counts of the slice at each accepted MUL_PIPES, from a copy of the
 # package with the value changed.
