@@ -256,8 +256,10 @@ handoff: $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)/mpd_slice.lef $(TOP_BUILD)/fina
 
 # HYSTERESIS CHANGE
 # The change is made after RTL freeze, so rtl/ and the tests stay as they
-# are. Its patches in eco/ apply to a copy in build/eco/tree, where the
-# change's own case is generated, and the bench runs there.
+# are. Its patches in eco/ apply to a copy in build/eco/tree, where every
+# case is generated again from the changed model, and the bench runs there.
+# A base case that writes CTRL[2:1] expects other replies and indications
+# under the change.
 ECO_TREE := $(BUILD)/eco/tree
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_TESTS := $(patsubst +test=%,%,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')) hysteresis
@@ -266,7 +268,7 @@ $(ECO_TREE)/design.json: $(ECO_PATCHES) $(wildcard rtl/*.sv model/*.py tb/*.sv t
 	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
 	cp -r rtl model tb tests design.json $(ECO_TREE)/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
-	cd $(ECO_TREE) && $(PYTHON) model/make_cases.py hysteresis > cases.log
+	cd $(ECO_TREE) && $(PYTHON) model/make_cases.py > cases.log
 
 .PHONY: eco-tree eco-tests eco-bench
 eco-tree: $(ECO_TREE)/design.json
