@@ -85,7 +85,7 @@ index edc0a82..c9caa68 100644
      .vector_load     (vector_load),
      .vector_capture  (vector_capture),
 diff --git a/rtl/mpd_sequencer.sv b/rtl/mpd_sequencer.sv
-index d3a193c..2b32fc0 100644
+index d3a193c..c8fd9bf 100644
 --- a/rtl/mpd_sequencer.sv
 +++ b/rtl/mpd_sequencer.sv
 @@ -10,6 +10,7 @@ module mpd_sequencer
@@ -96,16 +96,17 @@ index d3a193c..2b32fc0 100644
    input  logic signed [ROUNDED_W-1:0] rounded,
    output logic                        vector_load,
    output logic                        vector_capture,
-@@ -67,7 +68,7 @@ module mpd_sequencer
+@@ -67,7 +68,8 @@ module mpd_sequencer
    // SEARCH STATE
    logic                       winner_valid;
    logic [HYPS-1:0]            winner_hyp;
 -  logic signed [METRIC_W-1:0] winner;
-+  logic signed [METRIC_W:0]   winner;           // biased, with a carry bit
++  logic signed [METRIC_W-1:0] winner;           // biased
++  logic                       winner_carry;     // the biased value passed the largest metric
    logic [HYPS-1:0]            armed;
    logic                       took;             // a take in the frame now being decided
    logic [8:0]                 winner_age;       // frames after the last take, up to the frame before the read stage's
-@@ -178,15 +179,46 @@ module mpd_sequencer
+@@ -178,15 +180,47 @@ module mpd_sequencer
      decide_metric <= metric;
    end
  
@@ -143,23 +144,25 @@ index d3a193c..2b32fc0 100644
    // The winner's value feeds this compare and nothing else, and the metric
 -  // register feeds its data input directly, so the loop is one compare deep.
 +  // register feeds its data input through the bias adder only, so the loop
-+  // is one compare deep.
++  // is one compare deep. A biased value above the largest metric keeps only
++  // its carry, which no challenger can beat.
    logic is_winner;
    logic beats_winner;
    logic winner_clk;
  
    assign is_winner = winner_valid && (|(winner_hyp & slot_decide[HYPS-1:0]));
 -  assign beats_winner = decide_metric > winner;
-+  assign beats_winner = (METRIC_W + 1)'(decide_metric) > winner;
++  assign beats_winner = (decide_metric > winner) && !winner_carry;
    assign take = is_winner ? decide_defend : (decide_challenge && (!winner_valid || beats_winner));
  
    mpd_clock_gate u_winner_gate (
-@@ -197,7 +229,7 @@ module mpd_sequencer
+@@ -197,7 +231,8 @@ module mpd_sequencer
    );
  
    always_ff @(posedge winner_clk) begin
 -    winner <= decide_metric;
-+    winner <= biased;
++    winner <= biased[METRIC_W-1:0];
++    winner_carry <= biased[METRIC_W] != biased[METRIC_W-1];
    end
  
    // FRAME END
