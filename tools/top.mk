@@ -100,6 +100,20 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
 	  || { tail -20 $(TOP_BUILD)/synth.log; exit 1; }
 	grep -E 'FLOW-040|FLOW-042' $(TOP_BUILD)/synth.log
 
+# The hysteresis change's top, synthesized from its patched copy as the
+# frozen top is, as the reference of the change's netlist patch.
+ECO_BUILD := $(BUILD)/eco
+$(ECO_BUILD)/synth.v: $(BUILD)/eco/tree/design.json tools/synth.tcl $(TOP_SDC)
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$(ECO_BUILD) NUM_CORES=$(TOP_THREADS) SYNTH_TOP=mpd_top \
+	SYNTH_SOURCES="$(addprefix $(BUILD)/eco/tree/,$(TOP_SOURCES))" SYNTH_SDC=$(TOP_SDC) \
+	$(SYNTH_TOOL) -e "read_rtl -blackbox mpd_slice" "set_keep_hierarchy -all -across" "source tools/synth.tcl" \
+	  'write_netlist -flat -paths $$::env(SYNTH_OUT)/synth.v' > $(ECO_BUILD)/synth.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/synth.log; exit 1; }
+	grep -E 'FLOW-040|FLOW-042' $(ECO_BUILD)/synth.log
+
+.PHONY: eco-synth
+eco-synth: $(ECO_BUILD)/synth.v
+
 # LAYOUT
 # Every stage runs on four threads. Placement, the tree and the final stage
 # leave a DEF and Verilog beside their databases.
