@@ -960,6 +960,13 @@ sequencer and configuration, within each leaf's slew limit, and are inserted
 into the top's core chain. These added sinks are the change's only
 exceptions to the frozen clock tree.
 
+The RTL side of the change stands in ``eco/rtl.patch``. The field travels
+with each frame beside the threshold, as every register's value does, so
+its three copies add six flops that the estimate above left out, nine in
+all. Synthesis of the patched top gives 18,392 cells, 222 more than the
+frozen top, 205 of them in the sequencer. The netlist patch on the routed
+top is not built yet.
+
 Verification and sign-off
 -------------------------
 
