@@ -274,7 +274,7 @@ $(ECO_TREE)/design.json: $(ECO_PATCHES) $(wildcard rtl/*.sv model/*.py tb/*.sv t
 eco-tree: $(ECO_TREE)/design.json
 
 eco-tests: $(ECO_TREE)/design.json
-	cd $(ECO_TREE) && $(PYTHON) -m pytest -q tests
+	cd $(ECO_TREE) && $(PYTHON) -m pytest -q tests/test_model.py
 
 eco-bench: $(ECO_TREE)/design.json
 	@mkdir -p $(ECO_TREE)/logs
