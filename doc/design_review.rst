@@ -80,10 +80,11 @@ finding whose cover is a sign-off check names the check.
        carry bit that blocks every challenger. The add feeds only its data
        input (about 760 ps), so a carry-select adder fits. A new field
        value applies to winners written after it.
-     - ``+test=hysteresis`` of the change's bench (not built yet), near
-       full scale at every setting and with the field changed mid-packet,
-       the change's cell count from its sign-off figures, and its
-       equivalence proof
+     - ``+test=hysteresis`` of the change's bench in its patched copy
+       (``make eco-bench``, passes; fails on the frozen RTL), near full
+       scale at every setting and with the field changed mid-packet. The
+       change's cell count and its equivalence proof wait for the netlist
+       patch, which is not built yet
    * - R7
      - A core reset makes the detector fire on noise.
      - Threshold and weight reset to zero, so ``M = 2|G|`` passes on every
@@ -223,8 +224,9 @@ of: fixed in the specification, already handled, not built yet, still open.
      - The bias is stored for the challengers' compare only. The incumbent
        keeps the base rule and rewrites the winner whenever its metric
        exceeds its own peak, which is compared beside the loop.
-     - ``+test=hysteresis`` (not built yet), with an incumbent that keeps
-       rising after it wins
+     - ``+test=hysteresis`` in the change's copy (passes), with the
+       review's numbers: h3 wins with 800 and rises to 890, and h4 at 901
+       stays out
    * - S2
      - A negative winner lowers the bar.
      - Threshold -2000, field 1/8. h3 wins with -800, ``W + W/8 = -900``
@@ -234,7 +236,8 @@ of: fixed in the specification, already handled, not built yet, still open.
      - fixed in the specification
      - The bias is ``|W| >> s``, so it always raises the bar. The cases of
        the change include a negative threshold.
-     - ``+test=hysteresis`` (not built yet), with a negative threshold
+     - ``+test=hysteresis`` in the change's copy (passes), with a negative
+       threshold and a challenger exactly on the biased value
    * - S3
      - The north output budget leaves out the clock's insertion delay.
      - The ``sr_`` outputs have 320 ps, while the clock enters on the south
