@@ -32,7 +32,7 @@ index 44d10d4..59c4aa1 100644
        REG_RHO: read_value = {16'b0, cfg_rho};
        REG_STATUS: read_value = {20'b0, status};
 diff --git a/rtl/mpd_detect.sv b/rtl/mpd_detect.sv
-index edc0a82..c9caa68 100644
+index edc0a82..7f273ea 100644
 --- a/rtl/mpd_detect.sv
 +++ b/rtl/mpd_detect.sv
 @@ -10,6 +10,7 @@ module mpd_detect
@@ -43,40 +43,38 @@ index edc0a82..c9caa68 100644
    input  logic [SLICES-1:0]            cs_valid,
    input  logic [SLICES-1:0][2:0]       cs_hyp,
    input  logic [SLICES-1:0][SUM_W-1:0] cs_corr_i,
-@@ -72,6 +73,7 @@ module mpd_detect
-     logic        enable;
-     logic [23:0] threshold;
-     logic [7:0]  rho;
-+    logic [1:0]  hysteresis;
-   } frame_config_t;
- 
-   frame_config_t go_config;
-@@ -79,6 +81,7 @@ module mpd_detect
+@@ -79,6 +80,9 @@ module mpd_detect
    logic [7:0]    metric_rho;
    logic          read_restart;
    logic [23:0]   read_threshold;
++  logic [1:0]    go_hysteresis;    // the hysteresis field's copies, beside the frame's
++  logic [1:0]    early_hysteresis;
 +  logic [1:0]    read_hysteresis;
    logic          go_config_clk;
    logic          early_config_clk;
    logic          metric_config_clk;
-@@ -113,7 +116,7 @@ module mpd_detect
-   );
+@@ -114,10 +118,12 @@ module mpd_detect
  
    always_ff @(posedge go_config_clk) begin
--    go_config <= '{enable: cfg_enable, threshold: cfg_threshold, rho: cfg_rho};
-+    go_config <= '{enable: cfg_enable, threshold: cfg_threshold, rho: cfg_rho, hysteresis: cfg_hysteresis};
+     go_config <= '{enable: cfg_enable, threshold: cfg_threshold, rho: cfg_rho};
++    go_hysteresis <= cfg_hysteresis;
    end
  
    always_ff @(posedge early_config_clk) begin
-@@ -130,6 +133,7 @@ module mpd_detect
+     early_config <= go_config;
++    early_hysteresis <= go_hysteresis;
+   end
+ 
+   always_ff @(posedge metric_config_clk) begin
+@@ -130,6 +136,7 @@ module mpd_detect
    always_ff @(posedge read_config_clk) begin
      read_restart <= !early_config.enable || cca_hold_q;
      read_threshold <= early_config.threshold;
-+    read_hysteresis <= early_config.hysteresis;
++    read_hysteresis <= early_hysteresis;
    end
  
    // COMBINER
-@@ -176,6 +180,7 @@ module mpd_detect
+@@ -176,6 +183,7 @@ module mpd_detect
      .slot_vector     (frame_pipe[VECTOR_STAGE + HYPS - 1:VECTOR_STAGE]),
      .frame_restart   (read_restart),
      .threshold       (read_threshold),
