@@ -83,7 +83,7 @@ index edc0a82..7f273ea 100644
      .vector_load     (vector_load),
      .vector_capture  (vector_capture),
 diff --git a/rtl/mpd_sequencer.sv b/rtl/mpd_sequencer.sv
-index d3a193c..c8fd9bf 100644
+index d3a193c..720c3fa 100644
 --- a/rtl/mpd_sequencer.sv
 +++ b/rtl/mpd_sequencer.sv
 @@ -10,6 +10,7 @@ module mpd_sequencer
@@ -104,10 +104,20 @@ index d3a193c..c8fd9bf 100644
    logic [HYPS-1:0]            armed;
    logic                       took;             // a take in the frame now being decided
    logic [8:0]                 winner_age;       // frames after the last take, up to the frame before the read stage's
-@@ -178,15 +180,47 @@ module mpd_sequencer
+@@ -178,15 +180,55 @@ module mpd_sequencer
      decide_metric <= metric;
    end
  
++  // The bias adder's controls are registered beside the metric, so that
++  // they reach its 32 bits early in the decision cycle.
++  logic       decide_invert;                    // the metric is negative and the field is not 0
++  logic [2:0] decide_shift;                     // one-hot: shift by 5, 4 or 3
++
++  always_ff @(posedge clk) begin
++    decide_invert <= metric[METRIC_W-1] && (hysteresis != 2'd0);
++    decide_shift <= {hysteresis == 2'd3, hysteresis == 2'd2, hysteresis == 2'd1};
++  end
++
 +  // HYSTERESIS
 +  // The stored value is m + (|m| >> s). A single adder forms it for both
 +  // signs: a negative m adds the inverted shift of m, with a carry in when
@@ -119,23 +129,21 @@ index d3a193c..c8fd9bf 100644
 +  logic                       bias_carry;
 +  logic signed [METRIC_W:0]   biased;
 +
-+  always_comb begin
-+    case (hysteresis)
-+      2'd1: shifted = decide_metric >>> 5;
-+      2'd2: shifted = decide_metric >>> 4;
-+      2'd3: shifted = decide_metric >>> 3;
-+      default: shifted = '0;
-+    endcase
-+    case (hysteresis)
-+      2'd1: shifted_out_zero = decide_metric[4:0] == '0;
-+      2'd2: shifted_out_zero = decide_metric[3:0] == '0;
-+      2'd3: shifted_out_zero = decide_metric[2:0] == '0;
-+      default: shifted_out_zero = 1'b0;
-+    endcase
-+  end
++  logic signed [METRIC_W-1:0] shift_by_5;
++  logic signed [METRIC_W-1:0] shift_by_4;
++  logic signed [METRIC_W-1:0] shift_by_3;
 +
-+  assign bias_operand = (decide_metric[METRIC_W-1] && hysteresis != 2'd0) ? ~shifted : shifted;
-+  assign bias_carry = decide_metric[METRIC_W-1] && shifted_out_zero;
++  assign shift_by_5 = decide_metric >>> 5;
++  assign shift_by_4 = decide_metric >>> 4;
++  assign shift_by_3 = decide_metric >>> 3;
++  assign shifted = ({METRIC_W{decide_shift[0]}} & shift_by_5)
++                 | ({METRIC_W{decide_shift[1]}} & shift_by_4)
++                 | ({METRIC_W{decide_shift[2]}} & shift_by_3);
++  assign shifted_out_zero = (decide_shift[0] && decide_metric[4:0] == '0)
++                         || (decide_shift[1] && decide_metric[3:0] == '0)
++                         || (decide_shift[2] && decide_metric[2:0] == '0);
++  assign bias_operand = decide_invert ? ~shifted : shifted;
++  assign bias_carry = decide_invert && shifted_out_zero;
 +  assign biased = (METRIC_W + 1)'(decide_metric) + (METRIC_W + 1)'(bias_operand) + (METRIC_W + 1)'(bias_carry);
 +
    // WINNER LOOP
@@ -154,7 +162,7 @@ index d3a193c..c8fd9bf 100644
    assign take = is_winner ? decide_defend : (decide_challenge && (!winner_valid || beats_winner));
  
    mpd_clock_gate u_winner_gate (
-@@ -197,7 +231,8 @@ module mpd_sequencer
+@@ -197,7 +239,8 @@ module mpd_sequencer
    );
  
    always_ff @(posedge winner_clk) begin
