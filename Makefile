@@ -283,6 +283,34 @@ eco-bench: $(ECO_TREE)/design.json
 	  ( $(call run_tree_bench,$(ECO_TREE),$$test,logs/$$test.log) ) || status=1; \
 	done; exit $$status
 
+# The logic that the netlist patch adds between nets of the routed top,
+# synthesized on its own.
+ECO_LOGIC := $(BUILD)/eco/logic
+$(eval $(call content_stamp,$(ECO_LOGIC).inputs,eco/mpd_hysteresis_eco.sv eco/mpd_hysteresis_eco.sdc tools/synth.tcl tools/flow.mk))
+
+$(ECO_LOGIC)/synth.v: $(ECO_LOGIC).inputs
+	$(call run_synthesis,mpd_hysteresis_eco,$(ECO_LOGIC),eco/mpd_hysteresis_eco.sv,eco/mpd_hysteresis_eco.sdc)
+
+.PHONY: eco-logic
+eco-logic: $(ECO_LOGIC)/synth.v
+
+# The netlist patch on a copy of the routed top's database. The report
+# lists the cells added and placed, and the slack at SS after routing.
+ECO_CELLS := $(BUILD)/eco/cells.tcl
+$(ECO_CELLS): $(ECO_LOGIC)/synth.v
+	$(PYTHON) flow/mpd_top/eco_netlist.py $< $@
+
+$(eval $(call content_stamp,$(BUILD)/eco/patch.inputs,$(ECO_CELLS) flow/mpd_top/eco.tcl flow/mpd_top/eco_netlist.py flow/common/wire_rc.tcl $(TOP_BUILD)/final.def))
+
+$(BUILD)/eco/patched.odb: THREADS := $(TOP_THREADS)
+$(BUILD)/eco/patched.odb: $(BUILD)/eco/patch.inputs
+	ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_CELLS=$(ECO_CELLS) ECO_SDC=$(TOP_RESULTS)/6_final.sdc ECO_OUT=$@ \
+	  ECO_REPORT=$(BUILD)/eco/patch.txt $(call run_router_script,flow/mpd_top/eco.tcl,$(BUILD)/eco/patch.log)
+	grep -v '^placed\|^removed' $(BUILD)/eco/patch.txt
+
+.PHONY: eco-patch
+eco-patch: $(BUILD)/eco/patched.odb
+
 # SIZING STUDY
 # Cell counts of the slice at each accepted MUL_PIPES, from a copy of the
 # package with the value changed.
