@@ -962,10 +962,21 @@ exceptions to the frozen clock tree.
 
 The RTL side of the change stands in ``eco/rtl.patch``. The field travels
 with each frame beside the threshold, as every register's value does, so
-its three copies add six flops that the estimate above left out, nine in
-all. Synthesis of the patched top gives 18,392 cells, 222 more than the
-frozen top, 205 of them in the sequencer. The netlist patch on the routed
-top is not built yet.
+its three copies add six flops that the estimate above left out. The
+adder's controls (the inversion for a negative metric and the one-hot
+shift) are registered beside the metric, which adds four more, 13 in all.
+Synthesis of the patched top gives 18,325 cells against the frozen top's
+18,170, and keeps every frozen register's name.
+
+The netlist patch (``flow/mpd_top/eco.tcl``) adds the 13 flops and the
+change's logic, synthesized on its own from ``eco/mpd_hysteresis_eco.sv``,
+to the routed top. It has not closed yet. The synthesized adder is a
+ripple of full adders, and the winner's gated clock arrives about 85 ps
+before the metric register's. Within 250 cells the path from the metric
+register to the winner missed setup at SS by up to 109 ps, and the one
+trial that met it took 297 cells (run record "Hysteresis ECO, first
+trials"). A carry-select adder built by hand, as estimated above, is the
+next step.
 
 Verification and sign-off
 -------------------------

@@ -254,9 +254,30 @@ taps and macros.
      - 0
      - 164513
      - 78.7%
+   * - `2026-12-21-eco-trial`_ hysteresis netlist patch, within 250 cells
+     - mpd_top
+     - detailed route (ECO)
+     - -108.9
+     -
+     - +28.0 (SS)
+     -
+     - 0
+     -
+     -
+   * - `2026-12-21-eco-trial`_ hysteresis netlist patch, setup met
+     - mpd_top
+     - detailed route (ECO)
+     - +24.2
+     -
+     - +28.0 (SS)
+     -
+     - 0
+     -
+     -
 
 .. _2026-12-20-slice-placement: 2026-12-20-slice-placement.rst
 .. _2026-12-20-slice-route: 2026-12-20-slice-route.rst
 .. _2026-12-20-top-placement: 2026-12-20-top-placement.rst
 .. _2026-12-20-top-route: 2026-12-20-top-route.rst
 .. _2026-12-21-top-signoff: 2026-12-21-top-signoff.rst
+.. _2026-12-21-eco-trial: 2026-12-21-eco-trial.rst
