@@ -123,6 +123,20 @@ cell. The top's GDS is now written without dates, as the slice's is, and two
 merges of the same database give the same file. The whole run above read
 the GDS with dates. Its geometry is unchanged.
 
+Clean checkout
+--------------
+
+``make signoff`` ran from a clean clone of commit 57e6a48 into an empty
+build folder, with the own checks in the target. It ended with status 0
+after 8,173 s: the slice's flow, views and whole run took about 28
+minutes, the top's flow a few, and the top's whole run on four jobs the
+rest, 104 minutes of it DRC. Both levels gave SIGNOFF PASS, and the record
+check found the top's figures equal to the committed row. The rebuilt
+slice DEF, GDS and views and the top's DEF and netlist have the same hashes
+as the build above. The lock check is not applicable in a clone outside
+the project's folder. A clean clone of commit 7fe64e4 passed ``.ci/run``
+with an empty home folder in 13 min 35 s.
+
 RTL freeze
 ----------
 
