@@ -129,8 +129,8 @@ Clean checkout
 ``make signoff`` ran from a clean clone of commit 57e6a48 into an empty
 build folder, with the own checks in the target. It ended with status 0
 after 8,173 s: the slice's flow, views and whole run took about 28
-minutes, the top's flow a few, and the top's whole run on four jobs the
-rest, 104 minutes of it DRC. Both levels gave SIGNOFF PASS, and the record
+minutes, the top's flow a few, and the top's whole run on four jobs about
+104 minutes, with DRC ending last. Both levels gave SIGNOFF PASS, and the record
 check found the top's figures equal to the committed row. The rebuilt
 slice DEF, GDS and views and the top's DEF and netlist have the same hashes
 as the build above. The lock check is not applicable in a clone outside
