@@ -184,4 +184,5 @@ Known limits
   0.8 ps when the slices are timed flat.
 - Timing into and out of the 32 SRAMs rests on their typical-only view with
   a 10% derate, so its figures are estimates.
-- DRC of the block ran on 430 of its 2,150 windows.
+- DRC checks a seeded fifth of the windows in each sign-off run, a release
+  run included. The block's DRC ran on 430 of its 2,150 windows.

@@ -48,10 +48,11 @@ against 2.5%. Setup keeps +40.7 ps at SS (``sr_cca_hold`` into
      - pass, pass
      - pass
 
-The deck ran on 430 of the die's 2,150 windows, the command's sample for a
-run without ``--release``, and found no marker beyond the 15 rules that
-stock blocks break too (136,329 markers there). The other 1,720 windows are
-unchecked.
+The deck ran on 430 of the die's 2,150 windows and found no marker beyond
+the 15 rules that stock blocks break too (136,329 markers there). On this
+kit the command checks a seeded fifth of the windows in every run, a
+release run included, and its note says that ``--seed`` draws others. The
+other 1,720 windows were not checked in this run.
 
 Own checks
 ----------

@@ -67,3 +67,7 @@ max = 2600
 [[goal]]
 figure = "bench_max_indication_latency"
 max = 30
+
+[[goal]]
+figure = "die_area_um2"
+max = 211490
