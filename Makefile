@@ -270,8 +270,13 @@ $(ECO_TREE)/design.json: $(ECO_PATCHES) $(wildcard rtl/*.sv model/*.py tb/*.sv t
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
 	cd $(ECO_TREE) && $(PYTHON) model/make_cases.py > cases.log
 
+# The change's sign-off reads the copy's design file with paths from the
+# project's root, and the bench finds the copy's cases through +cases=.
+$(BUILD)/eco/design.json: $(ECO_TREE)/design.json scripts/eco_design.py
+	$(PYTHON) scripts/eco_design.py $(ECO_TREE) $@
+
 .PHONY: eco-tree eco-tests eco-bench
-eco-tree: $(ECO_TREE)/design.json
+eco-tree: $(ECO_TREE)/design.json $(BUILD)/eco/design.json
 
 eco-tests: $(ECO_TREE)/design.json
 	cd $(ECO_TREE) && $(PYTHON) -m pytest -q tests/test_model.py
@@ -310,6 +315,29 @@ $(BUILD)/eco/patched.odb: $(BUILD)/eco/patch.inputs
 
 .PHONY: eco-patch
 eco-patch: $(BUILD)/eco/patched.odb
+
+# The patched database stands as the filled database of the flow's eco
+# variant, whose final stage writes the DEF, netlist and parasitics, and
+# whose GDS stage merges the slices' GDS as the base does.
+ECO_RESULTS := $(TOP_LAYOUT)/results/asap7/mpd_top/eco
+$(BUILD)/eco/final.def: THREADS := $(TOP_THREADS)
+$(BUILD)/eco/final.def: $(BUILD)/eco/patched.odb
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	cp $< $(ECO_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),$(TOP_LATE) FLOW_VARIANT=eco do-6_final.sdc do-6_report)
+	cp $(ECO_RESULTS)/6_final.v $(BUILD)/eco/final.v
+	cp $(ECO_RESULTS)/6_final.def $@
+
+$(BUILD)/eco/final.gds: THREADS := $(TOP_THREADS)
+$(BUILD)/eco/final.gds: $(BUILD)/eco/final.def $(TOP_BUILD)/final.gds
+	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),$(TOP_LATE) FLOW_VARIANT=eco do-gds)
+	$(KLAYOUT_PYTHON) flow/common/gds_without_dates.py $(ECO_RESULTS)/6_final.gds $@
+
+.PHONY: eco-final eco-gds
+eco-final: $(BUILD)/eco/final.def
+eco-gds: $(BUILD)/eco/final.gds
 
 # SIZING STUDY
 # Cell counts of the slice at each accepted MUL_PIPES, from a copy of the

@@ -1,8 +1,5 @@
-# CLOCK
-# The patch logic sits between registers of clk, so a virtual clock of the
-# core period times it, with the registers' clock-to-output and setup taken
-# from the budget at each end.
-create_clock -name clk -period 1000
-set_input_delay 120 -clock clk [all_inputs]
-set_output_delay 60 -clock clk [all_outputs]
+# AREA
+# The adder is built from kit cells, and the rest is small, so the logic is
+# synthesized without a clock. Repair on the placed top then sizes and
+# buffers it against the real wires and loads.
 set_load 2 [all_outputs]

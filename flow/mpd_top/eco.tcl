@@ -1,18 +1,26 @@
 # HYSTERESIS ECO ON THE ROUTED TOP
-# Adds the change's nine registers and the patch logic (ECO_CELLS, written
-# by eco_netlist.py) to the routed top, places only the new cells, and
-# routes the nets whose pins changed. Every other cell, the slices, the
-# pins and the clock tree stay where they are. Settings: ECO_DB (the routed
-# top), ECO_CELLS, ECO_SDC, ECO_OUT (the patched database) and ECO_REPORT.
+# Adds the change's registers and the patch logic (ECO_CELLS, written by
+# eco_netlist.py) to the routed top, places only the new cells, and routes
+# the nets whose pins changed. Every other cell, the slices, the pins and the
+# clock tree stay where they are, and fill keeps its names wherever no new
+# cell lands. Settings: ECO_DB (the routed top), ECO_CELLS, ECO_SDC, ECO_OUT
+# (the patched database) and ECO_REPORT.
 set platform $::env(PLATFORM_DIR)
-foreach vt {R L SL} {
-  foreach group [list AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
-                   OA_${vt}VT_SS_nldm_211120.lib.gz SEQ_${vt}VT_SS_nldm_220123.lib SIMPLE_${vt}VT_SS_nldm_211120.lib.gz] {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
+
+# LIBRARIES
+# Setup is repaired at SS and hold at FF, so both corners are loaded.
+define_corners slow fast
+foreach {corner suffix slice_lib} [list slow SS $::env(SLICE_LIB) fast FF $::env(SLICE_LIB_FAST)] {
+  foreach vt {R L SL} {
+    foreach group [list AO_${vt}VT_${suffix}_nldm_211120.lib.gz INVBUF_${vt}VT_${suffix}_nldm_220122.lib.gz \
+                     OA_${vt}VT_${suffix}_nldm_211120.lib.gz SEQ_${vt}VT_${suffix}_nldm_220123.lib \
+                     SIMPLE_${vt}VT_${suffix}_nldm_211120.lib.gz] {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$group
+    }
   }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
+  read_liberty -corner $corner $slice_lib
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $::env(SLICE_LIB)
 read_db $::env(ECO_DB)
 read_sdc $::env(ECO_SDC)
 source $::env(ECO_CELLS)
@@ -58,18 +66,21 @@ proc register {path} {
 }
 
 # FILL
-# Fill cells take every free site, so they leave before the new cells are
-# placed and return at the end.
+# Fill takes every free site, so it leaves before the new cells are placed.
+# Each fill cell is put back under its own name at the end unless a new cell
+# now covers part of it.
+set fill_cells {}
 set fill_masters {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match FILLER* $master] || [string match DECAP* $master]} {
+    lappend fill_cells [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
     lappend fill_masters $master
     odb::dbInst_destroy $inst
   }
 }
 set fill_masters [lsort -unique $fill_masters]
-puts $report "fill cells removed: [llength $fill_masters] kinds"
+puts $report "fill cells taken out: [llength $fill_cells]"
 
 # The router keeps the global routes of every net it is not told of.
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -183,8 +194,14 @@ proc drive_data {port inst_name} {
   dict set ::port_net $port $net
   return $old
 }
+# The frozen inverter that drove each bit of winner goes on driving the
+# compare, and gives the adder the true metric.
 for {set bit 0} {$bit < 32} {incr bit} {
-  drive_data "winner_d\[$bit\]" [register "u_detect.u_sequencer.winner\[$bit\]"]
+  set metric [drive_data "winner_d\[$bit\]" [register "u_detect.u_sequencer.winner\[$bit\]"]]
+  if {$metric eq "NULL"} {
+    error "ECO: winner\[$bit\] had no data input"
+  }
+  dict set port_net "decide_metric\[$bit\]" $metric
   dict set port_net "decide_metric_n\[$bit\]" [qn_of "u_detect.u_sequencer.decide_metric\[$bit\]"]
 }
 drive_data winner_carry_d [escaped "u_detect.u_sequencer.winner_carry\$_DFF_P_"]
@@ -273,18 +290,39 @@ while {$changed} {
   }
   set rewired $next
 }
-puts $report "cells added: [llength $added], removed: $removed"
-
 # SUPPLIES
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
+# SEQUENCER FENCE
+# The cells that gather inside the fence that was left free for them join
+# it, so legalizing keeps them beside the winner loop. The field's logic
+# gathers at the configuration registers instead, outside the fence.
+set fence [$block findGroup sequencer]
+if {$fence eq "NULL"} {
+  error "ECO: the database has no sequencer fence"
+}
+set fence_boxes {}
+foreach box [[$fence getRegion] getBoundaries] {
+  lappend fence_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc in_fence {inst} {
+  lassign [$inst getLocation] x y
+  foreach box $::fence_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # PLACEMENT
 # The patch logic starts at the centre of the winner register, and each
 # cell then moves to the mean of the cells it connects to over nets of a
-# few pins, five times over, so that it gathers between its registers. Only new cells are then legalized; every other instance is
-# locked meanwhile.
+# few pins, five times over, so that it gathers between its registers. Only
+# new cells are then legalized; every other instance is locked meanwhile.
 set xs {}
 set ys {}
 for {set bit 0} {$bit < 32} {incr bit} {
@@ -306,7 +344,6 @@ foreach round {1 2 3 4 5} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      if {[[$iterm getMTerm] getName] in {CLK SE SI}} continue
       if {[llength [$net getITerms]] > 8} continue
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
@@ -323,6 +360,14 @@ foreach round {1 2 3 4 5} {
     }
   }
 }
+set fenced 0
+foreach inst $added {
+  if {[in_fence $inst]} {
+    $fence addInst $inst
+    incr fenced
+  }
+}
+puts $report "new cells in the sequencer fence: $fenced of [llength $added]"
 set locked {}
 foreach inst [$block getInsts] {
   if {$inst in $added} {
@@ -335,10 +380,31 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # TIMING REPAIR OF THE PATCH
-# Repair may size and buffer the new cells only: every other instance is
-# held meanwhile. Buffers it adds join the new cells.
+# Repair may size the new cells and buffer the nets that reach them, which
+# also splits the new loads off the frozen registers' outputs. Every other
+# instance and net is held meanwhile. Buffers it adds join the new cells and
+# the fence. The setup margin keeps the frozen compare, whose register now
+# drives the adder too, above its own.
+foreach inst $added {
+  set is_new([$inst getName]) 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set reaches_new 0
+  foreach iterm [$net getITerms] {
+    if {[info exists is_new([[$iterm getInst] getName])]} {
+      set reaches_new 1
+      break
+    }
+  }
+  if {!$reaches_new} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
 foreach inst [$block getInsts] {
-  if {!($inst in $added)} {
+  if {![info exists is_new([$inst getName])]} {
     $inst setDoNotTouch 1
   }
 }
@@ -346,12 +412,19 @@ set before [llength [$block getInsts]]
 source flow/common/wire_rc.tcl
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 5 -sequence sizeup,vt_swap,buffer
+repair_timing -setup -setup_margin 20 -sequence sizeup,vt_swap,buffer
+repair_timing -hold -hold_margin 10
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
     $inst setDoNotTouch 0
   } elseif {!($inst in $added)} {
     lappend added $inst
+    if {[in_fence $inst]} {
+      $fence addInst $inst
+    }
     $inst setPlacementStatus PLACED
   }
 }
@@ -361,11 +434,12 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 foreach inst $added {
-  puts $report "placed [$inst getName] at [$inst getLocation]"
+  puts $report "placed [$inst getName] [[$inst getMaster] getName] at [$inst getLocation]"
 }
 
 # ROUTING
 # Nets whose pins changed lose their wires and are routed again.
+set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set touched 0
@@ -380,22 +454,64 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    incr rerouted
   }
 }
+puts $report "nets routed again: $rerouted"
 global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 1
 
-# FILL
-filler_placement $fill_masters
+# FILL BACK
+# A fill cell returns under its own name where no new cell overlaps it. The
+# sites left over are filled anew under their own prefix.
+set boxes {}
+foreach inst $added {
+  set box [$inst getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set returned 0
+foreach fill $fill_cells {
+  lassign $fill name master_name x y orient status
+  set master [$db findMaster $master_name]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set covered 0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0} {
+      set covered 1
+      break
+    }
+  }
+  if {$covered} {
+    puts $report "fill taken away: $name $master_name at $x $y"
+    continue
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  incr returned
+}
+puts $report "fill cells put back under their names: $returned of [llength $fill_cells]"
+set before [llength [$block getInsts]]
+filler_placement -prefix ECO_FILLER_ $fill_masters
+foreach inst [$block getInsts] {
+  if {[string match ECO_FILLER_* [$inst getName]]} {
+    puts $report "fill added: [$inst getName] [[$inst getMaster] getName] at [$inst getLocation]"
+  }
+}
+puts $report "fill cells added: [expr {[llength [$block getInsts]] - $before}]"
 global_connect
 
-# TIMING AT SS
+# TIMING
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set_propagated_clock [all_clocks]
-puts $report [format "setup WNS at SS %.1f ps, hold WNS at SS %.1f ps" \
+puts $report [format "setup WNS at SS %.1f ps, hold WNS at FF %.1f ps" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(ECO_REPORT).hold
-report_checks -path_delay max -group_path_count 5 -digits 1 > $::env(ECO_REPORT).setup
-report_checks -path_delay max -from [get_cells {u_detect.u_sequencer.decide_metric*}] -group_path_count 3 -digits 1 > $::env(ECO_REPORT).metric
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $::env(ECO_REPORT).hold
+report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $::env(ECO_REPORT).setup
+report_checks -path_delay max -corner slow -from [get_cells {u_detect.u_sequencer.decide_metric*}] -group_path_count 3 -digits 1 > $::env(ECO_REPORT).metric
+puts $report "cells added: [llength $added], removed: $removed"
 close $report
 write_db $::env(ECO_OUT)
