@@ -67,3 +67,21 @@ define run_tree_bench
 	  $(call check_sim_log,$(3),BENCH PASS)
 endef
 
+
+# HYSTERESIS CHANGE ON THE PATCHED NETLIST
+# The scan shift through all 18 chains, the changed ones included, and the
+# four-state reset run of the patched copy's bench on the patched top and the
+# slice's netlists with the kit's cell models, from unknown flops.
+ECO_VERIFY := $(VERIFY_BUILD)/eco
+ECO_NETLISTS := $(BUILD)/eco/final.v $(SCAN_SLICE_NETLIST)
+
+.PHONY: eco-scan-shift eco-four-state
+eco-scan-shift: $(BUILD)/eco/final.def
+	$(call run_scan_shift,$(ECO_NETLISTS),mpd_top,$(SCAN_TOP_CHAINS),$(ECO_VERIFY)/scan_mpd_top)
+
+eco-four-state: $(BUILD)/eco/final.def $(BUILD)/eco/tree/design.json
+	@mkdir -p $(ECO_VERIFY)
+	$(SIM_TOOL) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_BUILD_THREADS) $(VERIFY_CELL_MODELS) \
+	  tests/models/fakeram_256x128.sv $(ECO_NETLISTS) $(BUILD)/eco/tree/tb/mpd_tb.sv --top mpd_tb \
+	  +test=$(FOUR_STATE_TEST) +cases=$(BUILD)/eco/tree/tests/cases +period_ns=1 > $(ECO_VERIFY)/four_state.log 2>&1; \
+	  $(call check_sim_log,$(ECO_VERIFY)/four_state.log,BENCH PASS)
