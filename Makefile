@@ -210,10 +210,12 @@ own-checks: slice-own-checks
 
 # HAND-OFF VIEWS
 # Each level's GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist
-# and constraints of both modes, in build/handoff/<level>, with a list of
-# their hashes. The top's views are written as the slice's are, one session
-# a corner, with the slice's view of that corner for its eight macros.
+# and stand-alone constraints of both modes, in build/handoff/<level>, with a
+# list of their hashes. The top's views are written as the slice's are, one
+# session a corner, with the slice's view of that corner for its eight macros.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_LOGS := $(BUILD)/handoff_logs
+HANDOFF_CORNERS := SS TT FF
 TOP_HANDOFF_VIEWS := $(TOP_BUILD)/views
 
 # $(1) role, $(2) corner
@@ -231,26 +233,57 @@ $(TOP_HANDOFF_VIEWS)/mpd_top.lef: $(TOP_BUILD)/final.def $(SLICE_VIEWS)/mpd_slic
 	$(call top_view,fast,FF)
 	rm -rf $(TOP_HANDOFF_VIEWS) && mv $(TOP_HANDOFF_VIEWS).new $(TOP_HANDOFF_VIEWS)
 
-# $(1) level, $(2) its build folder, $(3) its views
+# STAND-ALONE CONSTRAINTS
+# The flow's constraints count each port budget from the register nearest
+# the mean clock arrival, which the sign-off command's helper finds, and a
+# chip's timer has no such helper. Each mode is therefore read on the routed
+# level with sign-off's parasitics of every corner, and written out again
+# with that register's clock pin named. A fresh session of the timer then
+# reads the file alone and must hold exactly its commands.
+# $(1) level, $(2) netlist, $(3) sign-off parasitics with @CORNER@ for the
+# corner, $(4) the flow's SDC, $(5) the stand-alone SDC, $(6) LEF and
+# $(7) Liberty (with @CORNER@) of the hardened blocks inside the level
+define standalone_sdc
+	STANDALONE_DESIGN=$(1) STANDALONE_NETLIST=$(2) STANDALONE_SPEF=$(3) STANDALONE_SDC=$(4) STANDALONE_OUT=$(5) \
+	  STANDALONE_CORNERS='$(HANDOFF_CORNERS)' STANDALONE_MACRO_LEFS='$(6)' STANDALONE_MACRO_LIBS='$(7)' \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -no_init -threads 1 -exit scripts/standalone_sdc.tcl \
+	  > $(HANDOFF_LOGS)/$(notdir $(5)).log 2>&1 || { tail -5 $(HANDOFF_LOGS)/$(notdir $(5)).log; exit 1; }
+	HANDOFF_DESIGN=$(1) HANDOFF_NETLIST=$(2) HANDOFF_SDC=$(5) HANDOFF_CORNER=SS HANDOFF_MACRO_LIBS='$(subst @CORNER@,SS,$(7))' \
+	  HANDOFF_CHECK=$(HANDOFF_LOGS)/$(notdir $(5)).check PLATFORM_DIR=$(PLATFORM_DIR) \
+	  sta -no_splash -threads 1 -exit scripts/handoff_timing.tcl > $(HANDOFF_LOGS)/$(notdir $(5)).check.log 2>&1 \
+	  || { rm -f $(5); tail -5 $(HANDOFF_LOGS)/$(notdir $(5)).check.log; exit 1; }
+	grep -h 'STANDALONE SDC DONE' $(HANDOFF_LOGS)/$(notdir $(5)).log
+endef
+
+handoff_spef = $(BUILD)/signoff/$(1)/parasitics/@CORNER@.spef
+handoff_spef_files = $(foreach corner,$(HANDOFF_CORNERS),$(subst @CORNER@,$(corner),$(call handoff_spef,$(1))))
+
+# $(1) level, $(2) its build folder, $(3) its views, $(4) its sign-off
+# parasitics with @CORNER@, $(5) LEF and $(6) Liberty (with @CORNER@) of the
+# hardened blocks inside it
 define handoff_level
 	mkdir -p $(HANDOFF)/$(1)
 	cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(2)/final.v $(HANDOFF)/$(1)/$(1).v
 	cp $(3)/$(1).lef $(HANDOFF)/$(1)/$(1).lef
-	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
 	for pair in slow:SS typical:TT fast:FF; do \
 	  cp $(3)/$(1)_$${pair%%:*}.lib $(HANDOFF)/$(1)/$(1)_$${pair#*:}.lib; \
 	  cp $(3)/$(1)_$${pair%%:*}.spef $(HANDOFF)/$(1)/$(1)_$${pair#*:}.spef; \
 	done
+	$(call standalone_sdc,$(1),$(2)/final.v,$(4),constraints/$(1)_func.sdc,$(HANDOFF)/$(1)/$(1)_func.sdc,$(5),$(6))
+	$(call standalone_sdc,$(1),$(2)/final.v,$(4),constraints/$(1)_shift.sdc,$(HANDOFF)/$(1)/$(1)_shift.sdc,$(5),$(6))
 endef
 
 .PHONY: handoff top-views
 top-views: $(TOP_HANDOFF_VIEWS)/mpd_top.lef
 
-handoff: $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)/mpd_slice.lef $(TOP_BUILD)/final.gds $(TOP_HANDOFF_VIEWS)/mpd_top.lef
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	$(call handoff_level,mpd_slice,$(SLICE_BUILD),$(SLICE_VIEWS))
-	$(call handoff_level,mpd_top,$(TOP_BUILD),$(TOP_HANDOFF_VIEWS))
+# Sign-off's parasitics have no rule here, so make stops where a level has
+# not been through sign-off.
+handoff: $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)/mpd_slice.lef $(TOP_BUILD)/final.gds $(TOP_HANDOFF_VIEWS)/mpd_top.lef \
+	  $(call handoff_spef_files,mpd_slice) $(call handoff_spef_files,mpd_top) scripts/standalone_sdc.tcl scripts/handoff_timing.tcl
+	rm -rf $(HANDOFF) $(HANDOFF_LOGS) && mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	$(call handoff_level,mpd_slice,$(SLICE_BUILD),$(SLICE_VIEWS),$(call handoff_spef,mpd_slice))
+	$(call handoff_level,mpd_top,$(TOP_BUILD),$(TOP_HANDOFF_VIEWS),$(call handoff_spef,mpd_top),$(HANDOFF)/mpd_slice/mpd_slice.lef,$(HANDOFF)/mpd_slice/mpd_slice_@CORNER@.lib)
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 	cat $(HANDOFF)/SHA256SUMS
 
