@@ -235,11 +235,11 @@ $(TOP_HANDOFF_VIEWS)/mpd_top.lef: $(TOP_BUILD)/final.def $(SLICE_VIEWS)/mpd_slic
 
 # STAND-ALONE CONSTRAINTS
 # The flow's constraints count each port budget from the register nearest
-# the mean clock arrival, which the sign-off command's helper finds, and a
-# chip's timer has no such helper. Each mode is therefore read on the routed
-# level with sign-off's parasitics of every corner, and written out again
-# with that register's clock pin named. A fresh session of the timer then
-# reads the file alone and must hold exactly its commands.
+# the mean clock arrival, which the sign-off command's at_mean_arrival
+# finds, and a chip's timer has no such procedure. Each mode is therefore
+# read on the routed level with sign-off's parasitics of every corner, and
+# written out again with that register's clock pin named. A fresh session
+# of the timer then reads the file alone and must hold exactly its commands.
 # $(1) level, $(2) netlist, $(3) sign-off parasitics with @CORNER@ for the
 # corner, $(4) the flow's SDC, $(5) the stand-alone SDC, $(6) LEF and
 # $(7) Liberty (with @CORNER@) of the hardened blocks inside the level

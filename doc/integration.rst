@@ -26,7 +26,7 @@ Views
    * - ``mpd_top_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - parasitics of the top's nets
    * - ``mpd_top_func.sdc``, ``mpd_top_shift.sdc``
-     - the block's constraints in each mode
+     - the block's stand-alone constraints in each mode
    * - ``mpd_slice.*``
      - the same views of the slice, for flat timing of the whole block
 
@@ -117,6 +117,19 @@ output.
 
 ``rst_n`` and ``fe_rst_n`` are asynchronous. Each is synchronized inside the
 block and only needs to reach its synchronizer within one core period.
+
+The constraints in ``build/handoff/<level>/<level>_func.sdc`` and
+``<level>_shift.sdc`` are plain SDC in ps and fF that need no other file. They
+hold the clocks, propagated, with their uncertainty, the derates, the case
+analysis of ``scan_en``, the driving cell, the loads and the path exceptions,
+as the project's own constraints give them. Every input and output delay
+names one register clock pin of the block with ``-reference_pin``, so each
+budget counts from that pin's clock arrival in the chip's own timing run.
+The pin is the register nearest the mean clock arrival at SS, TT and FF
+together. Read with the handed-off parasitics,
+the port slacks differ from the block's sign-off by up to 58 ps on the long
+``rx_data`` wires into the slices, because those parasitics come from another
+extraction (run record "Stand-alone hand-off constraints").
 
 Power
 -----

@@ -45,8 +45,8 @@ foreach lef $macro_lefs {
   read_lef $lef
 }
 
-# Every corner is loaded in one session, so the helper picks the register
-# nearest the mean arrival at all of them at once.
+# Every corner is loaded in one session, so at_mean_arrival picks the
+# register nearest the mean arrival at all of them at once.
 define_corners {*}$corners
 foreach corner $corners {
   foreach vt {R L SL} {
@@ -122,7 +122,7 @@ foreach line $commands {
     fail "a path in: $line"
   }
   if {[regexp {^(source|read_sdc|include)\M|\m(at_mean_arrival|mean_clock_arrival|clock_arrival)\M} $line]} {
-    fail "a sourced file or helper in: $line"
+    fail "a sourced file or sign-off procedure in: $line"
   }
   if {![regexp {^set_(input|output)_delay } $line]} {
     continue
