@@ -180,7 +180,7 @@ ci-slice: $(SLICE_BUILD)/gp.done
 # include can add its own run to the signoff target, after this one.
 .PHONY: signoff slice-signoff
 slice-signoff: $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)/mpd_slice.lef
-	signoff run signoff/mpd_slice.toml -j $(THREADS) > $(SLICE_BUILD)/signoff.log 2>&1; status=$$?; \
+	signoff run signoff/mpd_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SLICE_BUILD)/signoff.log 2>&1; status=$$?; \
 	  grep -E '^(FAIL|ERROR|SIGNOFF)' $(SLICE_BUILD)/signoff.log; exit $$status
 
 signoff: slice-signoff
@@ -371,6 +371,30 @@ $(BUILD)/eco/final.gds: $(BUILD)/eco/final.def $(TOP_BUILD)/final.gds
 .PHONY: eco-final eco-gds
 eco-final: $(BUILD)/eco/final.def
 eco-gds: $(BUILD)/eco/final.gds
+
+# The change's whole sign-off run, after the slice's, whose verdict its
+# levels check reads, then flat timing of the patched top with the slices,
+# the scan shift through every chain and the four-state reset run on the
+# patched netlist. SIGNOFF_FLAGS reaches every whole run (--release).
+ECO_SIGNOFF := $(BUILD)/signoff/mpd_top_eco
+.PHONY: eco-signoff eco-signoff-after-slice eco-flat-timing eco-own-checks
+eco-signoff: $(BUILD)/eco/final.gds $(BUILD)/eco/synth.v $(BUILD)/eco/design.json
+	signoff run signoff/mpd_top_eco.toml -j $(TOP_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/eco/signoff.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|ERROR|SIGNOFF)' $(BUILD)/eco/signoff.log; exit $$status
+
+eco-flat-timing:
+	$(MAKE) --no-print-directory top-flat-timing TOP_FLAT=$(BUILD)/eco/flat_timing FLAT_TOP_SIGNOFF=$(ECO_SIGNOFF)
+
+eco-own-checks: $(BUILD)/eco/final.def
+	$(MAKE) --no-print-directory eco-scan-shift eco-four-state
+
+signoff: eco-signoff-after-slice
+eco-signoff-after-slice: slice-signoff
+	status=0; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-flat-timing || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
 
 # SIZING STUDY
 # Cell counts of the slice at each accepted MUL_PIPES, from a copy of the

@@ -17,11 +17,11 @@ module mpd_hysteresis_eco (
   input  logic [7:0]  packet_head_n,       // operation and address
   input  logic [1:0]  packet_field_n,      // data bits 2:1
   input  logic        core_rst_n_n,
-  input  logic        take_base,           // the frozen take
+  input  logic        take_base_n,         // the frozen take, inverted
   input  logic [1:0]  reply_base,          // the frozen data inputs of reply_word[2:1]
   output logic [31:0] winner_d,
   output logic        winner_carry_d,
-  output logic        take,
+  output logic        take_n,
   output logic [1:0]  cfg_hysteresis_d,
   output logic [1:0]  go_hysteresis_d,
   output logic [1:0]  early_hysteresis_d,
@@ -183,7 +183,7 @@ module mpd_hysteresis_eco (
   logic is_winner_slot;
 
   assign is_winner_slot = |(~winner_hyp_n & ~slot_decide_n);
-  assign take = take_base && !(!winner_carry_n && !winner_valid_n && !is_winner_slot);
+  assign take_n = take_base_n || (!winner_carry_n && !winner_valid_n && !is_winner_slot);
 
   // FIELD AND ITS FRAME COPIES
   logic write_ctrl;

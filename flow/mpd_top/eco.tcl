@@ -160,23 +160,34 @@ for {set bit 0} {$bit < 8} {incr bit} {
 }
 dict set port_net core_rst_n_n [qn_of u_reset_ctrl.u_core_sync.stage2]
 
-# The frozen take keeps its driver on a new net, and the patch drives the
-# old net and so every load of it.
-set take [pin_net u_detect.u_sequencer.u_winner_gate.u_icg ENA]
-set take_driver {}
-foreach iterm [$take getITerms] {
-  if {[$iterm isOutputSignal]} {
-    lappend take_driver $iterm
+# The frozen logic forms the take inverted and inverts it for the winner's
+# clock gate, while the winner's hypothesis reads the inverted form. The
+# patch therefore goes on the inverted take: its driver keeps a new net, and
+# the patch drives the old net and so every load of either form.
+proc only_driver {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    }
   }
+  if {[llength $drivers] != 1} {
+    error "ECO: [$net getName] has [llength $drivers] drivers"
+  }
+  return [lindex $drivers 0]
 }
-if {[llength $take_driver] != 1} {
-  error "ECO: the take net has [llength $take_driver] drivers"
+set take [pin_net u_detect.u_sequencer.u_winner_gate.u_icg ENA]
+set take_inverter [[only_driver $take] getInst]
+if {![string match INV* [[$take_inverter getMaster] getName]]} {
+  error "ECO: the winner gate's enable comes from [[$take_inverter getMaster] getName], not an inverter"
 }
-set take_base [odb::dbNet_create $block eco_take_base]
-[lindex $take_driver 0] disconnect
-[lindex $take_driver 0] connect $take_base
-dict set port_net take_base $take_base
-dict set port_net take $take
+set take_n [[$take_inverter findITerm A] getNet]
+set take_driver [only_driver $take_n]
+set take_base_n [odb::dbNet_create $block eco_take_base_n]
+$take_driver disconnect
+$take_driver connect $take_base_n
+dict set port_net take_base_n $take_base_n
+dict set port_net take_n $take_n
 
 # Outputs drive the data inputs of the registers, which leave their old nets.
 # The metric comes straight from its register's output, ahead of the hold
@@ -225,6 +236,13 @@ foreach port $eco_ports {
 }
 
 # PATCH LOGIC
+# The adder's cells carry the names of their generate blocks. Dots and
+# brackets in a flat name would read as hierarchy in the parasitics, so they
+# become underscores.
+proc plain {name} {
+  return [string trim [string map {\\ "" . _ \[ _ \] _} $name] _]
+}
+
 set internal [dict create]
 foreach cell $eco_cells {
   lassign $cell name master_name pins
@@ -232,14 +250,14 @@ foreach cell $eco_cells {
   if {$master eq "NULL"} {
     error "ECO: no master $master_name"
   }
-  set inst [odb::dbInst_create $block $master "eco_hysteresis$name"]
+  set inst [odb::dbInst_create $block $master "eco_hysteresis_[plain $name]"]
   lappend added $inst
   foreach {pin net_name} $pins {
     if {[dict exists $port_net $net_name]} {
       set net [dict get $port_net $net_name]
     } else {
       if {![dict exists $internal $net_name]} {
-        dict set internal $net_name [odb::dbNet_create $block "eco_hysteresis$net_name"]
+        dict set internal $net_name [odb::dbNet_create $block "eco_hysteresis_[plain $net_name]"]
       }
       set net [dict get $internal $net_name]
     }
@@ -449,7 +467,7 @@ foreach net [$block getNets] {
       break
     }
   }
-  if {$touched || [string match eco_* [$net getName]] || $net eq $take} {
+  if {$touched || [string match eco_* [$net getName]] || $net eq $take_n} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
