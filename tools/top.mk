@@ -261,7 +261,7 @@ top-early: $(TOP_BUILD)/synth.v
 # top's levels check reads, and the flat timing follows it.
 .PHONY: top-signoff top-signoff-after-slice
 top-signoff: $(TOP_BUILD)/final.gds
-	signoff run signoff/mpd_top.toml -j $(TOP_THREADS) > $(TOP_BUILD)/signoff.log 2>&1; status=$$?; \
+	signoff run signoff/mpd_top.toml -j $(TOP_THREADS) $(SIGNOFF_FLAGS) > $(TOP_BUILD)/signoff.log 2>&1; status=$$?; \
 	  grep -E '^(FAIL|ERROR|SIGNOFF)' $(TOP_BUILD)/signoff.log; exit $$status
 
 signoff: top-signoff-after-slice
@@ -304,11 +304,12 @@ own-checks: top-own-checks
 # netlist and parasitics in its sign-off folder, both modes at SS and FF,
 # one session each. Any session that fails fails the target.
 TOP_FLAT := $(TOP_BUILD)/flat_timing
+FLAT_TOP_SIGNOFF := $(BUILD)/signoff/mpd_top
 .PHONY: top-flat-timing
 top-flat-timing:
 	rm -rf $(TOP_FLAT) && mkdir -p $(TOP_FLAT)
 	status=0; for mode in func shift; do for corner in SS FF; do \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=$(BUILD)/signoff/mpd_top FLAT_SLICE=$(BUILD)/signoff/mpd_slice \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=$(FLAT_TOP_SIGNOFF) FLAT_SLICE=$(BUILD)/signoff/mpd_slice \
 	    FLAT_REPORT=$(TOP_FLAT)/$${mode}_$${corner}.txt PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(PNR_TOOL) -threads $(TOP_THREADS) -exit scripts/flat_timing.tcl > $(TOP_FLAT)/$${mode}_$${corner}.log 2>&1 || status=1; \
 	  grep -h '^FLAT TIMING\|^mode ' $(TOP_FLAT)/$${mode}_$${corner}.log || { tail -5 $(TOP_FLAT)/$${mode}_$${corner}.log; status=1; }; \
