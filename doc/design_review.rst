@@ -82,7 +82,8 @@ finding whose cover is a sign-off check names the check.
        value applies to winners written after it.
      - ``+test=hysteresis`` of the change's bench in its patched copy
        (``make eco-bench``, passes; fails on the frozen RTL), near full
-       scale at every setting and with the field changed mid-packet. The
+       scale at every setting, exactly on the stored value at every
+       setting for both signs, and with the field changed mid-packet. The
        change's cell count and its equivalence proof wait for the netlist
        patch, which is not built yet
    * - R7
@@ -225,8 +226,8 @@ of: fixed in the specification, already handled, not built yet, still open.
        keeps the base rule and rewrites the winner whenever its metric
        exceeds its own peak, which is compared beside the loop.
      - ``+test=hysteresis`` in the change's copy (passes), with the
-       review's numbers: h3 wins with 800 and rises to 890, and h4 at 901
-       stays out
+       review's numbers: h4 wins with 800 and rises to 890, h3 at 901 and
+       at 1,001 stays out and h3 at 1,002 takes over
    * - S2
      - A negative winner lowers the bar.
      - Threshold -2000, field 1/8. h3 wins with -800, ``W + W/8 = -900``
@@ -237,7 +238,8 @@ of: fixed in the specification, already handled, not built yet, still open.
      - The bias is ``|W| >> s``, so it always raises the bar. The cases of
        the change include a negative threshold.
      - ``+test=hysteresis`` in the change's copy (passes), with a negative
-       threshold and a challenger exactly on the biased value
+       threshold and challengers exactly on the stored value and one above
+       it at every field value
    * - S3
      - The north output budget leaves out the clock's insertion delay.
      - The ``sr_`` outputs have 320 ps, while the clock enters on the south
@@ -261,3 +263,42 @@ of: fixed in the specification, already handled, not built yet, still open.
        later reset pin rises, and discards them while either pin is low.
      - ``reset_core``, ``reset_fe`` (words while the pin is low, and reads
        on the first accepting edge)
+
+Review of the change as built
+-----------------------------
+
+The hysteresis change was reviewed once more as built, with the register
+map, the stored value, the carry bit, the netlist patch, the frozen items
+and the cell count, against the requirements, the interface and the plan.
+The review showed one fault. It had also failed the change's equivalence
+check on the same netlist, and was fixed before the change's sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 16 26 7 10 21 15
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - outcome
+     - fix or reason for none
+     - covered by
+   * - E1
+     - A challenger that the carry bit blocks still takes over the winner's
+       hypothesis in the patched netlist.
+     - Field 1/8, threshold 255. h3 takes over with m = 2,000,000,000, so
+       W passes 2^31 - 1 and the carry bit is set. h4 at 1,000,000,000 is
+       armed in the same frame: the frozen compare sees it above the
+       wrapped W, the winner's value, valid bit and peak stay, but
+       ``winner_hyp`` loads h4.
+     - high
+     - fixed
+     - The frozen netlist forms the take inverted and inverts it for the
+       winner's clock gate, and the patch had gone on the inverted output
+       only, while ``winner_hyp`` reads the inverted form. The patch now
+       drives the inverted take, so loads of both forms see the blocked
+       take.
+     - the change's equivalence and RTL checks (``winner_hyp[4:0]`` failed
+       before the fix); ``+test=hysteresis`` full-scale case on the
+       patched netlist in gate simulation
