@@ -218,20 +218,30 @@ HANDOFF_LOGS := $(BUILD)/handoff_logs
 HANDOFF_CORNERS := SS TT FF
 TOP_HANDOFF_VIEWS := $(TOP_BUILD)/views
 
-# $(1) role, $(2) corner
+ECO_HANDOFF_VIEWS := $(BUILD)/eco/views
+
+# $(1) role, $(2) corner, $(3) database, $(4) views folder
 define top_view
-	VIEW_ROLE=$(1) VIEW_CORNER=$(2) VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=$(TOP_SDC) VIEW_OUT=$(TOP_HANDOFF_VIEWS).new \
+	VIEW_ROLE=$(1) VIEW_CORNER=$(2) VIEW_DB=$(3) VIEW_SDC=$(TOP_SDC) VIEW_OUT=$(4).new \
 	  VIEW_MACRO_LIBS=$(SLICE_VIEWS)/mpd_slice_$(1).lib \
-	  $(call run_router_script,flow/common/views.tcl,$(TOP_HANDOFF_VIEWS).new/$(1).log)
+	  $(call run_router_script,flow/common/views.tcl,$(4).new/$(1).log)
 endef
 
-$(TOP_HANDOFF_VIEWS)/mpd_top.lef: THREADS := $(TOP_THREADS)
+# $(1) database, $(2) views folder
+define top_views
+	rm -rf $(2).new && mkdir -p $(2).new
+	$(call top_view,slow,SS,$(1),$(2))
+	$(call top_view,typical,TT,$(1),$(2))
+	$(call top_view,fast,FF,$(1),$(2))
+	rm -rf $(2) && mv $(2).new $(2)
+endef
+
+$(TOP_HANDOFF_VIEWS)/mpd_top.lef $(ECO_HANDOFF_VIEWS)/mpd_top.lef: THREADS := $(TOP_THREADS)
 $(TOP_HANDOFF_VIEWS)/mpd_top.lef: $(TOP_BUILD)/final.def $(SLICE_VIEWS)/mpd_slice.lef flow/common/views.tcl $(TOP_SDC)
-	rm -rf $(TOP_HANDOFF_VIEWS).new && mkdir -p $(TOP_HANDOFF_VIEWS).new
-	$(call top_view,slow,SS)
-	$(call top_view,typical,TT)
-	$(call top_view,fast,FF)
-	rm -rf $(TOP_HANDOFF_VIEWS) && mv $(TOP_HANDOFF_VIEWS).new $(TOP_HANDOFF_VIEWS)
+	$(call top_views,$(TOP_RESULTS)/6_final.odb,$(TOP_HANDOFF_VIEWS))
+
+$(ECO_HANDOFF_VIEWS)/mpd_top.lef: $(BUILD)/eco/final.def $(SLICE_VIEWS)/mpd_slice.lef flow/common/views.tcl $(TOP_SDC)
+	$(call top_views,$(TOP_LAYOUT)/results/asap7/mpd_top/eco/6_final.odb,$(ECO_HANDOFF_VIEWS))
 
 # STAND-ALONE CONSTRAINTS
 # The flow's constraints count each port budget from the register nearest
@@ -247,43 +257,51 @@ define standalone_sdc
 	STANDALONE_DESIGN=$(1) STANDALONE_NETLIST=$(2) STANDALONE_SPEF=$(3) STANDALONE_SDC=$(4) STANDALONE_OUT=$(5) \
 	  STANDALONE_CORNERS='$(HANDOFF_CORNERS)' STANDALONE_MACRO_LEFS='$(6)' STANDALONE_MACRO_LIBS='$(7)' \
 	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -no_init -threads 1 -exit scripts/standalone_sdc.tcl \
-	  > $(HANDOFF_LOGS)/$(notdir $(5)).log 2>&1 || { tail -5 $(HANDOFF_LOGS)/$(notdir $(5)).log; exit 1; }
+	  > $(HANDOFF_LOGS)/$(subst /,_,$(5)).log 2>&1 || { tail -5 $(HANDOFF_LOGS)/$(subst /,_,$(5)).log; exit 1; }
 	HANDOFF_DESIGN=$(1) HANDOFF_NETLIST=$(2) HANDOFF_SDC=$(5) HANDOFF_CORNER=SS HANDOFF_MACRO_LIBS='$(subst @CORNER@,SS,$(7))' \
-	  HANDOFF_CHECK=$(HANDOFF_LOGS)/$(notdir $(5)).check PLATFORM_DIR=$(PLATFORM_DIR) \
-	  sta -no_splash -threads 1 -exit scripts/handoff_timing.tcl > $(HANDOFF_LOGS)/$(notdir $(5)).check.log 2>&1 \
-	  || { rm -f $(5); tail -5 $(HANDOFF_LOGS)/$(notdir $(5)).check.log; exit 1; }
-	grep -h 'STANDALONE SDC DONE' $(HANDOFF_LOGS)/$(notdir $(5)).log
+	  HANDOFF_CHECK=$(HANDOFF_LOGS)/$(subst /,_,$(5)).check PLATFORM_DIR=$(PLATFORM_DIR) \
+	  sta -no_splash -threads 1 -exit scripts/handoff_timing.tcl > $(HANDOFF_LOGS)/$(subst /,_,$(5)).check.log 2>&1 \
+	  || { rm -f $(5); tail -5 $(HANDOFF_LOGS)/$(subst /,_,$(5)).check.log; exit 1; }
+	grep -h 'STANDALONE SDC DONE' $(HANDOFF_LOGS)/$(subst /,_,$(5)).log
 endef
 
 handoff_spef = $(BUILD)/signoff/$(1)/parasitics/@CORNER@.spef
 handoff_spef_files = $(foreach corner,$(HANDOFF_CORNERS),$(subst @CORNER@,$(corner),$(call handoff_spef,$(1))))
 
+# The parasitics handed off are sign-off's extraction of each corner, the
+# same that the stand-alone constraints were checked with.
 # $(1) level, $(2) its build folder, $(3) its views, $(4) its sign-off
 # parasitics with @CORNER@, $(5) LEF and $(6) Liberty (with @CORNER@) of the
-# hardened blocks inside it
+# hardened blocks inside it, $(7) the revision's folder
 define handoff_level
-	mkdir -p $(HANDOFF)/$(1)
-	cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(2)/final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(3)/$(1).lef $(HANDOFF)/$(1)/$(1).lef
+	mkdir -p $(HANDOFF)/$(7)
+	cp $(2)/final.gds $(HANDOFF)/$(7)/$(1).gds
+	cp $(2)/final.v $(HANDOFF)/$(7)/$(1).v
+	cp $(3)/$(1).lef $(HANDOFF)/$(7)/$(1).lef
 	for pair in slow:SS typical:TT fast:FF; do \
-	  cp $(3)/$(1)_$${pair%%:*}.lib $(HANDOFF)/$(1)/$(1)_$${pair#*:}.lib; \
-	  cp $(3)/$(1)_$${pair%%:*}.spef $(HANDOFF)/$(1)/$(1)_$${pair#*:}.spef; \
+	  cp $(3)/$(1)_$${pair%%:*}.lib $(HANDOFF)/$(7)/$(1)_$${pair#*:}.lib; \
+	  cp $(subst @CORNER@,$${pair#*:},$(4)) $(HANDOFF)/$(7)/$(1)_$${pair#*:}.spef; \
 	done
-	$(call standalone_sdc,$(1),$(2)/final.v,$(4),constraints/$(1)_func.sdc,$(HANDOFF)/$(1)/$(1)_func.sdc,$(5),$(6))
-	$(call standalone_sdc,$(1),$(2)/final.v,$(4),constraints/$(1)_shift.sdc,$(HANDOFF)/$(1)/$(1)_shift.sdc,$(5),$(6))
+	$(call standalone_sdc,$(1),$(2)/final.v,$(4),constraints/$(1)_func.sdc,$(HANDOFF)/$(7)/$(1)_func.sdc,$(5),$(6))
+	$(call standalone_sdc,$(1),$(2)/final.v,$(4),constraints/$(1)_shift.sdc,$(HANDOFF)/$(7)/$(1)_shift.sdc,$(5),$(6))
 endef
 
-.PHONY: handoff top-views
+.PHONY: handoff top-views eco-views
 top-views: $(TOP_HANDOFF_VIEWS)/mpd_top.lef
+eco-views: $(ECO_HANDOFF_VIEWS)/mpd_top.lef
 
-# Sign-off's parasitics have no rule here, so make stops where a level has
-# not been through sign-off.
+# Both revisions: the slice and the base top, and the top with the
+# hysteresis change in mpd_top_eco, whose slices are the same. Sign-off's
+# parasitics have no rule here, so make stops where a level has not been
+# through sign-off.
 handoff: $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)/mpd_slice.lef $(TOP_BUILD)/final.gds $(TOP_HANDOFF_VIEWS)/mpd_top.lef \
-	  $(call handoff_spef_files,mpd_slice) $(call handoff_spef_files,mpd_top) scripts/standalone_sdc.tcl scripts/handoff_timing.tcl
+	  $(BUILD)/eco/final.gds $(ECO_HANDOFF_VIEWS)/mpd_top.lef \
+	  $(call handoff_spef_files,mpd_slice) $(call handoff_spef_files,mpd_top) $(call handoff_spef_files,mpd_top_eco) \
+	  scripts/standalone_sdc.tcl scripts/handoff_timing.tcl
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS) && mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
-	$(call handoff_level,mpd_slice,$(SLICE_BUILD),$(SLICE_VIEWS),$(call handoff_spef,mpd_slice))
-	$(call handoff_level,mpd_top,$(TOP_BUILD),$(TOP_HANDOFF_VIEWS),$(call handoff_spef,mpd_top),$(HANDOFF)/mpd_slice/mpd_slice.lef,$(HANDOFF)/mpd_slice/mpd_slice_@CORNER@.lib)
+	$(call handoff_level,mpd_slice,$(SLICE_BUILD),$(SLICE_VIEWS),$(call handoff_spef,mpd_slice),,,mpd_slice)
+	$(call handoff_level,mpd_top,$(TOP_BUILD),$(TOP_HANDOFF_VIEWS),$(call handoff_spef,mpd_top),$(HANDOFF)/mpd_slice/mpd_slice.lef,$(HANDOFF)/mpd_slice/mpd_slice_@CORNER@.lib,mpd_top)
+	$(call handoff_level,mpd_top,$(BUILD)/eco,$(ECO_HANDOFF_VIEWS),$(call handoff_spef,mpd_top_eco),$(HANDOFF)/mpd_slice/mpd_slice.lef,$(HANDOFF)/mpd_slice/mpd_slice_@CORNER@.lib,mpd_top_eco)
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 	cat $(HANDOFF)/SHA256SUMS
 
@@ -372,6 +390,19 @@ $(BUILD)/eco/final.gds: $(BUILD)/eco/final.def $(TOP_BUILD)/final.gds
 eco-final: $(BUILD)/eco/final.def
 eco-gds: $(BUILD)/eco/final.gds
 
+# The sequencer fence and the strip around it with only the patch's cells
+# and their wires.
+runs/mpd_top_eco_patch.png: $(BUILD)/eco/final.def flow/mpd_top/eco_picture.tcl scripts/png_palette.py
+	grep '^placed ' $(BUILD)/eco/patch.txt | cut -d' ' -f2 > $(BUILD)/eco/new_cells.txt
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/eco/final.def NEW_CELLS=$(BUILD)/eco/new_cells.txt \
+	  AREA='380 200 475 246.78' WIDTH=1000 PICTURE=$(abspath $(BUILD))/eco/patch_area.png VIEW_LEF=$(SLICE_LEF) \
+	  SCRIPT=flow/mpd_top/eco_picture.tcl openroad -exit flow/mpd_top/with_slice.tcl > $(BUILD)/eco/picture.log 2>&1
+	$(PYTHON) scripts/png_palette.py $(BUILD)/eco/patch_area.png $@ \
+	  --note 'Generated by make eco-picture from the patched top; do not edit.'
+
+.PHONY: eco-picture
+eco-picture: runs/mpd_top_eco_patch.png
+
 # The change's whole sign-off run, after the slice's, whose verdict its
 # levels check reads, then flat timing of the patched top with the slices,
 # the scan shift through every chain and the four-state reset run on the
@@ -423,7 +454,12 @@ ci-tests:
 CI_CHECKS := lock,design,bench,coverage,mutants
 CI_CORES := 7
 
-ci-bench:
+# The hysteresis change's lock, design and bench checks run beside them, on
+# the patched copy.
+CI_ECO_CHECKS := lock,design,bench
+CI_ECO_CORES := 2
+
+ci-bench: $(BUILD)/eco/design.json
 	@mkdir -p $(BUILD)/signoff
 	status=0; pids=""; \
 	for config in $(LEVEL_CONFIGS); do \
@@ -431,8 +467,11 @@ ci-bench:
 	  signoff run $$config --only $(CI_CHECKS) -j $(CI_CORES) --out $(BUILD)/signoff/ci_$$name > $(BUILD)/signoff/ci_$$name.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
+	signoff run signoff/mpd_top_eco.toml --only $(CI_ECO_CHECKS) -j $(CI_ECO_CORES) --out $(BUILD)/signoff/ci_mpd_top_eco \
+	  > $(BUILD)/signoff/ci_mpd_top_eco.log 2>&1 & \
+	pids="$$pids $$!"; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for config in $(LEVEL_CONFIGS); do cat $(BUILD)/signoff/ci_$$(basename $$config .toml).log; done; \
+	for config in $(LEVEL_CONFIGS) signoff/mpd_top_eco.toml; do cat $(BUILD)/signoff/ci_$$(basename $$config .toml).log; done; \
 	exit $$status
 
 ci: ci-tests ci-slice $(TOP_CI) ci-bench
