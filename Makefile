@@ -180,7 +180,7 @@ ci-slice: $(SLICE_BUILD)/gp.done
 # include can add its own run to the signoff target, after this one.
 .PHONY: signoff slice-signoff
 slice-signoff: $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)/mpd_slice.lef
-	signoff run signoff/mpd_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SLICE_BUILD)/signoff.log 2>&1; status=$$?; \
+	signoff run signoff/mpd_slice.toml -j $(or $(SIGNOFF_JOBS),$(THREADS)) $(SIGNOFF_FLAGS) > $(SLICE_BUILD)/signoff.log 2>&1; status=$$?; \
 	  grep -E '^(FAIL|ERROR|SIGNOFF)' $(SLICE_BUILD)/signoff.log; exit $$status
 
 signoff: slice-signoff
@@ -406,11 +406,13 @@ eco-picture: runs/mpd_top_eco_patch.png
 # The change's whole sign-off run, after the slice's, whose verdict its
 # levels check reads, then flat timing of the patched top with the slices,
 # the scan shift through every chain and the four-state reset run on the
-# patched netlist. SIGNOFF_FLAGS reaches every whole run (--release).
+# patched netlist. SIGNOFF_FLAGS reaches every whole run (--release), and
+# SIGNOFF_JOBS sets their cores in place of the layout's thread counts, so
+# that the top's two runs can go side by side under make -j2.
 ECO_SIGNOFF := $(BUILD)/signoff/mpd_top_eco
 .PHONY: eco-signoff eco-signoff-after-slice eco-flat-timing eco-own-checks
 eco-signoff: $(BUILD)/eco/final.gds $(BUILD)/eco/synth.v $(BUILD)/eco/design.json
-	signoff run signoff/mpd_top_eco.toml -j $(TOP_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/eco/signoff.log 2>&1; status=$$?; \
+	signoff run signoff/mpd_top_eco.toml -j $(or $(SIGNOFF_JOBS),$(TOP_THREADS)) $(SIGNOFF_FLAGS) > $(BUILD)/eco/signoff.log 2>&1; status=$$?; \
 	  grep -E '^(FAIL|ERROR|SIGNOFF)' $(BUILD)/eco/signoff.log; exit $$status
 
 eco-flat-timing:
