@@ -261,7 +261,7 @@ top-early: $(TOP_BUILD)/synth.v
 # top's levels check reads, and the flat timing follows it.
 .PHONY: top-signoff top-signoff-after-slice
 top-signoff: $(TOP_BUILD)/final.gds
-	signoff run signoff/mpd_top.toml -j $(TOP_THREADS) $(SIGNOFF_FLAGS) > $(TOP_BUILD)/signoff.log 2>&1; status=$$?; \
+	signoff run signoff/mpd_top.toml -j $(or $(SIGNOFF_JOBS),$(TOP_THREADS)) $(SIGNOFF_FLAGS) > $(TOP_BUILD)/signoff.log 2>&1; status=$$?; \
 	  grep -E '^(FAIL|ERROR|SIGNOFF)' $(TOP_BUILD)/signoff.log; exit $$status
 
 signoff: top-signoff-after-slice
