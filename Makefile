@@ -408,7 +408,8 @@ eco-picture: runs/mpd_top_eco_patch.png
 # the scan shift through every chain and the four-state reset run on the
 # patched netlist. SIGNOFF_FLAGS reaches every whole run (--release), and
 # SIGNOFF_JOBS sets their cores in place of the layout's thread counts, so
-# that the top's two runs can go side by side under make -j2.
+# that the top's two runs can go side by side under make -j2. Each chain
+# names what it builds, so that the layouts are made once, before either.
 ECO_SIGNOFF := $(BUILD)/signoff/mpd_top_eco
 .PHONY: eco-signoff eco-signoff-after-slice eco-flat-timing eco-own-checks
 eco-signoff: $(BUILD)/eco/final.gds $(BUILD)/eco/synth.v $(BUILD)/eco/design.json
@@ -422,7 +423,7 @@ eco-own-checks: $(BUILD)/eco/final.def
 	$(MAKE) --no-print-directory eco-scan-shift eco-four-state
 
 signoff: eco-signoff-after-slice
-eco-signoff-after-slice: slice-signoff
+eco-signoff-after-slice: slice-signoff $(BUILD)/eco/final.gds $(BUILD)/eco/synth.v $(BUILD)/eco/design.json
 	status=0; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory eco-flat-timing || status=1; \
