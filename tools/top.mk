@@ -265,7 +265,7 @@ top-signoff: $(TOP_BUILD)/final.gds
 	  grep -E '^(FAIL|ERROR|SIGNOFF)' $(TOP_BUILD)/signoff.log; exit $$status
 
 signoff: top-signoff-after-slice
-top-signoff-after-slice: slice-signoff
+top-signoff-after-slice: slice-signoff $(TOP_BUILD)/final.gds
 	status=0; \
 	$(MAKE) --no-print-directory top-signoff || status=1; \
 	$(MAKE) --no-print-directory top-flat-timing || status=1; \
