@@ -81,11 +81,12 @@ finding whose cover is a sign-off check names the check.
        input (about 760 ps), so a carry-select adder fits. A new field
        value applies to winners written after it.
      - ``+test=hysteresis`` of the change's bench in its patched copy
-       (``make eco-bench``, passes; fails on the frozen RTL), near full
-       scale at every setting, exactly on the stored value at every
-       setting for both signs, and with the field changed mid-packet. The
-       change's cell count and its equivalence proof wait for the netlist
-       patch, which is not built yet
+       (``make eco-bench``, passes; fails on the frozen RTL, and runs
+       after ``weaker`` as ``weaker_hysteresis`` in the change's sign-off),
+       near full scale at every setting, exactly on the stored value at
+       every setting for both signs, and with the field changed
+       mid-packet. The change's cell count and its equivalence proof wait
+       for the netlist patch, which is not built yet
    * - R7
      - A core reset makes the detector fire on noise.
      - Threshold and weight reset to zero, so ``M = 2|G|`` passes on every
