@@ -124,8 +124,8 @@ slice-final: $(SLICE_BUILD)/final.def
 slice-gds: $(SLICE_BUILD)/final.gds
 slice-views: $(SLICE_VIEWS)/mpd_slice.lef
 
-all: slice-place slice-timing slice-picture slice-placed-check
-TOP_ALL ?= $(if $(wildcard tools/top.mk),top-place top-timing top-picture)
+all: slice-place slice-timing slice-picture slice-placed-check slice-gds
+TOP_ALL ?= $(if $(wildcard tools/top.mk),top-place top-timing top-picture top-gds eco-gds)
 all: $(TOP_ALL)
 synth: slice-synth
 floorplan: slice-floorplan

@@ -301,5 +301,6 @@ check on the same netlist, and was fixed before the change's sign-off run.
        drives the inverted take, so loads of both forms see the blocked
        take.
      - the change's equivalence and RTL checks (``winner_hyp[4:0]`` failed
-       before the fix); ``+test=hysteresis`` full-scale case on the
-       patched netlist in gate simulation
+       before the fix), and the full-scale searches of the
+       ``weaker_hysteresis`` run in the gate simulation of the patched
+       netlist
