@@ -7,6 +7,45 @@ slice's, into ``build/handoff`` with their SHA-256 sums. The behaviour at
 the ports is specified in the interface document, and this note covers what
 the chip needs to place, clock, power and test the block.
 
+Revisions
+---------
+
+The block is handed off in two revisions with the same outline, pins, pin
+order, slices, SRAMs and top clock tree. The base revision is in
+``build/handoff/mpd_top``. The ECO revision, in
+``build/handoff/mpd_top_eco``, adds the hysteresis change as a netlist patch
+on the base's routed top (the interface document, "Hysteresis change"). Its
+files keep the names ``mpd_top.*``, and both revisions use the slice views
+in ``build/handoff/mpd_slice``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - ECO
+   * - ``CTRL[2:1]``
+     - reads as 0, writes are ignored
+     - ``hysteresis``, read and write, a challenger must exceed the winner
+       by 0, 1/32, 1/16 or 1/8 of it
+   * - reset value of ``CTRL[2:1]``
+     - 0
+     - 0, which behaves exactly as the base revision
+   * - setup at SS, hold at FF (block alone)
+     - +40.7 ps, +1.5 ps
+     - +39.6 ps, +1.5 ps
+   * - top cells
+     - 33,684
+     - 33,924 (240 added, none moved or removed)
+   * - scan chain 16 (``clk``)
+     - 6,385 flops
+     - 6,398 flops
+
+The ECO revision's figures are from its sign-off checks on the patched top
+(``runs/2026-12-21-eco-closure.rst``). A chip that takes the ECO revision
+must rerun its own scan patterns for chain 16, and software that writes
+``CTRL`` keeps the base behaviour by writing 0 to bits 2:1.
+
 Views
 -----
 
@@ -24,7 +63,7 @@ Views
    * - ``mpd_top.v``
      - netlist of the top, with the slices as instances of ``mpd_slice``
    * - ``mpd_top_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - parasitics of the top's nets
+     - parasitics of the top's nets, from the sign-off run's extraction
    * - ``mpd_top_func.sdc``, ``mpd_top_shift.sdc``
      - the block's stand-alone constraints in each mode
    * - ``mpd_slice.*``

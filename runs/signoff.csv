@@ -29,3 +29,19 @@ mpd_top,setup_slack_ns,0.04066
 mpd_top,synth_cells,18162
 mpd_top,timed_endpoints,27068
 mpd_top,wire_length_um,693720
+mpd_top_eco,bench_indication_latency,22
+mpd_top_eco,bench_replay_cycles,2560
+mpd_top_eco,cell_area_um2,4916.9
+mpd_top_eco,core_area_um2,209106
+mpd_top_eco,die_area_um2,211486
+mpd_top_eco,eco_cells,240
+mpd_top_eco,excepted_endpoints,28
+mpd_top_eco,exceptions,14
+mpd_top_eco,hold_slack_ns,0.001462
+mpd_top_eco,max_delays_ns,1
+mpd_top_eco,period_ns,1
+mpd_top_eco,power_mw,288.831
+mpd_top_eco,setup_slack_ns,0.039591
+mpd_top_eco,synth_cells,18317
+mpd_top_eco,timed_endpoints,27120
+mpd_top_eco,wire_length_um,695907
