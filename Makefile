@@ -124,6 +124,10 @@ slice-final: $(SLICE_BUILD)/final.def
 slice-gds: $(SLICE_BUILD)/final.gds
 slice-views: $(SLICE_VIEWS)/mpd_slice.lef
 
+# The slice's Liberty views are written with its LEF, and the top's stages
+# wait for them under make -j.
+$(foreach role,slow typical fast,$(SLICE_VIEWS)/mpd_slice_$(role).lib): $(SLICE_VIEWS)/mpd_slice.lef ;
+
 all: slice-place slice-timing slice-picture slice-placed-check slice-gds
 TOP_ALL ?= $(if $(wildcard tools/top.mk),top-place top-timing top-picture top-gds eco-gds)
 all: $(TOP_ALL)
