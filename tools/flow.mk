@@ -30,10 +30,12 @@ endef
 # The stock flow runs on the router's own executable. Each stage is called by
 # its do- target, since the stamps of the Makefile decide what to redo.
 # DONT_USE_CELLS stands on the command line because the platform overwrites it.
+# The do- targets must run in the order given, so the stock flow's make takes
+# one job even when this one runs under make -j.
 # $(1) config, $(2) work folder, $(3) targets
 define run_layout
 	mkdir -p $(2)
-	$(MAKE) --no-print-directory -C $(2) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
+	$(MAKE) -j1 --no-print-directory -C $(2) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
 	  WORK_HOME=$(abspath $(2)) OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) \
 	  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*' \
 	  $(3)
