@@ -274,6 +274,46 @@ taps and macros.
      - 0
      -
      -
+   * - `2026-12-21-eco-closure`_ carry-select adder, every new cell fenced
+     - mpd_top
+     - detailed route (ECO)
+     - -2388.7
+     -
+     - +9.3
+     -
+     - 0
+     -
+     -
+   * - `2026-12-21-eco-closure`_ carry-select adder, inverted take patched
+     - mpd_top
+     - sign-off, no drc (ECO)
+     - +39.6
+     - 0
+     - +1.5
+     -
+     - 0
+     -
+     -
+   * - `mpd_slice_signoff`_ release run, 587d5f7
+     - mpd_slice
+     - sign-off (release)
+     - +32.3
+     - 0
+     - +12.0
+     -
+     - 0
+     -
+     -
+   * - `mpd_top_signoff`_ release run, 5a56a02
+     - mpd_top
+     - sign-off (release)
+     - +40.7
+     - 0
+     - +1.5
+     -
+     - 0
+     -
+     -
 
 .. _2026-12-20-slice-placement: 2026-12-20-slice-placement.rst
 .. _2026-12-20-slice-route: 2026-12-20-slice-route.rst
@@ -281,3 +321,6 @@ taps and macros.
 .. _2026-12-20-top-route: 2026-12-20-top-route.rst
 .. _2026-12-21-top-signoff: 2026-12-21-top-signoff.rst
 .. _2026-12-21-eco-trial: 2026-12-21-eco-trial.rst
+.. _2026-12-21-eco-closure: 2026-12-21-eco-closure.rst
+.. _mpd_slice_signoff: mpd_slice_signoff.txt
+.. _mpd_top_signoff: mpd_top_signoff.txt
