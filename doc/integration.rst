@@ -237,4 +237,6 @@ Known limits
 - Timing into and out of the 32 SRAMs rests on their typical-only view with
   a 10% derate, so its figures are estimates.
 - DRC checks a seeded fifth of the windows in each sign-off run, a release
-  run included. The block's DRC ran on 430 of its 2,150 windows.
+  run included. Three draws covered 850 of the block's 2,150 windows and
+  found no marker beyond the rules that stock blocks break too; the other
+  1,300 windows were not checked (``runs/2026-12-21-drc-draws.rst``).

@@ -314,6 +314,16 @@ taps and macros.
      - 0
      -
      -
+   * - `2026-12-21-drc-draws`_ DRC alone, seeds 2 and 3
+     - both
+     - DRC (three draws)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
 
 .. _2026-12-20-slice-placement: 2026-12-20-slice-placement.rst
 .. _2026-12-20-slice-route: 2026-12-20-slice-route.rst
@@ -324,3 +334,4 @@ taps and macros.
 .. _2026-12-21-eco-closure: 2026-12-21-eco-closure.rst
 .. _mpd_slice_signoff: mpd_slice_signoff.txt
 .. _mpd_top_signoff: mpd_top_signoff.txt
+.. _2026-12-21-drc-draws: 2026-12-21-drc-draws.rst
