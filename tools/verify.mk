@@ -79,9 +79,15 @@ ECO_NETLISTS := $(BUILD)/eco/final.v $(SCAN_SLICE_NETLIST)
 eco-scan-shift: $(BUILD)/eco/final.def
 	$(call run_scan_shift,$(ECO_NETLISTS),mpd_top,$(SCAN_TOP_CHAINS),$(ECO_VERIFY)/scan_mpd_top)
 
+# The kit's cell models come in one threshold voltage, so the netlists' cells
+# are read as their RVT twins, and the bench takes the RTL's package.
+# +netlist leaves the scan outputs out of the unknown check, since they carry
+# the chains' last flops, which have no reset and matter only in shift mode.
 eco-four-state: $(BUILD)/eco/final.def $(BUILD)/eco/tree/design.json
 	@mkdir -p $(ECO_VERIFY)
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(ECO_NETLISTS) > $(ECO_VERIFY)/netlist.v
 	$(SIM_TOOL) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_BUILD_THREADS) $(VERIFY_CELL_MODELS) \
-	  tests/models/fakeram_256x128.sv $(ECO_NETLISTS) $(BUILD)/eco/tree/tb/mpd_tb.sv --top mpd_tb \
-	  +test=$(FOUR_STATE_TEST) +cases=$(BUILD)/eco/tree/tests/cases +period_ns=1 > $(ECO_VERIFY)/four_state.log 2>&1; \
+	  tests/models/fakeram_256x128.sv $(BUILD)/eco/tree/rtl/mpd_pkg.sv $(ECO_VERIFY)/netlist.v $(BUILD)/eco/tree/tb/mpd_tb.sv \
+	  --top mpd_tb +test=$(FOUR_STATE_TEST) +cases=$(BUILD)/eco/tree/tests/cases +period_ns=1 +netlist \
+	  > $(ECO_VERIFY)/four_state.log 2>&1; \
 	  $(call check_sim_log,$(ECO_VERIFY)/four_state.log,BENCH PASS)
