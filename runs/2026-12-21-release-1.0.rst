@@ -108,9 +108,12 @@ through the 18 chains and BENCH PASS in the four-state run.
 Hand-off
 --------
 
-``make handoff`` in the same build writes both revisions with their SHA-256
-sums (``build/handoff``); see the hand-off section of the README for its
-run.
+``make handoff`` then ran in the same build at a35754a in 9 min 50 s. It
+wrote the slice (``mpd_slice``), the base top (``mpd_top``) and the ECO
+revision's top (``mpd_top_eco``), each with GDS, LEF, Liberty and sign-off
+parasitics at SS, TT and FF, netlist and stand-alone constraints of both
+modes; a fresh timer session read each constraints file alone. Their 33
+SHA-256 sums are in ``runs/handoff_sha256.txt``.
 
 Not run or not checked
 ----------------------
