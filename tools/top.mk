@@ -283,19 +283,21 @@ top-own-checks: $(TOP_BUILD)/final.def
 # registers apart, with the slices' registers read flat beside them, from
 # both levels' sign-off netlists and parasitics at SS and FF.
 TOP_ARRIVALS := $(TOP_BUILD)/clock_arrivals
+ARRIVAL_TOP_SIGNOFF := $(BUILD)/signoff/mpd_top
 .PHONY: top-clock-arrivals
 top-clock-arrivals:
 	rm -rf $(TOP_ARRIVALS) && mkdir -p $(TOP_ARRIVALS)
 	for corner in SS FF; do \
 	  ARRIVAL_LEVEL=mpd_top ARRIVAL_CORNER=$$corner ARRIVAL_SLICE=$(BUILD)/signoff/mpd_slice \
-	    ARRIVAL_TOP=$(BUILD)/signoff/mpd_top ARRIVAL_REPORT=$(TOP_ARRIVALS)/$$corner.txt \
+	    ARRIVAL_TOP=$(ARRIVAL_TOP_SIGNOFF) ARRIVAL_REPORT=$(TOP_ARRIVALS)/$$corner.txt \
 	    PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_TOOL) -threads $(TOP_THREADS) -exit scripts/clock_arrivals.tcl \
 	    > $(TOP_ARRIVALS)/$$corner.log 2>&1 || { tail -30 $(TOP_ARRIVALS)/$$corner.log; exit 1; }; \
 	  cat $(TOP_ARRIVALS)/$$corner.txt; \
 	done
 
-slvt-share: $(BUILD)/mpd_slice/final.def $(TOP_BUILD)/final.def
-	$(PYTHON) scripts/slvt_share.py --slice $(BUILD)/mpd_slice/final.def --top $(TOP_BUILD)/final.def
+SLVT_TOP_DEF := $(TOP_BUILD)/final.def
+slvt-share: $(BUILD)/mpd_slice/final.def $(SLVT_TOP_DEF)
+	$(PYTHON) scripts/slvt_share.py --slice $(BUILD)/mpd_slice/final.def --top $(SLVT_TOP_DEF)
 
 own-checks: top-own-checks
 
