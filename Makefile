@@ -410,7 +410,7 @@ eco-picture: runs/mpd_top_eco_patch.png
 # The change's whole sign-off run, after the slice's, whose verdict its
 # levels check reads, then flat timing of the patched top with the slices,
 # the scan shift through every chain and the four-state reset run on the
-# patched netlist. SIGNOFF_FLAGS reaches every whole run (--release), and
+# patched netlist, its SLVT share and its clock arrivals. SIGNOFF_FLAGS reaches every whole run (--release), and
 # SIGNOFF_JOBS sets their cores in place of the layout's thread counts, so
 # that the top's two runs can go side by side under make -j2. Each chain
 # names what it builds, so that the layouts are made once, before either.
@@ -425,6 +425,8 @@ eco-flat-timing:
 
 eco-own-checks: $(BUILD)/eco/final.def
 	$(MAKE) --no-print-directory eco-scan-shift eco-four-state
+	$(MAKE) --no-print-directory slvt-share SLVT_TOP_DEF=$(BUILD)/eco/final.def
+	$(MAKE) --no-print-directory top-clock-arrivals TOP_ARRIVALS=$(BUILD)/eco/clock_arrivals ARRIVAL_TOP_SIGNOFF=$(ECO_SIGNOFF)
 
 signoff: eco-signoff-after-slice
 eco-signoff-after-slice: slice-signoff $(BUILD)/eco/final.gds $(BUILD)/eco/synth.v $(BUILD)/eco/design.json
