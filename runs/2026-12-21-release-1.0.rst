@@ -94,7 +94,10 @@ Own checks
      - BENCH PASS on the patched netlist, after the fix below
    * - floorplan and chains, SLVT share, clock arrivals
      - passed; SLVT 3.4% in the slice, 9.0% at the top, 4.1% overall
-     - not run
+     - SLVT 9.2% at the top, 4.2% overall; clock insertion 565.7 ps at SS
+       with 45.6 ps of spread (later, see below); the floorplan check reads
+       the placed database, which the change has no copy of, and the frozen
+       check holds its outline, pins and placement
 
 ``make signoff`` ended with status 2 for one reason: the change's
 four-state target at 74d0a38 gave the netlists to the simulator without the
@@ -122,5 +125,6 @@ Not run or not checked
   the draws of ``runs/2026-12-21-drc-draws.rst`` cover 39% of each.
 - Flat timing of the change keeps 0.2 ps less hold at FF than the base's
   (+0.6 against +0.8 ps); we did not trace the path.
-- Floorplan, SLVT share and clock arrival checks were not run on the
-  patched top.
+- The SLVT share and clock arrivals of the patched top joined the change's
+  own checks after the release (``make eco-own-checks`` in the same build
+  with the targets of cf2bf81), and were not part of its ``make signoff``.
