@@ -77,6 +77,21 @@ puts $report [format "mode %s corner %s: setup WNS %.1f ps, TNS %.1f ps, hold WN
   [expr {$worst_setup * 1e12}] [expr {$total_setup * 1e12}] [expr {$worst_hold * 1e12}]]
 close $report
 
+# REFERENCE PINS
+# The port budgets count from the register nearest the mean arrival of the
+# whole flat netlist, the slices' registers included, which can lie away
+# from the mean of the top's own registers that its sign-off uses.
+foreach {clock budget} [list clk $core fe_clk $front_end] {
+  set at [lsearch -exact $budget -reference_pin]
+  if {$at < 0} {
+    puts "FLAT TIMING FAIL: no reference pin for $clock"
+    exit 1
+  }
+  puts "reference pin of $clock: [get_full_name [lindex $budget [expr {$at + 1}]]]"
+}
+puts "WORST HOLD PATH"
+report_checks -path_delay min -format full_clock_expanded -digits 2
+
 set boundary [get_pins -quiet [lmap slice $slices { string cat $slice "/*" }]]
 puts "WORST SETUP PATHS ACROSS THE SLICE BOUNDARY"
 report_checks -path_delay max -through $boundary -group_path_count 5 -format full_clock_expanded -digits 1
