@@ -530,9 +530,13 @@ beat. Beats on the east port:
      - [15:0] sample beats sent by this replay before the abort; other bits 0
 
 A beat stays on the port, unchanged, until it is taken, except under a core
-reset, which clears ``rp_valid`` at once. With ``rp_ready`` held high and no
-reply waiting, a replay's sample beats leave on consecutive cycles, so the
-2,560 samples of h4 take 2,560 cycles from the first to the last.
+reset, which clears ``rp_valid`` at once. Between beats, while ``rp_valid``
+is low, ``rp_tag``, ``rp_last`` and ``rp_data`` keep the values of the last
+beat offered. A core reset sets ``rp_tag`` and ``rp_last`` to 0, and
+``rp_data`` is undefined from a core reset to the first beat after it. With
+``rp_ready`` held high and no reply waiting, a replay's sample beats leave
+on consecutive cycles, so the 2,560 samples of h4 take 2,560 cycles from the
+first to the last.
 
 An abort clears the samples that were read and not yet sent. Its count is
 the number of sample beats that had entered the output stage, and when the

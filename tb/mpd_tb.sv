@@ -292,6 +292,36 @@ module mpd_tb;
     if (any_low_cycles >= 4 && sr_detect !== 1'b0) fail("sr_detect high while a reset pin is low");
   endtask
 
+  // PORT BETWEEN BEATS
+  // While rp_valid is low the port shows the last beat offered. A core reset
+  // sets rp_tag and rp_last to 0 and leaves rp_data free until the next beat.
+  // A falling rst_n can cut a beat that no edge has sampled yet, so nothing
+  // is checked while the pin is low.
+  logic [1:0] idle_tag = TAG_SAMPLE;
+  logic idle_last = 1'b0;
+  logic [255:0] idle_data;
+  bit idle_data_known = 1'b0;
+
+  task automatic check_idle_port();
+    if (reset_acted && rst_n === 1'b1 && rp_valid === 1'b0) begin
+      if (rp_tag !== idle_tag || rp_last !== idle_last)
+        fail($sformatf("rp_tag %0d rp_last %b between beats, expected %0d %b", rp_tag, rp_last, idle_tag,
+                       idle_last));
+      if (idle_data_known && rp_data !== idle_data) fail("rp_data changed between beats");
+    end
+    if (rp_valid === 1'b1) begin
+      idle_tag = rp_tag;
+      idle_last = rp_last;
+      idle_data = rp_data;
+      idle_data_known = 1'b1;
+    end
+    if (rst_n !== 1'b1) begin
+      idle_tag = TAG_SAMPLE;
+      idle_last = 1'b0;
+      idle_data_known = 1'b0;
+    end
+  endtask
+
   // VALID/READY RULE
   property beat_holds;
     @(posedge clk) disable iff (!rst_n)
@@ -505,6 +535,7 @@ module mpd_tb;
     track_resets();
     check_unknown();
     check_reset_outputs();
+    check_idle_port();
     check_indication();
     check_beats();
     cycle = cycle + 1;
