@@ -528,6 +528,16 @@ module mpd_tb;
     end
   endtask
 
+  // A stall with a count of zero lowers rp_ready at the indication that
+  // opens its replay, so the header waits on the port behind it.
+  task automatic stall_at_indication();
+    for (int i = 0; i < stall_count; i++)
+      if (stall_replay[i] == rep_seen && stall_beat[i] == 0 && !stall_active) begin
+        stall_active = 1'b1;
+        stall_until = stall_release[i];
+      end
+  endtask
+
   // MONITOR
   // One process samples every output at the core edge, so the checks see
   // the reset counters of this edge and the count of the previous one.
@@ -538,6 +548,7 @@ module mpd_tb;
     check_idle_port();
     check_indication();
     check_beats();
+    if (last_detect && !in_replay) stall_at_indication();
     cycle = cycle + 1;
   end
 
