@@ -504,15 +504,37 @@ def case_ties():
     b.qpsk(8500, 9500, 20000)
     exact_threshold(b, 9600, just_above=True)
     exact_threshold(b, 11000, just_above=False)
-    return b, {"indications": 4, "hyps": {0, 1, 2}}
+    # the h1 replay stalls from its indication until the h0 burst above has
+    # been confirmed and its phase computed. Three replies fill the port and
+    # the queue first, so the header itself waits through the missed
+    # confirmation of another hypothesis, timing and phase.
+    b.stalls.append((2, 0, 11400))
+    for line in range(8192, 8195):
+        b.read(line, mpd.REG_ID)
+    # a burst one above the threshold whose peak has G_i a little above |G_q|,
+    # so a magnitude that takes the wrong part as the larger one misses it
+    b.extend(1850)
+    b.silence(12900, b.lines)
+    exact_threshold(b, 12900, just_above=True, angle=np.pi / 4 - 0.012, accept=close_parts)
+    return b, {"indications": 5, "hyps": {0, 1, 2}}
 
 
-def exact_threshold(b, start, just_above, hyp=0):
+def close_parts(total_i, total_q):
+    """G_i positive, above |G_q| by 128 to 2^14 - 1, with bit 14 set: any
+    error of 2^14 or of one bit in the compare of the two magnitudes swaps
+    them and lowers the metric by at least two LSBs."""
+    difference = total_i - abs(total_q)
+    return total_i > 0 and (total_i >> 14) & 1 == 1 and 128 <= difference < (1 << 14)
+
+
+def exact_threshold(b, start, just_above, hyp=0, angle=0.7, accept=None):
     """A weak burst of one window whose peak metric for the hypothesis is
     exactly one above the threshold, or equal to it, then a stronger one a
     symbol later. Only the first case confirms, so any change of one LSB in
     the metric shows. The hypotheses of the same lag and longer windows tie
-    with it, and the lower slot takes the tie."""
+    with it, and the lower slot takes the tie. The copy is rotated by angle,
+    and accept, when given, must hold for the combined sums G_i and G_q of
+    the peak."""
     lag, window = mpd.LAG[hyp], mpd.WINDOW[hyp]
     rho = 100
     b.write(start, mpd.REG_RHO, rho)
@@ -523,12 +545,15 @@ def exact_threshold(b, start, just_above, hyp=0):
     wanted = 0 if just_above else 255
     for _ in range(5000):
         b.silence(first, second + lag + window)
-        b.rotated_burst(first, window, lag, 64, 0.7)
+        b.rotated_burst(first, window, lag, 64, angle)
         local = b.signal[low:peak + 1]
         i = np.clip(np.round(local.real), -32768, 32767).astype(np.int64)
         q = np.clip(np.round(local.imag), -32768, 32767).astype(np.int64)
-        metrics = mpd.metric(*mpd.combine(*mpd.window_sums(i, q)), rho)
+        totals = mpd.combine(*mpd.window_sums(i, q))
+        metrics = mpd.metric(*totals, rho)
         value = int(metrics[hyp, peak - low])
+        if accept is not None and not accept(int(totals[0][hyp, peak - low]), int(totals[1][hyp, peak - low])):
+            continue
         if value % 256 == wanted:
             break
     else:
@@ -683,6 +708,7 @@ def case_weaker():
     b.packet(3800 - 660, 4700, anchor=3800, lag=512, window=128, cfo_hz=-20e3, power_db=-12.0, snr_db=13,
              weaken=lambda number: -0.5 if number >= 1 else 0.0)
     return b, {"indications": None}
+
 
 
 CASES = {
