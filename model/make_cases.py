@@ -298,8 +298,56 @@ def case_noise():
     b.read(stop + 101, mpd.REG_STATUS)
     # a burst on the exact threshold whose products set bit 24 of a_i^2 in
     # the lag-512 pipeline, after the h4 window that the plateaus open
-    product_bit_threshold(b, 9900, 0, (4096, 5792), (0, 3000), ENERGY_FAULTS_SHORT)
+    stop = product_bit_threshold(b, 9900, 0, (4096, 5792), (0, 3000), ENERGY_FAULTS_SHORT)
+    # a burst on the exact threshold that one more LSB in slice 7's C_i lifts
+    # above it
+    sum_bit_threshold(b, stop + 20, 7)
     return b, {"indications": 0}
+
+
+def sum_bit_threshold(b, start, slice_index, hyp=0):
+    """A weak burst of one window whose peak metric is exactly on the
+    threshold, then a stronger one a symbol later, as in exact_threshold. The
+    burst is drawn until inverting bit 0 of the slice's C_i at the peak lifts
+    the metric above the threshold, so that the weak burst becomes a first
+    peak that the strong one confirms. The peak's sums are formed here from
+    the burst alone, which the silence around it allows, and the model checks
+    the case as a whole."""
+    lag, window = mpd.LAG[hyp], mpd.WINDOW[hyp]
+    rho = 100
+    first = start + 20
+    second = first + lag + window
+    stop = second + lag + window + window // 2
+    if stop > b.lines:
+        b.extend(stop - b.lines)
+    b.write(start, mpd.REG_RHO, rho)
+    turn = np.exp(0.7j)
+    for _ in range(400000):
+        values = (b.rng.normal(size=(window, ANTENNAS)) + 1j * b.rng.normal(size=(window, ANTENNAS))) * 64
+        bi, bq = np.round(values.real).astype(np.int64), np.round(values.imag).astype(np.int64)
+        copy = values * turn
+        ai, aq = np.round(copy.real).astype(np.int64), np.round(copy.imag).astype(np.int64)
+        corr_i = ((ai * bi + aq * bq) >> 3).sum(axis=0)
+        corr_q = ((aq * bi - ai * bq) >> 3).sum(axis=0)
+        energy = ((ai * ai + aq * aq + bi * bi + bq * bq) >> 3).sum()
+        value = int(mpd.metric(np.array([corr_i.sum()]), np.array([corr_q.sum()]), np.array([energy]), rho)[0])
+        if value % 256 != 255:
+            continue
+        corr_i[slice_index] ^= 1
+        lifted = int(mpd.metric(np.array([corr_i.sum()]), np.array([corr_q.sum()]), np.array([energy]), rho)[0])
+        if lifted > value:
+            break
+    else:
+        raise ValueError(f"{b.name}: no burst at line {first} rises above the threshold with the fault")
+    b.silence(first, stop)
+    b.signal[first:first + window] = values
+    b.signal[first + lag:first + lag + window] = copy
+    b.rotated_burst(second, window, lag, 90, -2.2)
+    b.write(start + 1, mpd.REG_THRESHOLD, value >> 8)
+    segment, metrics, _ = trace_first_peaks(b.stimulus())
+    peak = int(np.searchsorted(segment.lines, first + lag + window - 1))
+    if int(metrics[hyp, peak]) != value:
+        raise ValueError(f"{b.name}: the burst at line {first} gives {metrics[hyp, peak]} in the model, not {value}")
 
 
 def energy_plateau(b, start, hyp, level, bit):
