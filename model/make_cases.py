@@ -350,6 +350,44 @@ def sum_bit_threshold(b, start, slice_index, hyp=0):
         raise ValueError(f"{b.name}: the burst at line {first} gives {metrics[hyp, peak]} in the model, not {value}")
 
 
+def turned_plateau(b, start, hyp=4):
+    """A constant sample on every antenna, turned by pi + 0.3 after every lag,
+    so that G of the hypothesis is constant, with G_i below -2^39 and |G_q|
+    above |G_i| - 2^39. At the full weight its metric is the only one above
+    the threshold. A magnitude that loses bit 39 of |G_i| takes G_q as the
+    larger part and drives the metric far below zero. A zero sample makes
+    the plateau start again in the middle of the confirmation window of its
+    first frame, as in energy_plateau, so the first frame is confirmed."""
+    lag, window = mpd.LAG[hyp], mpd.WINDOW[hyp]
+    first = start + lag + window - 1
+    centre = first + lag + window
+    stop = centre + window // 4 + 16
+    if stop + 100 > b.lines:
+        b.extend(stop + 100 - b.lines)
+    b.silence(start - 40, b.lines)
+    b.write(start - 40, mpd.REG_RHO, 255)
+    for number, block in enumerate(range(start, stop, lag)):
+        b.signal[block:min(block + lag, stop)] = 34000 * np.exp(1j * (np.pi / 4 - 0.15 + number * (np.pi + 0.3)))
+    b.signal[centre - window] = 0
+    stim = b.stimulus()
+    model = mpd.Model()
+    segment = mpd.segments_of(stim)[0]
+    total_i, total_q, total_e = mpd.combine(*mpd.window_sums(*model.samples(stim, segment), model.mul_pipes))
+    metrics = mpd.metric(total_i, total_q, total_e, 255)
+    inside = (segment.lines >= start) & (segment.lines < stop)
+    plateau = metrics[hyp, inside].max()
+    others = np.delete(metrics, hyp, axis=0)[:, inside].max()
+    threshold = (3 * int(plateau) + int(others)) // 4
+    b.write(start - 39, mpd.REG_THRESHOLD, threshold >> 8)
+    above = inside & (metrics[hyp] > threshold)
+    gi, gq = total_i[hyp, above], total_q[hyp, above]
+    if not (np.all(gi < -(1 << 39)) and np.all(np.abs(gq) > -gi - (1 << 39))):
+        raise ValueError(f"{b.name}: the plateau at line {start} leaves G_i of h{hyp} outside the range")
+    found = [c for c in trace_first_peaks(b.stimulus())[2].windows if c[0] == hyp]
+    if not found:
+        raise ValueError(f"{b.name}: the plateau at line {start} opens no h{hyp} window")
+
+
 def energy_plateau(b, start, hyp, level, bit):
     """A constant sample of the given level on both parts of every antenna,
     long enough for both windows of one hypothesis, at the full weight and
@@ -745,6 +783,7 @@ def case_stall():
     b.read(7303, mpd.REG_STATUS)
     b.read(7304, mpd.REG_DETECTS)
     b.read(7305, mpd.REG_PHASE)
+    turned_plateau(b, 7440)
     return b, {"indications": None}
 
 
@@ -755,47 +794,7 @@ def case_weaker():
     # 12 dB weaker, and its second symbol 0.5 dB below its first
     b.packet(3800 - 660, 4700, anchor=3800, lag=512, window=128, cfo_hz=-20e3, power_db=-12.0, snr_db=13,
              weaken=lambda number: -0.5 if number >= 1 else 0.0)
-    turned_plateau(b, 4800)
     return b, {"indications": None}
-
-
-def turned_plateau(b, start, hyp=4):
-    """A constant sample on every antenna, turned by pi + 0.3 after every lag,
-    so that G of the hypothesis is constant, with G_i below -2^39 and |G_q|
-    above |G_i| - 2^39. At the full weight its metric is the only one above
-    the threshold. A magnitude that loses bit 39 of |G_i| takes G_q as the
-    larger part and drives the metric far below zero. A zero sample makes
-    the plateau start again in the middle of the confirmation window of its
-    first frame, as in energy_plateau, so the first frame is confirmed."""
-    lag, window = mpd.LAG[hyp], mpd.WINDOW[hyp]
-    first = start + lag + window - 1
-    centre = first + lag + window
-    stop = centre + window // 4 + 16
-    if stop + 100 > b.lines:
-        b.extend(stop + 100 - b.lines)
-    b.silence(start - 40, b.lines)
-    b.write(start - 40, mpd.REG_RHO, 255)
-    for number, block in enumerate(range(start, stop, lag)):
-        b.signal[block:min(block + lag, stop)] = 34000 * np.exp(1j * (np.pi / 4 - 0.15 + number * (np.pi + 0.3)))
-    b.signal[centre - window] = 0
-    stim = b.stimulus()
-    model = mpd.Model()
-    segment = mpd.segments_of(stim)[0]
-    total_i, total_q, total_e = mpd.combine(*mpd.window_sums(*model.samples(stim, segment), model.mul_pipes))
-    metrics = mpd.metric(total_i, total_q, total_e, 255)
-    inside = (segment.lines >= start) & (segment.lines < stop)
-    plateau = metrics[hyp, inside].max()
-    others = np.delete(metrics, hyp, axis=0)[:, inside].max()
-    threshold = (3 * int(plateau) + int(others)) // 4
-    b.write(start - 39, mpd.REG_THRESHOLD, threshold >> 8)
-    above = inside & (metrics[hyp] > threshold)
-    gi, gq = total_i[hyp, above], total_q[hyp, above]
-    if not (np.all(gi < -(1 << 39)) and np.all(np.abs(gq) > -gi - (1 << 39))):
-        raise ValueError(f"{b.name}: the plateau at line {start} leaves G_i of h{hyp} outside the range")
-    found = [c for c in trace_first_peaks(b.stimulus())[2].windows if c[0] == hyp]
-    if not found:
-        raise ValueError(f"{b.name}: the plateau at line {start} opens no h{hyp} window")
-
 
 
 CASES = {
