@@ -299,20 +299,24 @@ def case_noise():
     # a burst on the exact threshold whose products set bit 24 of a_i^2 in
     # the lag-512 pipeline, after the h4 window that the plateaus open
     stop = product_bit_threshold(b, 9900, 0, (4096, 5792), (0, 3000), ENERGY_FAULTS_SHORT)
-    # a burst on the exact threshold that one more LSB in slice 7's C_i lifts
-    # above it
-    sum_bit_threshold(b, stop + 20, 7)
+    # bursts on the exact threshold that one more LSB in slice 7's C_i, or
+    # bit 17 of |G_i| stuck high, lift above it
+    stop = fault_threshold(b, stop + 20, inverted_sum_bit(7))
+    fault_threshold(b, stop + 20, negated_bit_high(17), angle=2.4)
     return b, {"indications": 0}
 
 
-def sum_bit_threshold(b, start, slice_index, hyp=0):
+def fault_threshold(b, start, faulty, just_above=False, hyp=0, angle=0.7):
     """A weak burst of one window whose peak metric is exactly on the
-    threshold, then a stronger one a symbol later, as in exact_threshold. The
-    burst is drawn until inverting bit 0 of the slice's C_i at the peak lifts
-    the metric above the threshold, so that the weak burst becomes a first
-    peak that the strong one confirms. The peak's sums are formed here from
-    the burst alone, which the silence around it allows, and the model checks
-    the case as a whole."""
+    threshold, or one above it, then a stronger one a symbol later, as in
+    exact_threshold. The burst is drawn until the metric that faulty forms
+    from the peak's sums crosses the threshold the other way: it lifts a
+    burst on the threshold above it, which then becomes a first peak that the
+    strong one confirms, or it lowers a burst one above the threshold onto
+    it, which then confirms nothing. faulty takes the per-slice C_i, C_q and E
+    of the peak. The copy is turned by angle. The peak's sums are formed here from the burst alone, which
+    the silence around it allows, and the model checks the case as a
+    whole."""
     lag, window = mpd.LAG[hyp], mpd.WINDOW[hyp]
     rho = 100
     first = start + 20
@@ -321,7 +325,8 @@ def sum_bit_threshold(b, start, slice_index, hyp=0):
     if stop > b.lines:
         b.extend(stop - b.lines)
     b.write(start, mpd.REG_RHO, rho)
-    turn = np.exp(0.7j)
+    turn = np.exp(1j * angle)
+    wanted = 0 if just_above else 255
     for _ in range(400000):
         values = (b.rng.normal(size=(window, ANTENNAS)) + 1j * b.rng.normal(size=(window, ANTENNAS))) * 64
         bi, bq = np.round(values.real).astype(np.int64), np.round(values.imag).astype(np.int64)
@@ -329,25 +334,70 @@ def sum_bit_threshold(b, start, slice_index, hyp=0):
         ai, aq = np.round(copy.real).astype(np.int64), np.round(copy.imag).astype(np.int64)
         corr_i = ((ai * bi + aq * bq) >> 3).sum(axis=0)
         corr_q = ((aq * bi - ai * bq) >> 3).sum(axis=0)
-        energy = ((ai * ai + aq * aq + bi * bi + bq * bq) >> 3).sum()
-        value = int(mpd.metric(np.array([corr_i.sum()]), np.array([corr_q.sum()]), np.array([energy]), rho)[0])
-        if value % 256 != 255:
+        energy = ((ai * ai + aq * aq + bi * bi + bq * bq) >> 3).sum(axis=0)
+        value = scalar_metric(corr_i.sum(), corr_q.sum(), energy.sum(), rho)
+        if value % 256 != wanted:
             continue
-        corr_i[slice_index] ^= 1
-        lifted = int(mpd.metric(np.array([corr_i.sum()]), np.array([corr_q.sum()]), np.array([energy]), rho)[0])
-        if lifted > value:
+        changed = faulty(corr_i, corr_q, energy, rho)
+        if changed < value if just_above else changed > value:
             break
     else:
-        raise ValueError(f"{b.name}: no burst at line {first} rises above the threshold with the fault")
+        raise ValueError(f"{b.name}: no burst at line {first} crosses the threshold with the fault")
     b.silence(first, stop)
     b.signal[first:first + window] = values
     b.signal[first + lag:first + lag + window] = copy
     b.rotated_burst(second, window, lag, 90, -2.2)
-    b.write(start + 1, mpd.REG_THRESHOLD, value >> 8)
+    b.write(start + 1, mpd.REG_THRESHOLD, (value - 1 if just_above else value) >> 8)
     segment, metrics, _ = trace_first_peaks(b.stimulus())
     peak = int(np.searchsorted(segment.lines, first + lag + window - 1))
     if int(metrics[hyp, peak]) != value:
         raise ValueError(f"{b.name}: the burst at line {first} gives {metrics[hyp, peak]} in the model, not {value}")
+    return stop
+
+
+def scalar_metric(total_i, total_q, total_e, rho):
+    return int(mpd.metric(np.array([total_i]), np.array([total_q]), np.array([total_e]), rho)[0])
+
+
+def magnitude_metric(abs_i, abs_q, i_larger, total_e, rho):
+    """The metric from the two magnitudes as the top forms it, with the
+    larger part chosen by i_larger."""
+    major, minor = (abs_i, abs_q) if i_larger else (abs_q, abs_i)
+    raw = 2 * (major + (minor >> 2) + (minor >> 3)) - ((rho * total_e) >> 8)
+    return int(np.clip((raw + 32) >> 6, mpd.METRIC_MIN, mpd.METRIC_MAX))
+
+
+# SUM FAULTS
+# Faults of the top's own sums, as the metric of one burst's peak that they
+# give, from the per-slice sums C_i, C_q and E.
+def inverted_sum_bit(slice_index):
+    """Bit 0 of one slice's C_i inverted in its combiner column."""
+    def faulty(corr_i, corr_q, energy, rho):
+        changed = corr_i.copy()
+        changed[slice_index] ^= 1
+        return scalar_metric(changed.sum(), corr_q.sum(), energy.sum(), rho)
+    return faulty
+
+
+def negated_bit_high(bit):
+    """One bit of -G_i stuck high where the metric takes |G_i| of a negative
+    G_i. The larger part is still chosen from the true magnitudes."""
+    def faulty(corr_i, corr_q, energy, rho):
+        total_i, total_q = int(corr_i.sum()), int(corr_q.sum())
+        abs_i, abs_q = abs(total_i), abs(total_q)
+        changed = abs_i | (1 << bit) if total_i < 0 else abs_i
+        return magnitude_metric(changed, abs_q, abs_i >= abs_q, int(energy.sum()), rho)
+    return faulty
+
+
+def east_energy_bit_high(bit):
+    """One bit of the combiner's east pair of energy sums (columns 2 and 3,
+    slices 2, 3, 6 and 7) stuck high."""
+    def faulty(corr_i, corr_q, energy, rho):
+        east = int(energy[[2, 3, 6, 7]].sum())
+        west = int(energy.sum()) - east
+        return scalar_metric(corr_i.sum(), corr_q.sum(), west + (east | (1 << bit)), rho)
+    return faulty
 
 
 def turned_plateau(b, start, hyp=4):
@@ -602,7 +652,10 @@ def case_ties():
     b.extend(1850)
     b.silence(12900, b.lines)
     exact_threshold(b, 12900, just_above=True, angle=np.pi / 4 - 0.012, accept=close_parts)
-    return b, {"indications": 5, "hyps": {0, 1, 2}}
+    # a burst one above the threshold that bit 4 of the east energy pair,
+    # stuck high, lowers onto it
+    fault_threshold(b, b.lines, east_energy_bit_high(4), just_above=True)
+    return b, {"indications": 6, "hyps": {0, 1, 2}}
 
 
 def close_parts(total_i, total_q):
