@@ -659,9 +659,9 @@ def case_ties():
 
 
 def close_parts(total_i, total_q):
-    """G_i positive, above |G_q| by 128 to 2^14 - 1, with bit 14 set: any
-    error of 2^14 or of one bit in the compare of the two magnitudes swaps
-    them and lowers the metric by at least two LSBs."""
+    """G_i positive, above |G_q| by 128 to 2^14 - 1, with bit 14 set. A
+    compare of the two magnitudes that loses bit 14 of G_i takes G_q as the
+    larger part and lowers the metric by at least two LSBs."""
     difference = total_i - abs(total_q)
     return total_i > 0 and (total_i >> 14) & 1 == 1 and 128 <= difference < (1 << 14)
 
