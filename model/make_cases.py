@@ -302,8 +302,39 @@ def case_noise():
     # bursts on the exact threshold that one more LSB in slice 7's C_i, or
     # bit 17 of |G_i| stuck high, lift above it
     stop = fault_threshold(b, stop + 20, inverted_sum_bit(7))
-    fault_threshold(b, stop + 20, negated_bit_high(17), angle=2.4)
+    stop = fault_threshold(b, stop + 20, negated_bit_high(17), angle=2.4)
+    # weak noise whose metrics stay just below zero and above a negative
+    # threshold after a restart, so that nothing arms
+    negative_band(b, stop + 20)
     return b, {"indications": 0}
+
+
+def negative_band(b, start, level=60):
+    """Weak noise at a threshold of -65,281 (field 0xFFFF00) and the
+    recommended weight, whose metrics after an enable lie between the
+    threshold and zero for every hypothesis, so that none of them arms. Each
+    of these metrics has bit 16 of its unsaturated value set. An arming
+    compare that loses that bit arms every hypothesis at once, and the noise
+    then takes, declares and confirms a first peak of its own."""
+    enable = start + 80
+    stop = enable + 1100
+    if stop + 10 > b.lines:
+        b.extend(stop + 10 - b.lines)
+    b.write(start, mpd.REG_CTRL, 0)
+    b.write(start + 1, mpd.REG_RHO, 100)
+    b.write(start + 2, mpd.REG_THRESHOLD, 0xFFFF00)
+    b.silence(start, b.lines)
+    b.noise(level, start + 3, stop)
+    b.write(enable, mpd.REG_CTRL, 1)
+    b.write(stop, mpd.REG_CTRL, 0)
+    stim = b.stimulus()
+    model = mpd.Model()
+    segment = mpd.segments_of(stim)[0]
+    metrics = mpd.metric(*mpd.combine(*mpd.window_sums(*model.samples(stim, segment), model.mul_pipes)), 100)
+    enabled = (segment.lines > enable) & (segment.lines <= stop)
+    band = metrics[:, enabled]
+    if band.min() < mpd.threshold_value(0xFFFF00) or band.max() >= 0:
+        raise ValueError(f"{b.name}: the noise at line {start} leaves the band, {band.min()} to {band.max()}")
 
 
 def fault_threshold(b, start, faulty, just_above=False, hyp=0, angle=0.7):
