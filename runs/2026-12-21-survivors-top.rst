@@ -20,8 +20,8 @@ check builds it, and ran the twelve runs from the repository root::
 
 The change's draws ran the bench and cases of the patched copy (``make
 eco-tree``), with ``weaker_hysteresis`` in place of ``weaker``. The base
-cases hold ``CTRL[2:1]`` at zero, so the base ``noise`` case fails on the
-change's top without any mutant.
+``noise`` case reads ``CTRL`` back after writing ``0xFFFFFF`` and expects
+bits 2:1 as zero, so it fails on the change's top without any mutant.
 
 What the bench checks now
 -------------------------
@@ -47,14 +47,18 @@ What the bench checks now
   stuck high, which confirms only without it. A fourth burst in ``ties`` is
   one above the threshold with ``G_i`` positive, bit 14 set and ``G_i`` above
   ``|G_q|`` by 128 to 2^14 - 1.
+- **A band below zero.** ``noise`` ends with weak noise at a threshold of
+  -65,281 (field ``0xFFFF00``). After an enable every hypothesis's metric
+  stays between the threshold and zero, so none arms and nothing is
+  indicated. The generator checks the band with the model.
 - **A full-scale h4 plateau.** ``stall`` ends with a constant sample on
   every antenna that turns by pi + 0.3 rad every 2,048 samples, at the full
   weight. ``G_i`` of h4 lies below -2^39 and ``|G_q|`` above ``|G_i|`` -
   2^39 wherever the metric is above the threshold, and a zero sample makes
   the plateau's first frame confirm, as in the energy plateaus of ``noise``.
 
-The cases grew by 11,465 lines to 133,565. The sign-off command's bench
-check passes, and its simulation time stays well under the 40 s limit:
+The cases grew by 12,675 lines to 134,775. The sign-off command's bench
+check passes, and its simulation time stays under the 40 s limit:
 
 .. list-table::
    :header-rows: 1
@@ -64,14 +68,16 @@ check passes, and its simulation time stays well under the 40 s limit:
      - this branch
    * - lines in the twelve cases
      - 122,100
-     - 133,565
+     - 134,775
    * - ``rtl_simulation_s``
-     - 22.7 s
-     - 28.6 s
+     - 21.6 s
+     - 30.5 s
 
 Both come from ``signoff run signoff/mpd_top.toml --only design,bench -j 2``
-run one after the other on the same loaded machine, so only the difference
-means much.
+run one after the other on the same loaded machine (an earlier pair, before
+the band below zero, gave 22.7 s and 28.6 s). The time grew by more than
+the lines, and the margin to 40 s is now about 10 s, so a further case
+should replace content rather than add to it.
 
 Survivors answered
 ------------------
@@ -134,6 +140,12 @@ mutated top of that draw and the bench of this branch.
      - ``mpd_combiner.sv:53``, ``east_energy[4]`` stuck at 1
      - ``ties``
      - ``5 of 6 indications seen``
+   * - seed 5
+     - 29
+     - ``mpd_sequencer.sv:114``, ``rounded[16]`` stuck at 0 in
+       ``rounded < threshold_value``
+     - ``noise``
+     - ``unexpected indication h0 timing 16``
 
 The change's draws give the same lines for its 22 and 107 of seed 3 and
 its 15, 17 and 109 of seed 4, with ``weaker_hysteresis`` in the list of
@@ -203,12 +215,9 @@ this branch.
   8,192).** It changes a result only when every metric of a confirmation
   window lies within 8,192 of the most negative value, under a threshold
   field of ``0x80001F`` or less. That needs a penalty within 2^19 of
-  2^37 on a window without correlation, which we did not build.
-- **Seed 5 29 (bit 16 of ``rounded`` stuck at 0 in the arming compare).**
-  A hypothesis then arms on a metric up to 65,535 above the threshold when
-  bit 16 is set. A case would need a metric that never falls below the
-  threshold after a restart, stays within 65,535 above it with bit 16 set,
-  and then rises to a peak that confirms. We did not build it.
+  2^37 on every frame of the window, with products that cancel exactly.
+  The same energy then reaches back into the frames of the first peak, and
+  we found no such case in the time we had.
 
 Bars after this work
 --------------------
@@ -241,7 +250,7 @@ the mutant check again as a whole.
      - 19 of 20
    * - seed 5
      - 22 of 30
-     - 24 of 30
+     - 25 of 30
      - 18 of 20
      - 18 of 20
 
@@ -270,4 +279,8 @@ Not checked
 - The mutant check itself was not run again on any draw, so the table
   above is our count, not the command's.
 - The slice's own draws were not run again with these cases.
+- The gate-level runs and the coverage check were not run again.
+- Of the change's draws, only the answered survivors and the runs without
+  a mutant were run with the patched copy's cases. The survivors left there
+  are the base ones above.
 - The simulation times were taken on a machine loaded by other draws.
