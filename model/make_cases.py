@@ -759,6 +759,74 @@ def case_cca_hold():
     return b, {"indications": 4, "hyps": {1}}
 
 
+def floor_window(b, start, hyp=1, level=16440):
+    """An h1 first peak, then a confirmation window whose metrics all lie
+    within 8,192 of the most negative value, at the lowest threshold field
+    but one (0x800001) and the full weight. Every sample has parts of
+    +-level (a multiple of 4), and from one lag before the window on each
+    sample is the one a lag earlier with a sign that alternates from sample
+    to sample, so the lag-512 products of every window cancel exactly and
+    the metric is the penalty alone. At this level the penalty saturates the
+    metric. One pair of samples inside the window is weakened until the
+    metric from that frame on lies 2,000 to 6,000 above the most negative
+    value, so that frame is the confirmed peak. A sequencer that starts the
+    window's peak at 8,192 above the most negative value, or higher, finds
+    no peak there. The first peak is a copy turned by 0.5 rad of the samples
+    a lag earlier. h1 arms on the saturated metric before the copy, and no
+    other hypothesis takes: h0 and h2 never fall below the threshold, and h3
+    and h4 stay saturated."""
+    lag, window = mpd.LAG[hyp], mpd.WINDOW[hyp]
+    quarter = window // 4
+    first = start + 40 + 700 + window
+    centre = first + lag + window
+    notch = centre + 8
+    stop = centre + quarter + 40
+    if stop > b.lines:
+        b.extend(stop - b.lines)
+    enable = start + 140
+    b.write(start, mpd.REG_CTRL, 0)
+    b.write(start + 1, mpd.REG_RHO, 255)
+    b.write(start + 2, mpd.REG_THRESHOLD, 0x800001)
+    b.write(enable, mpd.REG_CTRL, 1)
+    b.silence(start, b.lines)
+
+    def envelope(count):
+        return level * (b.rng.choice([-1, 1], (count, ANTENNAS)) + 1j * b.rng.choice([-1, 1], (count, ANTENNAS)))
+
+    # The enable word reads as a zero sample on antenna 0. The next sample
+    # there is zero too, so the products of the pair still cancel.
+    b.signal[start + 40:start + 40 + lag] = envelope(lag)
+    b.signal[enable:enable + 2, 0] = 0
+    for line in range(start + 40 + lag, first - window + 1):
+        b.signal[line] = (-1) ** line * b.signal[line - lag]
+    for line in range(first - window + 1, first + 1):
+        b.signal[line] = np.round(b.signal[line - lag] * np.exp(0.5j))
+    b.signal[first + 1:first + lag - quarter + 1] = envelope(lag - quarter)
+    for line in range(first + lag - quarter + 1, stop):
+        b.signal[line] = (-1) ** line * b.signal[line - lag]
+    signs = b.signal[notch:notch + 2] / level
+    for part in range(level, level // 2, -1):
+        b.signal[notch:notch + 2] = signs * part
+        local = b.signal[notch - lag - window - 60:notch + 1]
+        totals = mpd.combine(*mpd.window_sums(np.round(local.real).astype(np.int64),
+                                              np.round(local.imag).astype(np.int64)))
+        total_i, total_q, total_e = (int(total[hyp, -1]) for total in totals)
+        u, v = max(abs(total_i), abs(total_q)), min(abs(total_i), abs(total_q))
+        rounded = (2 * (u + (v >> 2) + (v >> 3)) - ((255 * total_e) >> 8) + 32) >> 6
+        if mpd.METRIC_MIN + 2000 <= rounded <= mpd.METRIC_MIN + 6000:
+            break
+    else:
+        raise ValueError(f"{b.name}: no weakened pair at line {notch} brings the metric near the floor")
+    segment, metrics, trace = trace_first_peaks(b.stimulus())
+    frame = {int(line): index for index, line in enumerate(segment.lines)}
+    inside = metrics[hyp, frame[centre] - quarter:frame[centre] + quarter + 1]
+    found = [entry for entry in trace.windows if entry[0] == hyp and entry[1] == frame[centre]]
+    if (not found or found[0][4] != frame[notch] or inside.max() > mpd.METRIC_MIN + 8192
+            or inside.max() <= mpd.threshold_value(0x800001)):
+        raise ValueError(f"{b.name}: the floor window at line {centre} gives {found}, "
+                         f"metrics up to {inside.max() - mpd.METRIC_MIN} above the floor")
+
+
 def case_reset_core():
     b = Builder("reset_core", 108, 13300)
     b.setup(FIRST_LINE, threshold_field(3_000_000), recommended(18))
@@ -846,7 +914,10 @@ def case_config():
     # a burst on the exact threshold whose products set bit 13 of |a|^2 and
     # bit 10 of b_q^2 in the lag-2048 pipeline
     product_bit_threshold(b, 5600, 2, (91, 118), (32, 45), ENERGY_FAULTS_LONG)
-    return b, {"indications": 3, "hyps": {1}}
+    # an h1 confirmation whose window holds metrics just above the most
+    # negative value only
+    floor_window(b, b.lines)
+    return b, {"indications": 4, "hyps": {1}}
 
 
 THRESHOLD_MAX = 0x7FFFFF
