@@ -51,13 +51,23 @@ What the bench checks now
   -65,281 (field ``0xFFFF00``). After an enable every hypothesis's metric
   stays between the threshold and zero, so none arms and nothing is
   indicated. The generator checks the band with the model.
+- **A window at the floor.** ``config`` ends with an h1 confirmation at
+  threshold field ``0x800001`` and the full weight whose window holds only
+  metrics within 8,192 of the most negative value. Every sample has parts
+  of +-16,440, and from one lag on each sample repeats the one a lag
+  earlier with a sign that alternates from sample to sample, so the
+  lag-512 products of every window cancel and the metric is the penalty
+  alone, which saturates. A weakened pair of samples lifts the metric to
+  3,819 above the most negative value from one frame inside the window on,
+  and that frame is confirmed. The first peak is a copy of the samples a
+  lag earlier, turned by 0.5 rad.
 - **A full-scale h4 plateau.** ``stall`` ends with a constant sample on
   every antenna that turns by pi + 0.3 rad every 2,048 samples, at the full
   weight. ``G_i`` of h4 lies below -2^39 and ``|G_q|`` above ``|G_i|`` -
   2^39 wherever the metric is above the threshold, and a zero sample makes
   the plateau's first frame confirm, as in the energy plateaus of ``noise``.
 
-The cases grew by 12,675 lines to 134,775. The sign-off command's bench
+The cases grew by 14,255 lines to 136,355. The sign-off command's bench
 check passes, and its simulation time stays under the 40 s limit:
 
 .. list-table::
@@ -68,16 +78,22 @@ check passes, and its simulation time stays under the 40 s limit:
      - this branch
    * - lines in the twelve cases
      - 122,100
-     - 134,775
+     - 136,355
    * - ``rtl_simulation_s``
-     - 21.6 s
-     - 30.5 s
+     - 26.1 s
+     - 26.6 s
+   * - CPU time of the twelve runs, one at a time, two rounds
+     - 22.3 s, 24.7 s
+     - 26.7 s, 25.4 s
 
-Both come from ``signoff run signoff/mpd_top.toml --only design,bench -j 2``
-run one after the other on the same loaded machine (an earlier pair, before
-the band below zero, gave 22.7 s and 28.6 s). The time grew by more than
-the lines, and the margin to 40 s is now about 10 s, so a further case
-should replace content rather than add to it.
+The sign-off figures come from ``signoff run signoff/mpd_top.toml --only
+design,bench -j 2``, for ``af7cf5d`` and this branch one after the other on
+a machine loaded by other draws. Two earlier pairs, before the last two
+additions, gave 22.7 s and 28.6 s, and 21.6 s and 30.5 s, so a single
+figure varies by several seconds. The CPU times are of the sign-off
+command's own bench binaries, run in turn. Taken together the runs cost
+about 10% more, in step with the lines, and stay about 10 s under the
+limit.
 
 Survivors answered
 ------------------
@@ -146,6 +162,12 @@ mutated top of that draw and the bench of this branch.
        ``rounded < threshold_value``
      - ``noise``
      - ``unexpected indication h0 timing 16``
+   * - seed 5
+     - 10
+     - ``mpd_sequencer.sv:292``, bit 13 of ``METRIC_MIN`` inverted in
+       ``peak_value <= METRIC_MIN``
+     - ``config``
+     - ``3 of 4 indications seen``
 
 The change's draws give the same lines for its 22 and 107 of seed 3 and
 its 15, 17 and 109 of seed 4, with ``weaker_hysteresis`` in the list of
@@ -154,8 +176,9 @@ runs.
 Each new check was seen to fail on a bad input: the port check on mutant 18
 (tag and last) and on a scratch copy of the output stage whose data gate is
 always enabled (``rp_data changed between beats`` in ``workload``), the
-stall before the header on the two header mutants, and each burst and the
-plateau on the mutant it was built for.
+stall before the header on the two header mutants, and each burst, the
+band, the window at the floor and the plateau on the mutant it was built
+for.
 
 Survivors left
 --------------
@@ -171,8 +194,8 @@ this branch.
   front-end side writes by 3 edges earlier to 3 edges later, and that edge
   always stays at least 7 edges ahead of the 16th edge after the later pin
   rises. The contract leaves every word in between free, and the cases send
-  none there, so no run can tell the two apart. The core side never left
-  reset before the front-end side in any of them.
+  none there, so no run can tell the two apart. In none of them did the
+  core side run while the front-end side was held in reset.
 - **Release 101, seed 4 0 and 25 (frame controller counts).** The counts
   only leave zero when the slices announce their words in different
   cycles. All eight slices share ``fe_clk`` and ``rx_valid``, so in a
@@ -190,8 +213,8 @@ this branch.
   confirmation can come within them. The ``PHASE`` reads of ``legacy`` after
   h0 and h1 confirmations return the same words with and without the
   mutant.
-- **Seed 3 93 (``winner_age`` loads 8 instead of 0 at a take).** The bit
-  3 of the next value is inverted in every frame, so after a take the age
+- **Seed 3 93 (``winner_age`` loads 8 instead of 0 at a take).** Bit 3
+  of the next value is inverted in every frame, so after a take the age
   reads k XOR 8 in even frames and k in odd ones. It first reaches the
   declaration age L - 1 (63, 127, 255 or 511) in frame L - 1, as without
   the change, and nothing else reads it. We wrote a case with a rewrite 57
@@ -211,13 +234,6 @@ this branch.
   already refuses, or when no frame of the window lifted it. The peak value
   then stays at the most negative number, which never exceeds the
   threshold (at least ``0x800000FF``).
-- **Seed 5 10 (``peak_value`` starts at the most negative value plus
-  8,192).** It changes a result only when every metric of a confirmation
-  window lies within 8,192 of the most negative value, under a threshold
-  field of ``0x80001F`` or less. That needs a penalty within 2^19 of
-  2^37 on every frame of the window, with products that cancel exactly.
-  The same energy then reaches back into the frames of the first peak, and
-  we found no such case in the time we had.
 
 Bars after this work
 --------------------
@@ -250,13 +266,14 @@ the mutant check again as a whole.
      - 19 of 20
    * - seed 5
      - 22 of 30
-     - 25 of 30
+     - 26 of 30
      - 18 of 20
      - 18 of 20
 
-Seed 3 stays below 14 of 20 in control logic, and seeds 4 and 5 below 26
-of 30 over all modules. Of the survivors that remain, those in this
-record's modules are the ones listed above. The others lie in the slice.
+Seed 3 stays below 14 of 20 in control logic, and seed 4 below 26 of 30
+over all modules. Seed 5 reaches 26 of 30 by this count. Of the survivors
+that remain, those in this record's modules are the ones listed above. The
+others lie in the slice.
 
 Runs without a mutant
 ---------------------
@@ -266,6 +283,9 @@ Runs without a mutant
   base, and of the change with its own cases): all pass.
 - The twelve runs in the simulator, four-state from unknown registers,
   ``make four-state FOUR_STATE_TEST=NAME`` for each run: all pass.
+- The twelve runs on release 1.0's final netlist of the top (the same RTL),
+  built as the sign-off command's gate-level check builds it, from random
+  start 2 and from all ones: all pass.
 - ``python3 -m pytest -q tests/test_model.py``: 79 passed. In the patched
   copy the change's patches still apply, its cases generate, and its 122
   model tests pass.
@@ -279,7 +299,8 @@ Not checked
 - The mutant check itself was not run again on any draw, so the table
   above is our count, not the command's.
 - The slice's own draws were not run again with these cases.
-- The gate-level runs and the coverage check were not run again.
+- On netlists, the synthesised one and random starts 1 and 3 were not
+  run. The coverage check was not run again.
 - Of the change's draws, only the answered survivors and the runs without
   a mutant were run with the patched copy's cases. The survivors left there
   are the base ones above.
