@@ -305,3 +305,7 @@ Not checked
   a mutant were run with the patched copy's cases. The survivors left there
   are the base ones above.
 - The simulation times were taken on a machine loaded by other draws.
+- The time of the twelve runs in the mutant check's build, six at a time,
+  was about 37 s before this work (``tests/cases/README.rst``) and was not
+  measured again. Scaled by the lines it would be near 41 s, so the next
+  full mutant run should read it.
