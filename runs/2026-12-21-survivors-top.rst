@@ -290,15 +290,17 @@ Runs without a mutant
   copy the change's patches still apply, its cases generate, and its 122
   model tests pass.
 
-Every mutant that a run caught in the four base draws before is still
-caught, by the same run.
+Every mutant that a run caught before is still caught, by the same run, in
+the four draws of the base top and in the default draw of the slice for
+release 1.0 (45, 38, 39, 40 and 46 mutants).
 
 Not checked
 -----------
 
 - The mutant check itself was not run again on any draw, so the table
   above is our count, not the command's.
-- The slice's own draws were not run again with these cases.
+- The slice's draws at seeds 3, 4 and 5 were not run again with these
+  cases.
 - On netlists, the synthesised one and random starts 1 and 3 were not
   run. The coverage check was not run again.
 - Of the change's draws, only the answered survivors and the runs without
