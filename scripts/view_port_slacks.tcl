@@ -1,0 +1,49 @@
+# INPUTS
+# A wrapper around one instance of a level's Liberty view, with its own
+# constraints. Every path end is written to VIEW_REPORT as
+# "slack SIDE NS ENDPOINT STARTPOINT", in the form of sign-off's rows.
+set report $::env(VIEW_REPORT)
+file delete -force $report
+
+proc fail {message} {
+  puts "VIEW PORT SLACKS FAIL: $message"
+  exit 1
+}
+
+foreach file [concat $::env(VIEW_LIBS) [list $::env(VIEW_NETLIST) $::env(VIEW_SDC)]] {
+  if {![file readable $file]} {
+    fail "$file is missing"
+  }
+}
+
+# DESIGN
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(VIEW_NETLIST)
+link_design $::env(VIEW_TOP)
+
+# CONSTRAINTS
+# Sign-off writes its constraints in ns, while the kit's Liberty is in ps.
+set_cmd_units -time ns -capacitance fF
+puts "CONSTRAINTS BEGIN"
+if {[catch {source $::env(VIEW_SDC)} message]} {
+  fail "$::env(VIEW_SDC): $message"
+}
+puts "CONSTRAINTS END"
+
+# PATH ENDS
+# The worst path of each endpoint in each path group, as sign-off lists them.
+set channel [open $report.draft w]
+set count 0
+foreach side {max min} {
+  foreach end [sta::find_timing_paths -path_delay $side -group_path_count 10000000] {
+    puts $channel [join [list slack $side [format %.6f [expr {[$end slack] * 1e9}]] \
+      [get_full_name [$end pin]] [get_full_name [get_property $end startpoint]]] \t]
+    incr count
+  }
+}
+puts $channel "ends $count"
+close $channel
+file rename -force $report.draft $report
+puts "VIEW PORT SLACKS DONE: $count path ends"
