@@ -215,8 +215,8 @@ own-checks: slice-own-checks
 # HAND-OFF VIEWS
 # Each level's GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist
 # and stand-alone constraints of both modes, in build/handoff/<level>, with a
-# list of their hashes. The top's views are written as the slice's are, one
-# session a corner, with the slice's view of that corner for its eight macros.
+# list of their hashes. The LEF comes from the flow's views, which the top's
+# layout and sign-off read and which stay as they are.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LOGS := $(BUILD)/handoff_logs
 HANDOFF_CORNERS := SS TT FF
@@ -273,22 +273,98 @@ handoff_spef = $(BUILD)/signoff/$(1)/parasitics/@CORNER@.spef
 handoff_spef_files = $(foreach corner,$(HANDOFF_CORNERS),$(subst @CORNER@,$(corner),$(call handoff_spef,$(1))))
 
 # The parasitics handed off are sign-off's extraction of each corner, the
-# same that the stand-alone constraints were checked with.
-# $(1) level, $(2) its build folder, $(3) its views, $(4) its sign-off
-# parasitics with @CORNER@, $(5) LEF and $(6) Liberty (with @CORNER@) of the
-# hardened blocks inside it, $(7) the revision's folder
+# same that the stand-alone constraints were checked with and the Liberty
+# views were written from.
+# $(1) level, $(2) its build folder, $(3) the flow's views, for the LEF,
+# $(4) its sign-off parasitics with @CORNER@, $(5) LEF and $(6) Liberty (with
+# @CORNER@) of the hardened blocks inside it, $(7) the revision's folder
 define handoff_level
 	mkdir -p $(HANDOFF)/$(7)
 	cp $(2)/final.gds $(HANDOFF)/$(7)/$(1).gds
 	cp $(2)/final.v $(HANDOFF)/$(7)/$(1).v
 	cp $(3)/$(1).lef $(HANDOFF)/$(7)/$(1).lef
-	for pair in slow:SS typical:TT fast:FF; do \
-	  cp $(3)/$(1)_$${pair%%:*}.lib $(HANDOFF)/$(7)/$(1)_$${pair#*:}.lib; \
-	  cp $(subst @CORNER@,$${pair#*:},$(4)) $(HANDOFF)/$(7)/$(1)_$${pair#*:}.spef; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(HANDOFF_VIEWS)/$(7)/$(1)_$$corner.lib $(HANDOFF)/$(7)/$(1)_$$corner.lib; \
+	  cp $(subst @CORNER@,$$corner,$(4)) $(HANDOFF)/$(7)/$(1)_$$corner.spef; \
 	done
 	$(call standalone_sdc,$(1),$(2)/final.v,$(4),constraints/$(1)_func.sdc,$(HANDOFF)/$(7)/$(1)_func.sdc,$(5),$(6))
 	$(call standalone_sdc,$(1),$(2)/final.v,$(4),constraints/$(1)_shift.sdc,$(HANDOFF)/$(7)/$(1)_shift.sdc,$(5),$(6))
 endef
+
+# HAND-OFF LIBERTY
+# Each level's Liberty is written from sign-off's netlist, parasitics and
+# Liberty files, one corner a session, in build/handoff_views/<revision>.
+# The top's take the slice's hand-off view of the same corner for its eight
+# macros. The view keeps the mode's case analysis, which removes only the
+# arcs of scan_en, so each corner is written in both modes and the two views
+# must agree. The functional one is kept and serves both modes.
+HANDOFF_VIEWS := $(BUILD)/handoff_views
+HANDOFF_VIEW_SCRIPTS := scripts/handoff_view.tcl scripts/same_view.py
+
+# $(1) level, $(2) mode, $(3) corner, $(4) netlist, $(5) sign-off folder,
+# $(6) view, $(7) LEF and $(8) Liberty of the hardened block inside
+define handoff_view_session
+	HANDOFF_DESIGN=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_NETLIST=$(4) HANDOFF_SIGNOFF=$(5) \
+	  HANDOFF_SDC=constraints/$(1)_$(2).sdc HANDOFF_OUT=$(6) HANDOFF_MACRO_LEF=$(7) HANDOFF_MACRO_LIB=$(8) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -no_init -threads 1 -exit scripts/handoff_view.tcl \
+	  > $(basename $(6)).log 2>&1 || { tail -5 $(basename $(6)).log; exit 1; }
+	grep -h 'HANDOFF VIEW DONE' $(basename $(6)).log
+endef
+
+# $(1) level, $(2) corner, $(3) netlist, $(4) sign-off folder, $(5) view,
+# $(6) LEF and $(7) Liberty of the hardened block inside
+define handoff_view
+	mkdir -p $(dir $(5))
+	$(call handoff_view_session,$(1),func,$(2),$(3),$(4),$(basename $(5)).func.lib,$(6),$(7))
+	$(call handoff_view_session,$(1),shift,$(2),$(3),$(4),$(basename $(5)).shift.lib,$(6),$(7))
+	$(PYTHON) scripts/same_view.py $(basename $(5)).func.lib $(basename $(5)).shift.lib
+	mv $(basename $(5)).func.lib $(5)
+	rm $(basename $(5)).shift.lib
+endef
+
+$(HANDOFF_VIEWS)/mpd_slice/mpd_slice_%.lib: $(SLICE_BUILD)/final.v $(BUILD)/signoff/mpd_slice/parasitics/%.spef \
+	  constraints/mpd_slice_func.sdc constraints/mpd_slice_shift.sdc $(HANDOFF_VIEW_SCRIPTS)
+	$(call handoff_view,mpd_slice,$*,$<,$(BUILD)/signoff/mpd_slice,$@,,)
+
+$(HANDOFF_VIEWS)/mpd_top/mpd_top_%.lib: $(TOP_BUILD)/final.v $(BUILD)/signoff/mpd_top/parasitics/%.spef \
+	  $(HANDOFF_VIEWS)/mpd_slice/mpd_slice_%.lib $(SLICE_VIEWS)/mpd_slice.lef \
+	  constraints/mpd_top_func.sdc constraints/mpd_top_shift.sdc $(HANDOFF_VIEW_SCRIPTS)
+	$(call handoff_view,mpd_top,$*,$<,$(BUILD)/signoff/mpd_top,$@,$(SLICE_VIEWS)/mpd_slice.lef,$(HANDOFF_VIEWS)/mpd_slice/mpd_slice_$*.lib)
+
+$(HANDOFF_VIEWS)/mpd_top_eco/mpd_top_%.lib: $(BUILD)/eco/final.v $(BUILD)/signoff/mpd_top_eco/parasitics/%.spef \
+	  $(HANDOFF_VIEWS)/mpd_slice/mpd_slice_%.lib $(SLICE_VIEWS)/mpd_slice.lef \
+	  constraints/mpd_top_func.sdc constraints/mpd_top_shift.sdc $(HANDOFF_VIEW_SCRIPTS)
+	$(call handoff_view,mpd_top,$*,$<,$(BUILD)/signoff/mpd_top_eco,$@,$(SLICE_VIEWS)/mpd_slice.lef,$(HANDOFF_VIEWS)/mpd_slice/mpd_slice_$*.lib)
+
+handoff_libs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/$(1)/$(2)_$(corner).lib)
+HANDOFF_LIBS := $(call handoff_libs,mpd_slice,mpd_slice) $(call handoff_libs,mpd_top,mpd_top) \
+  $(call handoff_libs,mpd_top_eco,mpd_top)
+
+# VIEWS AGAINST SIGN-OFF
+# Worst port slacks of each hand-off view in a wrapper that holds one
+# instance of it, timed with sign-off's constraints of each mode and corner,
+# against the level's sign-off run.
+HANDOFF_SLACKS := $(BUILD)/handoff_slacks
+VIEW_SLACK_SCRIPTS := scripts/view_port_slacks.py scripts/view_port_slacks.tcl
+
+# $(1) sign-off run, $(2) level
+define view_port_slacks
+	$(PYTHON) scripts/view_port_slacks.py --level $(1) --design $(2) --view $(HANDOFF_VIEWS)/$(1)/$(2)_@CORNER@.lib \
+	  --signoff $(BUILD)/signoff/$(1) --work $(HANDOFF_SLACKS)/$(1) --platform $(PLATFORM_DIR) \
+	  --corners '$(HANDOFF_CORNERS)' > $(HANDOFF_SLACKS)/$(1).txt || status=1; \
+	  cat $(HANDOFF_SLACKS)/$(1).txt
+endef
+
+.PHONY: handoff-libs handoff-slacks
+handoff-libs: $(HANDOFF_LIBS)
+
+handoff-slacks: $(HANDOFF_LIBS) $(VIEW_SLACK_SCRIPTS)
+	rm -rf $(HANDOFF_SLACKS) && mkdir -p $(HANDOFF_SLACKS)
+	status=0; \
+	$(call view_port_slacks,mpd_slice,mpd_slice); \
+	$(call view_port_slacks,mpd_top,mpd_top); \
+	$(call view_port_slacks,mpd_top_eco,mpd_top); \
+	exit $$status
 
 .PHONY: handoff top-views eco-views
 top-views: $(TOP_HANDOFF_VIEWS)/mpd_top.lef
@@ -299,7 +375,7 @@ eco-views: $(ECO_HANDOFF_VIEWS)/mpd_top.lef
 # parasitics have no rule here, so make stops where a level has not been
 # through sign-off.
 handoff: $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)/mpd_slice.lef $(TOP_BUILD)/final.gds $(TOP_HANDOFF_VIEWS)/mpd_top.lef \
-	  $(BUILD)/eco/final.gds $(ECO_HANDOFF_VIEWS)/mpd_top.lef \
+	  $(BUILD)/eco/final.gds $(ECO_HANDOFF_VIEWS)/mpd_top.lef $(HANDOFF_LIBS) \
 	  $(call handoff_spef_files,mpd_slice) $(call handoff_spef_files,mpd_top) $(call handoff_spef_files,mpd_top_eco) \
 	  scripts/standalone_sdc.tcl scripts/handoff_timing.tcl
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS) && mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
