@@ -135,5 +135,95 @@ foreach port [get_ports *] {
 if {[llength $missing]} {
   fail "$draft lacks ports [lrange $missing 0 9]"
 }
+
+# DERATED CHECKS
+# The timer sets the derates aside while it writes a model, so the setup and
+# hold arcs of the inputs would leave out the block's own derates on its data
+# paths and clock tree, which the chip's derates do not reach either. Each
+# arc is timed again as the timer defines it, from an input delay of zero on
+# a virtual twin of the capturing clock, with the derates and without, and
+# is moved by the difference. The figure without derates must repeat the
+# model's. The clock-to-output arcs stay underived, since the chip's derates
+# reach them.
+proc input_margins {inputs} {
+  set margins [dict create]
+  foreach port $inputs {
+    set name [get_full_name $port]
+    foreach rf {rise fall} {
+      foreach side {max min} {
+        foreach end [find_timing_paths -${rf}_from $port -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+          if {![$end is_check] && ![$end is_path_delay]} continue
+          set clock [get_name [$end target_clk]]
+          if {[get_name [get_property $end startpoint_clock]] ne "twin_$clock"} continue
+          set data [$end data_arrival_time]
+          set latency [$end target_clk_delay]
+          set check [$end margin]
+          set value [expr {1e12 * ($side eq "max" ? $data - $latency + $check : $latency - $data + $check)}]
+          set key [list $name $clock [expr {$side eq "max" ? "setup" : "hold"}] $rf]
+          if {![dict exists $margins $key] || $value > [dict get $margins $key]} {
+            dict set margins $key $value
+          }
+        }
+      }
+    }
+  }
+  return $margins
+}
+
+set inputs {}
+foreach port [all_inputs] {
+  if {![sta::is_clock_src [sta::get_port_pin $port]]} {
+    lappend inputs $port
+  }
+}
+foreach clock [all_clocks] {
+  set twin twin_[get_name $clock]
+  create_clock -name $twin -period [get_property $clock period]
+  set_input_delay 0 -clock $twin -add_delay $inputs
+  group_path -name $twin -from [get_clocks $twin]
+}
+set derated [input_margins $inputs]
+unset_timing_derate
+set underived [input_margins $inputs]
+
+set lines {}
+set moved 0
+set largest 0.0
+set pin ""
+set clock ""
+set kind ""
+set edge ""
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+    set pin $name
+  } elseif {[regexp {related_pin : "([^"]+)"} $line -> related]} {
+    set clock $related
+  } elseif {[regexp {timing_type : (\w+)} $line -> type]} {
+    set kind [expr {$type eq "setup_rising" ? "setup" : $type eq "hold_rising" ? "hold" : ""}]
+  } elseif {[regexp {(rise|fall)_constraint} $line -> rf]} {
+    set edge $rf
+  } elseif {[regexp {^(\s*values\(")([-0-9.]+)("\);)$} $line -> head value tail] && $kind ne ""} {
+    set key [list $pin $clock $kind $edge]
+    if {![dict exists $underived $key] || ![dict exists $derated $key]} {
+      fail "no timing of the $kind arc of $pin to $clock ($edge)"
+    }
+    if {abs([dict get $underived $key] - $value) > 0.01} {
+      fail "the $kind arc of $pin to $clock ($edge) is $value ps in the model and [dict get $underived $key] ps timed again"
+    }
+    set shift [expr {[dict get $derated $key] - [dict get $underived $key]}]
+    set largest [expr {max($largest, abs($shift))}]
+    set line $head[format %.5f [expr {$value + $shift}]]$tail
+    incr moved
+  }
+  lappend lines $line
+}
+if {$moved != [dict size $underived]} {
+  fail "$moved check arcs in the model against [dict size $underived] timed again"
+}
+set channel [open $draft w]
+puts -nonewline $channel [join $lines "\n"]
+close $channel
+
 file rename -force $draft $out
-puts "HANDOFF VIEW DONE: $out, $arcs arcs, [llength $libs] Liberty files as sign-off's $mode $corner step"
+puts "HANDOFF VIEW DONE: $out, $arcs arcs, [llength $libs] Liberty files as sign-off's $mode $corner step,\
+  $moved check arcs derated by up to [format %.1f $largest] ps"
