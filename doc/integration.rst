@@ -60,7 +60,8 @@ Views
    * - ``mpd_top.lef``
      - abstract, pins and obstructions on M1 to M7
    * - ``mpd_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing model of each corner, written in a session of its own
+     - timing model of each corner for both modes, from the sign-off run's
+       netlist, parasitics and Liberty files
    * - ``mpd_top.v``
      - netlist of the top, with the slices as instances of ``mpd_slice``
    * - ``mpd_top_SS.spef``, ``_TT.spef``, ``_FF.spef``
@@ -73,7 +74,29 @@ Views
 The timing models leave out the path exceptions that name ``-through`` or
 ``-to`` points, so they are tighter than the block's own timing on those
 paths. They are written from the constraints without ``set_driving_cell``,
-since a driving cell would be counted into every arc.
+since a driving cell would be counted into every arc. Each corner's model
+is written in a session of its own with that corner's sign-off parasitics,
+in both modes, and the two must agree. ``scan_en`` has no arcs, since it is
+held in each mode, as in the block's sign-off.
+
+The models do not agree with the block's sign-off on every port. Timed in a
+wrapper with the sign-off budgets counted from the clock port, the worst
+port slacks differ from sign-off by up to 82 ps at SS, 51 ps at TT and
+38 ps at FF, the reset inputs apart (run record "Hand-off Liberty views").
+Part of that comes from counting each budget from one clock arrival, which
+at the slice at SS starts a setup budget 24 ps early and a hold budget 24 ps
+late against sign-off. Note the following:
+
+- The setup and hold arcs of the inputs carry the block's own derates,
+  which are put back after the timer has written the model without them.
+  The clock-to-output arcs carry none, and the chip's derates reach them.
+- Hold at the outputs is optimistic in the models, by 24 ps at the slice at
+  SS, because each arc holds one clock-to-output delay from the late
+  analysis. The chip should keep that margin at the block's outputs.
+- ``rst_n`` and ``fe_rst_n`` are bounded by a maximum delay that ignores
+  clock latency. The model's recovery arcs have the insertion delay taken
+  off, so these two ports must be timed with the stand-alone constraints
+  and not with the model.
 
 Outline and pins
 ----------------
@@ -166,10 +189,9 @@ as the project's own constraints give them. Every input and output delay
 names one register clock pin of the block with ``-reference_pin``, so each
 budget counts from that pin's clock arrival in the chip's own timing run.
 The pin is the register nearest the mean clock arrival at SS, TT and FF
-together. Read with the handed-off parasitics,
-the port slacks differ from the block's sign-off by up to 58 ps on the long
-``rx_data`` wires into the slices, because those parasitics come from another
-extraction (run record "Stand-alone hand-off constraints").
+together. Read with the handed-off parasitics, which are the sign-off run's
+own extraction, the port slacks lie within 2.9 ps of the block's sign-off at
+SS and FF (run record "Stand-alone hand-off constraints").
 
 Power
 -----

@@ -162,3 +162,17 @@ Not checked
   project's constraints and the integration notes.
 - The hand-off SPEF's distance from sign-off's extraction is not resolved.
 - The runs table has no row for this run, which reached no layout stage.
+
+Note of 2026-12-21
+------------------
+
+``make handoff`` now hands off sign-off's extraction of each corner
+(``build/signoff/<level>/parasitics/<corner>.spef``), the same parasitics
+that the stand-alone constraints are written and checked with. The sentence
+above that calls the hand-off SPEF the router's own extraction describes the
+earlier files, and so does the table's row "hand-off file, hand-off
+parasitics". Read with the files handed off now, the constraints give the
+row "hand-off file, sign-off's parasitics". The Liberty views are also
+written from sign-off's parasitics now (run record "Hand-off Liberty
+views"), which closes the item on the SPEF's distance from sign-off's
+extraction.
