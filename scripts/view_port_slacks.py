@@ -227,11 +227,10 @@ def time_view(args, mode, corner, work):
     if warnings:
         raise Failure(f"{log}: {warnings[0].strip()}")
 
-    view_ports = {name: direction for name, direction in ports.items()}
     view_slacks = []
     for side, slack, endpoint, startpoint in read_view_report(report):
         view_slacks.append((side, slack, endpoint.removeprefix("u_block/"), startpoint))
-    return worst(signoff_slacks, ports, clock_ports), worst(view_slacks, view_ports, clock_ports), moved, dropped
+    return worst(signoff_slacks, ports, clock_ports), worst(view_slacks, ports, clock_ports), moved, dropped
 
 
 def main():
