@@ -83,16 +83,20 @@ The models do not agree with the block's sign-off on every port. Timed in a
 wrapper with the sign-off budgets counted from the clock port, the worst
 port slacks differ from sign-off by up to 82 ps at SS, 51 ps at TT and
 38 ps at FF, the reset inputs apart (run record "Hand-off Liberty views").
-Part of that comes from counting each budget from one clock arrival, which
-at the slice at SS starts a setup budget 24 ps early and a hold budget 24 ps
-late against sign-off. Note the following:
+Part of that comes from counting each budget from one clock arrival, the
+midpoint of the reference pin's early and late arrivals, where sign-off
+counts a setup budget from the late one and a hold budget from the early
+one. Half their spread is 7 ps for the slice's ``fe_clk`` at FF and 41 ps
+for the top's ``clk`` at SS. With that taken out, the inputs lie within 8 ps
+of sign-off. Note the following:
 
 - The setup and hold arcs of the inputs carry the block's own derates,
   which are put back after the timer has written the model without them.
   The clock-to-output arcs carry none, and the chip's derates reach them.
-- Hold at the outputs is optimistic in the models, by 24 ps at the slice at
-  SS, because each arc holds one clock-to-output delay from the late
-  analysis. The chip should keep that margin at the block's outputs.
+- Hold at the outputs is optimistic in the models, by 14 to 27 ps at SS and
+  FF, because each arc holds one clock-to-output delay from the late
+  analysis. The chip should keep that margin at the block's outputs. Setup
+  at the outputs is pessimistic, by up to 41 ps at the top at SS.
 - ``rst_n`` and ``fe_rst_n`` are bounded by a maximum delay that ignores
   clock latency. The model's recovery arcs have the insertion delay taken
   off, so these two ports must be timed with the stand-alone constraints

@@ -247,25 +247,61 @@ The remaining differences have the following causes:
 
 - Sign-off counts a setup budget from the reference pin's late clock
   arrival and a hold budget from its early one, while its table gives the
-  midpoint, from which the wrapper counts both. For the slice's ``clk`` at
-  SS the pin arrives at 260.3 ps late and 212.4 ps early, and the table
-  gives 236.35 ps. Every port on ``clk`` therefore reads 24.0 ps better in
-  the wrapper at the inputs and 24.0 ps worse at the outputs, in both
-  checks. We timed ``hr_req`` and
-  ``hr_data[17]`` in a session built as sign-off's (the kit's and
-  sign-off's Liberty, the final netlist, sign-off's parasitics and the
-  project's constraints), which gave sign-off's slacks (32.98 and
-  106.79 ps) and these arrivals.
-- Taken apart from those 24.0 ps, the slice's inputs are 7 to 8 ps
-  pessimistic and its outputs' setup 2.3 ps optimistic at SS. Its outputs'
-  hold is 24 ps optimistic. A model keeps one clock-to-output delay for
-  each arc, from the late analysis, and the chip's early derate starts from
-  it. At ``hr_data[17]`` the wrapper's early arrival is 371.8 ps against
-  sign-off's 350.4 ps.
+  midpoint, from which the wrapper counts both. Every port therefore reads
+  half the spread better in the wrapper at the inputs and half the spread
+  worse at the outputs, in both checks. We timed one port of each clock in
+  mode func in sessions built as sign-off's (sign-off's Liberty list, the
+  final netlist, sign-off's parasitics and the project's constraints),
+  which gave sign-off's slacks (``hr_req`` 32.98 ps at SS, ``sr_cca_hold``
+  12.62 ps at FF, for instance) and the arrivals below. Sign-off's
+  ``reference`` row of each clock equals their midpoint.
+- A model keeps one clock-to-output delay for each arc, from the late
+  analysis, and the chip's early derate starts from it. At ``hr_data[17]``
+  of the slice at SS the wrapper's early arrival is 371.8 ps against
+  sign-off's 350.4 ps, so hold at the outputs is optimistic in the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, corner
+     - reference arrival, late / early (ps)
+     - inputs, setup
+     - inputs, hold
+     - outputs, setup
+     - outputs, hold
+   * - mpd_slice, SS
+     - ``clk`` 260.3 / 212.4, ``fe_clk`` 161.4 / 132.5
+     - -7.0
+     - +1.6
+     - +2.3
+     - +24.4
+   * - mpd_slice, FF
+     - ``clk`` 132.7 / 112.5, ``fe_clk`` 82.8 / 67.8
+     - -1.1
+     - +1.9
+     - -2.9
+     - +13.6
+   * - mpd_top, SS
+     - ``clk`` 564.5 / 483.1
+     - -0.5
+     - +5.4
+     - -41.0
+     - +26.8
+   * - mpd_top, FF
+     - ``clk`` 331.3 / 283.2
+     - 0.0
+     - +2.2
+     - -13.6
+     - +15.6
+
+The table gives the differences of the worst port slacks in mode func
+(view minus sign-off, ps) with the half spread of the worst ports' clock
+taken out. With that, the inputs lie within 8 ps of sign-off, the outputs'
+setup is up to 41 ps pessimistic at the top, and the outputs' hold is 14 to
+27 ps optimistic.
+
 - At the top, the slices are the slice's hand-off views, while the top's
-  sign-off read the flow's slice views. The top's clock arrives about twice
-  as late as the slice's (524 against 236 ps at SS), and the midpoint error
-  should grow with it. It was not measured at the top.
+  sign-off read the flow's slice views.
 - ``rst_n`` and ``fe_rst_n`` at the top are bounded by
   ``set_max_delay -ignore_clock_latency``, and the view's arcs have the
   insertion delay taken off, so their recovery checks come out 278 to
@@ -346,9 +382,9 @@ Not done or not matching
   top (SS). Part of this is the single reference arrival of the comparison,
   which a chip that counts the budgets from the mean clock arrival meets as
   well.
-- Hold at the outputs is optimistic in the views, by 24 ps at the slice at
-  SS once the reference midpoint is taken out. The other corners and the
-  top were not taken apart in this way.
+- Hold at the outputs is optimistic in the views, by 14 to 27 ps once the
+  reference midpoint is taken out. TT and mode shift were not taken apart
+  in this way, and the sessions that measured the arrivals are not kept.
 - The reset inputs at the top are 278 to 472 ps better in the view than in
   sign-off.
 - ``scan_en`` has no arcs, so its change between shift and capture is timed
