@@ -285,6 +285,7 @@ define handoff_level
 	cp $(3)/$(1).lef $(HANDOFF)/$(7)/$(1).lef
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(HANDOFF_VIEWS)/$(7)/$(1)_$$corner.lib $(HANDOFF)/$(7)/$(1)_$$corner.lib; \
+	  cp $(HANDOFF_VIEWS)/$(7)/$(1)_$${corner}_early.lib $(HANDOFF)/$(7)/$(1)_$${corner}_early.lib; \
 	  cp $(subst @CORNER@,$$corner,$(4)) $(HANDOFF)/$(7)/$(1)_$$corner.spef; \
 	done
 	$(call standalone_sdc,$(1),$(2)/final.v,$(4),constraints/$(1)_func.sdc,$(HANDOFF)/$(7)/$(1)_func.sdc,$(5),$(6))
@@ -311,6 +312,9 @@ define handoff_view_session
 	grep -h 'HANDOFF VIEW DONE' $(basename $(6)).log
 endef
 
+# Each session also writes the early view beside the view and the clock
+# arrivals at sign-off's reference pins, which the comparison with sign-off
+# reads.
 # $(1) level, $(2) corner, $(3) netlist, $(4) sign-off folder, $(5) view,
 # $(6) LEF and $(7) Liberty of the hardened block inside
 define handoff_view
@@ -318,8 +322,10 @@ define handoff_view
 	$(call handoff_view_session,$(1),func,$(2),$(3),$(4),$(basename $(5)).func.lib,$(6),$(7))
 	$(call handoff_view_session,$(1),shift,$(2),$(3),$(4),$(basename $(5)).shift.lib,$(6),$(7))
 	$(PYTHON) scripts/same_view.py $(basename $(5)).func.lib $(basename $(5)).shift.lib
+	$(PYTHON) scripts/same_view.py $(basename $(5)).func_early.lib $(basename $(5)).shift_early.lib
+	mv $(basename $(5)).func_early.lib $(basename $(5))_early.lib
 	mv $(basename $(5)).func.lib $(5)
-	rm $(basename $(5)).shift.lib
+	rm $(basename $(5)).shift.lib $(basename $(5)).shift_early.lib
 endef
 
 $(HANDOFF_VIEWS)/mpd_slice/mpd_slice_%.lib: $(SLICE_BUILD)/final.v $(BUILD)/signoff/mpd_slice/parasitics/%.spef \
@@ -347,9 +353,11 @@ HANDOFF_LIBS := $(call handoff_libs,mpd_slice,mpd_slice) $(call handoff_libs,mpd
 HANDOFF_SLACKS := $(BUILD)/handoff_slacks
 VIEW_SLACK_SCRIPTS := scripts/view_port_slacks.py scripts/view_port_slacks.tcl
 
-# $(1) sign-off run, $(2) level
+# $(1) sign-off run, $(2) level, $(3) options, such as the ports set apart
 define view_port_slacks
 	$(PYTHON) scripts/view_port_slacks.py --level $(1) --design $(2) --view $(HANDOFF_VIEWS)/$(1)/$(2)_@CORNER@.lib \
+	  --early-view $(HANDOFF_VIEWS)/$(1)/$(2)_@CORNER@_early.lib \
+	  --arrivals $(HANDOFF_VIEWS)/$(1)/$(2)_@CORNER@.@MODE@.reference $(3) \
 	  --signoff $(BUILD)/signoff/$(1) --work $(HANDOFF_SLACKS)/$(1) --platform $(PLATFORM_DIR) \
 	  --corners '$(HANDOFF_CORNERS)' > $(HANDOFF_SLACKS)/$(1).txt || status=1; \
 	  cat $(HANDOFF_SLACKS)/$(1).txt
@@ -361,9 +369,9 @@ handoff-libs: $(HANDOFF_LIBS)
 handoff-slacks: $(HANDOFF_LIBS) $(VIEW_SLACK_SCRIPTS)
 	rm -rf $(HANDOFF_SLACKS) && mkdir -p $(HANDOFF_SLACKS)
 	status=0; \
-	$(call view_port_slacks,mpd_slice,mpd_slice); \
-	$(call view_port_slacks,mpd_top,mpd_top); \
-	$(call view_port_slacks,mpd_top_eco,mpd_top); \
+	$(call view_port_slacks,mpd_slice,mpd_slice,); \
+	$(call view_port_slacks,mpd_top,mpd_top,--apart 'rst_n fe_rst_n'); \
+	$(call view_port_slacks,mpd_top_eco,mpd_top,--apart 'rst_n fe_rst_n'); \
 	exit $$status
 
 .PHONY: handoff top-views eco-views

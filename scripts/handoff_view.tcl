@@ -66,6 +66,15 @@ foreach lib $libs {
   puts "LIBERTY $lib"
   read_liberty $lib
 }
+# The hardened block's early view serves the min analysis inside the level.
+if {$macro_lib ne ""} {
+  set macro_early [file rootname $macro_lib]_early.lib
+  if {![file readable $macro_early]} {
+    fail "$macro_early is missing"
+  }
+  puts "LIBERTY MIN $macro_early"
+  read_liberty -min $macro_early
+}
 
 # NETLIST AND PARASITICS
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -85,12 +94,12 @@ read_spef $spef
 # so the copy that is read here leaves those lines out. Case analysis stays,
 # and the view holds only the arcs of this mode.
 set channel [open $sdc]
-set lines [split [read $channel] "\n"]
+set lines_of_sdc [split [read $channel] "\n"]
 close $channel
 set copy [file rootname $out].sdc
 set channel [open $copy w]
 set dropped 0
-foreach line $lines {
+foreach line $lines_of_sdc {
   if {[string match "set_driving_cell*" [string trim $line]]} {
     incr dropped
     continue
@@ -224,6 +233,108 @@ set channel [open $draft w]
 puts -nonewline $channel [join $lines "\n"]
 close $channel
 
+# EARLY VIEW
+# The model holds one clock-to-output delay for each arc, the late one, and a
+# chip's hold analysis would take that too. A second file, for the timer's min
+# analysis, moves each such arc by the gap between the early and the late
+# arrival of its output, underived and without an external load as the model
+# was measured.
+set_load 0 [all_outputs]
+proc output_arrival {clock port rf side} {
+  set ends [find_timing_paths -from [get_clocks $clock] -${rf}_to $port -path_delay $side \
+    -unconstrained -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return ""
+  }
+  return [expr {1e12 * [[lindex $ends 0] data_arrival_time]}]
+}
+
+set early_lines {}
+set shifted 0
+set widest 0.0
+set pin ""
+set clock ""
+set kind ""
+set table ""
+set shift ""
+foreach line [split [join $lines "\n"] "\n"] {
+  if {[regexp {^\s*library\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+    set line [string map [list $name ${name}_early] $line]
+  } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+    set pin $name
+  } elseif {[regexp {related_pin : "([^"]+)"} $line -> related]} {
+    set clock $related
+  } elseif {[regexp {timing_type : (\w+)} $line -> type]} {
+    set kind $type
+  } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table]} {
+    set shift ""
+    if {$kind eq "rising_edge" && $table in {cell_rise cell_fall}} {
+      set rf [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+      set late [output_arrival $clock [get_ports $pin] $rf max]
+      set early [output_arrival $clock [get_ports $pin] $rf min]
+      if {$late eq "" || $early eq ""} {
+        fail "no $rf arrival of $pin from $clock"
+      }
+      set shift [expr {$early - $late}]
+      if {$shift > 0.001} {
+        fail "the early $rf arrival of $pin is later than the late one"
+      }
+      set widest [expr {max($widest, -$shift)}]
+      incr shifted
+    }
+  } elseif {[regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head values tail] && $shift ne ""} {
+    set moved_values [lmap value [split $values ,] { format %.5f [expr {[string trim $value] + $shift}] }]
+    set line $head[join $moved_values ,]$tail
+  }
+  lappend early_lines $line
+}
+if {!$shifted} {
+  fail "$draft has no clock-to-output arc"
+}
+set early_out [file rootname $out]_early.lib
+set channel [open $early_out.draft w]
+puts -nonewline $channel [join $early_lines "\n"]
+close $channel
+
+# REFERENCE ARRIVALS
+# Sign-off counts each port budget from the clock arrival at a reference pin,
+# the late one for setup and the early one for hold. Both are measured here
+# for the pins of sign-off's written constraints, with the driving cells and
+# derates of the level's constraints back in place.
+foreach line $lines_of_sdc {
+  if {[regexp {^\s*(set_driving_cell|set_timing_derate)\s} $line]} {
+    eval $line
+  }
+}
+set written $signoff/timing/$mode/$corner/effective.sdc
+if {![file readable $written]} {
+  fail "$written is missing"
+}
+set channel [open $written]
+set pins [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} [read $channel]]]
+close $channel
+if {![llength $pins]} {
+  fail "$written names no reference pin"
+}
+sta::worst_slack_cmd max
+set channel [open [file rootname $out].reference w]
+foreach item $pins {
+  regexp {\{([^\}]+)\}} $item -> name
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  set arrivals {}
+  foreach side {max min} {
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+    if {$path eq "NULL"} {
+      fail "no clock arrival at $name"
+    }
+    lappend arrivals [format %.4f [expr {1e12 * [$path arrival]}]]
+  }
+  puts $channel [join [concat [list $name] $arrivals] \t]
+}
+close $channel
+
+file rename -force $early_out.draft $early_out
 file rename -force $draft $out
 puts "HANDOFF VIEW DONE: $out, $arcs arcs, [llength $libs] Liberty files as sign-off's $mode $corner step,\
-  $moved check arcs derated by up to [format %.1f $largest] ps"
+  $moved check arcs derated by up to [format %.1f $largest] ps, $shifted clock-to-output tables\
+  moved by up to [format %.1f $widest] ps in $early_out, [llength $pins] reference pins"

@@ -72,6 +72,27 @@ def read_signoff(path):
     return ports, clock_ports, references, slacks
 
 
+def read_arrivals(path):
+    """Late and early clock arrival (ns) at each reference pin, as the view's
+    writer measured them on sign-off's netlist and parasitics."""
+    if not os.path.isfile(path):
+        raise Failure(f"{path} is missing")
+    arrivals = {}
+    with open(path) as handle:
+        for line_number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            where = f"{path}:{line_number}"
+            if len(fields) != 3:
+                raise Failure(f"{where}: line not understood")
+            late, early = (number(field, where) / 1000 for field in fields[1:])
+            if early > late:
+                raise Failure(f"{where}: early arrival after the late one")
+            arrivals[fields[0]] = (late, early)
+    if not arrivals:
+        raise Failure(f"{path} holds no reference pin")
+    return arrivals
+
+
 def commands(path):
     """The commands of a written SDC file, one a line, with continued lines joined."""
     if not os.path.isfile(path):
@@ -84,8 +105,10 @@ def commands(path):
             yield f"{path}:{line_number}", line
 
 
-def wrapper_sdc(path, references, out):
-    """Sign-off's constraints with each budget counted from the clock port."""
+def wrapper_sdc(path, arrivals, out):
+    """Sign-off's constraints with each budget counted from the clock port, setup
+    budgets from the late clock arrival at their reference pin and hold budgets
+    from the early one, as sign-off counts them."""
     lines = []
     moved = 0
     dropped = []
@@ -101,9 +124,13 @@ def wrapper_sdc(path, references, out):
             command, value, clock, options, pin, ports = match.groups()
             value = number(value, where)
             if pin is not None:
-                if (clock, pin) not in references:
-                    raise Failure(f"{where}: no clock arrival of {clock} at reference pin {pin}")
-                arrival = references[(clock, pin)]
+                sides = [side for side in ("-max", "-min") if side in options.split()]
+                if len(sides) != 1:
+                    raise Failure(f"{where}: budget is neither for setup nor for hold alone: {line}")
+                if pin not in arrivals:
+                    raise Failure(f"{where}: no early and late clock arrival at reference pin {pin}")
+                late, early = arrivals[pin]
+                arrival = late if sides[0] == "-max" else early
                 value += arrival if command == "set_input_delay" else -arrival
                 moved += 1
             lines.append(f"{command} {value:.6f} -clock [get_clocks {{{clock}}}]{options}{ports}")
@@ -156,8 +183,9 @@ def wrapper_netlist(design, ports, out):
         handle.write("endmodule\n")
 
 
-def worst(slacks, ports, clock_ports):
-    """Worst slack of each category, and of each port within it."""
+def worst(slacks, ports, clock_ports, apart=()):
+    """Worst slack of each category, and of each port within it, leaving out
+    the ports set apart."""
     figures = {}
     for label, side, direction in CATEGORIES:
         by_port = {}
@@ -168,7 +196,7 @@ def worst(slacks, ports, clock_ports):
                 port = startpoint if ports.get(startpoint) == "input" and startpoint not in clock_ports else None
             else:
                 port = endpoint if ports.get(endpoint) == "output" else None
-            if port is not None:
+            if port is not None and port not in apart:
                 by_port[port] = min(slack, by_port.get(port, slack))
         figures[label] = by_port
     return figures
@@ -199,20 +227,29 @@ def time_view(args, mode, corner, work):
     step = os.path.join(args.signoff, "timing", mode, corner)
     ports, clock_ports, references, signoff_slacks = read_signoff(os.path.join(step, "sta.tsv"))
     view = args.view.replace("@CORNER@", corner).replace("@MODE@", mode)
-    if not os.path.isfile(view):
-        raise Failure(f"{view} is missing")
+    early_view = args.early_view.replace("@CORNER@", corner).replace("@MODE@", mode)
+    for path in (view, early_view):
+        if not os.path.isfile(path):
+            raise Failure(f"{path} is missing")
+    arrivals = read_arrivals(args.arrivals.replace("@CORNER@", corner).replace("@MODE@", mode))
+    for (clock, pin), midway in references.items():
+        if pin not in arrivals:
+            raise Failure(f"no early and late arrival at sign-off's reference pin {pin}")
+        late, early = arrivals[pin]
+        if abs((late + early) / 2 - midway) > 0.0005:
+            raise Failure(f"arrivals at {pin} lie midway at {(late + early) / 2:.4f} ns, sign-off's at {midway:.4f}")
 
     name = f"{mode}_{corner}"
     sdc = os.path.join(work, f"{name}.sdc")
     netlist = os.path.join(work, f"{name}.v")
     report = os.path.join(work, f"{name}.tsv")
     log = os.path.join(work, f"{name}.log")
-    moved, dropped = wrapper_sdc(os.path.join(step, "effective.sdc"), references, sdc)
+    moved, dropped = wrapper_sdc(os.path.join(step, "effective.sdc"), arrivals, sdc)
     wrapper_netlist(args.design, ports, netlist)
 
     libs = [os.path.join(args.platform, "lib/NLDM", f"asap7sc7p5t_INVBUF_{vt}VT_{corner}_nldm_220122.lib.gz")
             for vt in ("R", "L", "SL")] + [view]
-    environment = dict(os.environ, VIEW_LIBS=" ".join(libs), VIEW_NETLIST=netlist, VIEW_SDC=sdc,
+    environment = dict(os.environ, VIEW_LIBS=" ".join(libs), VIEW_MIN_LIB=early_view, VIEW_NETLIST=netlist, VIEW_SDC=sdc,
                        VIEW_TOP=f"{args.design}_wrapper", VIEW_REPORT=report)
     with open(log, "w") as handle:
         status = subprocess.run([args.sta, "-no_splash", "-threads", "1", "-exit", args.script],
@@ -230,7 +267,14 @@ def time_view(args, mode, corner, work):
     view_slacks = []
     for side, slack, endpoint, startpoint in read_view_report(report):
         view_slacks.append((side, slack, endpoint.removeprefix("u_block/"), startpoint))
-    return worst(signoff_slacks, ports, clock_ports), worst(view_slacks, ports, clock_ports), moved, dropped
+    apart = set(args.apart.split())
+    unknown = apart - set(ports)
+    if unknown:
+        raise Failure(f"ports set apart are not ports of the level: {' '.join(sorted(unknown))}")
+    kept = set(ports) - apart
+    return (worst(signoff_slacks, ports, clock_ports, apart), worst(view_slacks, ports, clock_ports, apart),
+            worst(signoff_slacks, ports, clock_ports, kept), worst(view_slacks, ports, clock_ports, kept),
+            moved, dropped)
 
 
 def main():
@@ -238,9 +282,14 @@ def main():
     parser.add_argument("--level", required=True, help="name of the sign-off run, such as mpd_top_eco")
     parser.add_argument("--design", required=True, help="cell name of the view")
     parser.add_argument("--view", required=True, help="view file, with @CORNER@ and @MODE@ for corner and mode")
+    parser.add_argument("--early-view", required=True, help="the view for the min analysis, with @CORNER@ and @MODE@")
+    parser.add_argument("--arrivals", required=True,
+                        help="the writer's clock arrivals at the reference pins, with @CORNER@ and @MODE@")
     parser.add_argument("--signoff", required=True, help="the level's sign-off folder")
     parser.add_argument("--work", required=True)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--apart", default="",
+                        help="ports reported on their own lines, outside the categories")
     parser.add_argument("--modes", default="func shift")
     parser.add_argument("--corners", default="SS TT FF")
     parser.add_argument("--sta", default="sta")
@@ -250,15 +299,17 @@ def main():
     os.makedirs(args.work, exist_ok=True)
 
     print(f"{'level':12} {'mode':5} {'corner':6} " +
-          " ".join(f"{label + ' (ps)':>24}" for label, _, _ in CATEGORIES) + f" {'largest':>8} {'by port':>8}")
+          " ".join(f"{label + ' (ps)':>24}" for label, _, _ in CATEGORIES) + f" {'largest':>8} {'by port':>8} {'optimistic':>10} port")
     failed = False
     for mode in args.modes.split():
         for corner in args.corners.split():
             try:
-                signoff, view, moved, dropped = time_view(args, mode, corner, args.work)
+                signoff, view, signoff_apart, view_apart, moved, dropped = time_view(args, mode, corner, args.work)
                 cells = []
                 largest = 0.0
                 largest_port = 0.0
+                optimistic = 0.0
+                optimistic_port = "-"
                 for label, _, _ in CATEGORIES:
                     if not signoff[label] or not view[label]:
                         raise Failure(f"{mode} {corner}: no figure for {label} "
@@ -270,8 +321,17 @@ def main():
                     for port, slack in signoff[label].items():
                         if port in view[label]:
                             largest_port = max(largest_port, abs(view[label][port] - slack) * 1000)
+                            if (view[label][port] - slack) * 1000 > optimistic:
+                                optimistic = (view[label][port] - slack) * 1000
+                                optimistic_port = f"{port} ({label})"
                 print(f"{args.level:12} {mode:5} {corner:6} " + " ".join(f"{cell:>24}" for cell in cells) +
-                      f" {largest:8.1f} {largest_port:8.1f}")
+                      f" {largest:8.1f} {largest_port:8.1f} {optimistic:10.1f} {optimistic_port}")
+                for label, _, _ in CATEGORIES:
+                    for port, slack in sorted(signoff_apart[label].items()):
+                        if port not in view_apart[label]:
+                            raise Failure(f"{mode} {corner}: the view has no {label} path of {port}")
+                        print(f"  set apart: {port}, {label}: {view_apart[label][port] * 1000:.1f} / "
+                              f"{slack * 1000:.1f} ({(view_apart[label][port] - slack) * 1000:+.1f})")
                 if dropped:
                     print(f"  {len(dropped)} derates on the level's own library cells left out, "
                           f"{moved} budgets counted from the clock port")

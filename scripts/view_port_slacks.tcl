@@ -10,7 +10,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach file [concat $::env(VIEW_LIBS) [list $::env(VIEW_NETLIST) $::env(VIEW_SDC)]] {
+foreach file [concat $::env(VIEW_LIBS) [list $::env(VIEW_MIN_LIB) $::env(VIEW_NETLIST) $::env(VIEW_SDC)]] {
   if {![file readable $file]} {
     fail "$file is missing"
   }
@@ -20,6 +20,8 @@ foreach file [concat $::env(VIEW_LIBS) [list $::env(VIEW_NETLIST) $::env(VIEW_SD
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
+# The early view replaces the view's clock-to-output arcs in the min analysis.
+read_liberty -min $::env(VIEW_MIN_LIB)
 read_verilog $::env(VIEW_NETLIST)
 link_design $::env(VIEW_TOP)
 
