@@ -62,6 +62,9 @@ Views
    * - ``mpd_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing model of each corner for both modes, from the sign-off run's
        netlist, parasitics and Liberty files
+   * - ``mpd_top_SS_early.lib``, ``_TT_early.lib``, ``_FF_early.lib``
+     - the same models with the early clock-to-output delays, for the min
+       analysis
    * - ``mpd_top.v``
      - netlist of the top, with the slices as instances of ``mpd_slice``
    * - ``mpd_top_SS.spef``, ``_TT.spef``, ``_FF.spef``
@@ -71,32 +74,32 @@ Views
    * - ``mpd_slice.*``
      - the same views of the slice, for flat timing of the whole block
 
-The timing models leave out the path exceptions that name ``-through`` or
-``-to`` points, so they are tighter than the block's own timing on those
-paths. They are written from the constraints without ``set_driving_cell``,
-since a driving cell would be counted into every arc. Each corner's model
-is written in a session of its own with that corner's sign-off parasitics,
-in both modes, and the two must agree. ``scan_en`` has no arcs, since it is
-held in each mode, as in the block's sign-off.
+The timing models are written from the constraints without
+``set_driving_cell``, since a driving cell would be counted into every arc.
+Each corner's model is written in a session of its own with that corner's
+sign-off parasitics, in both modes, and the two must agree. ``scan_en`` has
+no arcs, since it is held in each mode, as in the block's sign-off.
 
-The models do not agree with the block's sign-off on every port. Timed in a
-wrapper with the sign-off budgets counted from the clock port, the worst
-port slacks differ from sign-off by up to 82 ps at SS, 51 ps at TT and
-38 ps at FF, the reset inputs apart (run record "Hand-off Liberty views").
-Part of that comes from counting each budget from one clock arrival, the
-midpoint of the reference pin's early and late arrivals, where sign-off
-counts a setup budget from the late one and a hold budget from the early
-one. Half their spread is 7 ps for the slice's ``fe_clk`` at FF and 41 ps
-for the top's ``clk`` at SS. With that taken out, the inputs lie within 8 ps
-of sign-off. Note the following:
+Each model has an early view beside it (``mpd_top_SS_early.lib`` and so
+on), which must be read for the min analysis (``read_liberty -min``). A
+model holds one clock-to-output delay for each arc, the late one. The early
+view moves each of these arcs to the early arrival of its output, and is
+the same as the model otherwise. The setup and hold arcs of the inputs carry
+the block's own derates, which are put back after the timer has written the
+model without them. The clock-to-output arcs carry none, and the chip's
+derates reach them.
 
-- The setup and hold arcs of the inputs carry the block's own derates,
-  which are put back after the timer has written the model without them.
-  The clock-to-output arcs carry none, and the chip's derates reach them.
-- Hold at the outputs is optimistic in the models, by 14 to 27 ps at SS and
-  FF, because each arc holds one clock-to-output delay from the late
-  analysis. The chip should keep that margin at the block's outputs. Setup
-  at the outputs is pessimistic, by up to 41 ps at the top at SS.
+Timed in a wrapper with the sign-off budgets counted from the clock port,
+the models' worst port slacks lie within 7 ps of the slice's sign-off, and
+within 5.4 ps of the top's for inputs and for outputs hold (run record
+"Hand-off Liberty views"). Note the following:
+
+- Setup at the top's outputs is pessimistic, by up to 41 ps at SS.
+- Single ports whose paths cross a slice (``rx_data``, the slices'
+  ``scan_out`` chains) differ from the top's sign-off by up to 65 ps, and
+  ``scan_out[11]`` reads 50 ps optimistic in hold at SS. The top's sign-off
+  times those paths with other slice views than the models were written
+  with. Keep that margin on them, or time them flat.
 - ``rst_n`` and ``fe_rst_n`` are bounded by a maximum delay that ignores
   clock latency. The model's recovery arcs have the insertion delay taken
   off, so these two ports must be timed with the stand-alone constraints

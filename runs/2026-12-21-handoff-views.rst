@@ -82,29 +82,47 @@ so with the derates and without, requires the underived figure to repeat the
 model's value within 0.01 ps (the slice's 208 arcs agreed to 0.00002 ps),
 and moves the arc by the difference. The checks grew by up to 18.5 ps at the
 slice and 69.5 ps at the top (SS), 9.4 and 37.7 ps at FF. The clock-to-output
-arcs stay underived, since the chip's derates reach them. A session took
-about 100 s for the slice and 340 s for the top, on one core. The nine views
-took 27 minutes under ``make -j3``.
+arcs stay underived, since the chip's derates reach them.
+
+Early views
+-----------
+
+A model holds one delay for each clock-to-output arc, the late one, and a
+chip's hold analysis would start from it too: the slice's outputs read up to
+24 ps better in hold than in sign-off, the top's 27 ps. Each session
+therefore writes a second file, ``<level>_<corner>_early.lib``, in which every
+clock-to-output table is moved by the gap between the early and the late
+arrival of its output, both underived and without an external load, as the
+model measures them. The other arcs are the same as in the view. A chip
+reads it for the min analysis (``read_liberty -min``), and the top's views
+read the slice's early view so. The gaps reach 27.5 ps at the slice and
+131 ps at the top (SS). A session took about 90 s for the slice and 300 s
+for the top, on one core, and all eighteen sessions took 16 minutes under
+``make -j6``.
 
 Views against sign-off
 ----------------------
 
 ``make handoff-slacks`` runs ``scripts/view_port_slacks.py`` on every level,
-mode and corner. It builds a wrapper netlist with one instance of the view
-and writes its constraints from sign-off's ``effective.sdc`` of that mode and
-corner. Each input budget gains the reference pin's clock arrival from
-sign-off's ``sta.tsv`` and each output budget loses it, with the same
-clocks, uncertainty, derates, exceptions between clocks, driving cell and
-load. The SRAM's derates are left out, since it lies inside the view. A
-fresh OpenSTA session times every path end, and the worst slack of each
-port is taken as sign-off takes it, from the worst path of each endpoint in
-its path group. The script fails on a missing file, a missing figure on
-either side, a command or table row it does not know and any warning of the
-session.
+mode and corner. It builds a wrapper netlist with one instance of the view,
+reads the early view for the min analysis, and writes the wrapper's
+constraints from sign-off's ``effective.sdc`` of that mode and corner, with
+the same clocks, uncertainty, derates, exceptions between clocks, driving
+cell and load. Sign-off counts a setup budget from the reference pin's late
+clock arrival and a hold budget from its early one (a path report of each
+showed it), so each input budget gains, and each output budget loses, the
+late arrival for ``-max`` and the early one for ``-min``. The view's writer
+measures both arrivals at sign-off's reference pins, with the constraints'
+driving cells and derates, and the script requires their midpoint to equal
+sign-off's ``reference`` row within 0.5 ps. A fresh OpenSTA session times
+every path end, and the worst slack of each port is taken as sign-off takes
+it, from the worst path of each endpoint in its path group. The script
+fails on a missing file, a missing figure on either side, a command or
+table row that it does not know and any warning of the session.
 
-Worst port slacks in ps, view / sign-off (view minus sign-off). Sign-off's
-figures are those of the release runs of release 1.0. "Largest by port" is
-the largest difference over single ports that both sides list.
+The reset pins of the top are set apart (below). Worst port slacks in ps,
+view / sign-off (view minus sign-off), from ``make handoff-slacks`` on the
+release 1.0 build. Sign-off's figures are those of release 1.0's runs.
 
 .. list-table::
    :header-rows: 1
@@ -114,200 +132,133 @@ the largest difference over single ports that both sides list.
      - outputs, setup
      - inputs, hold
      - outputs, hold
-     - largest
-     - largest by port
    * - mpd_slice, func, SS
-     - 50.0 / 33.0 (+17.0)
-     - 85.1 / 106.8 (-21.7)
-     - 56.7 / 40.7 (+16.0)
-     - 82.6 / 82.3 (+0.4)
-     - 21.7
-     - 35.6
+     - 26.1 / 33.0 (-6.9)
+     - 109.1 / 106.8 (+2.3)
+     - 42.3 / 40.7 (+1.6)
+     - 82.3 / 82.3 (+0.1)
    * - mpd_slice, func, TT
-     - 130.2 / 117.8 (+12.4)
-     - 139.0 / 156.1 (-17.1)
-     - 36.8 / 22.7 (+14.2)
-     - 55.9 / 54.4 (+1.5)
-     - 17.1
-     - 21.6
+     - 114.7 / 117.8 (-3.1)
+     - 154.5 / 156.1 (-1.6)
+     - 26.2 / 22.7 (+3.5)
+     - 56.3 / 54.4 (+1.9)
    * - mpd_slice, func, FF
-     - 167.7 / 158.6 (+9.0)
-     - 170.1 / 183.1 (-13.0)
-     - 24.6 / 15.2 (+9.4)
-     - 40.1 / 36.7 (+3.5)
-     - 13.0
-     - 13.7
+     - 157.5 / 158.6 (-1.1)
+     - 180.2 / 183.1 (-2.9)
+     - 17.1 / 15.2 (+1.9)
+     - 39.9 / 36.7 (+3.2)
    * - mpd_slice, shift, SS
-     - 2757.4 / 2740.0 (+17.4)
-     - 2746.8 / 2766.2 (-19.4)
-     - 56.7 / 40.7 (+16.0)
-     - 82.6 / 82.3 (+0.4)
-     - 19.4
-     - 35.6
+     - 2733.5 / 2740.0 (-6.5)
+     - 2761.2 / 2766.2 (-5.0)
+     - 42.3 / 40.7 (+1.6)
+     - 82.3 / 82.3 (+0.1)
    * - mpd_slice, shift, TT
-     - 2833.7 / 2821.2 (+12.5)
-     - 2822.4 / 2836.6 (-14.2)
-     - 36.8 / 22.7 (+14.2)
-     - 55.9 / 54.4 (+1.5)
-     - 14.2
-     - 21.6
+     - 2818.2 / 2821.2 (-3.0)
+     - 2833.0 / 2836.6 (-3.6)
+     - 26.2 / 22.7 (+3.5)
+     - 56.3 / 54.4 (+1.9)
    * - mpd_slice, shift, FF
-     - 2873.9 / 2864.9 (+9.0)
-     - 2864.7 / 2875.1 (-10.4)
-     - 24.6 / 15.2 (+9.4)
-     - 40.1 / 36.7 (+3.5)
-     - 10.4
-     - 13.7
+     - 2863.8 / 2864.9 (-1.1)
+     - 2872.2 / 2875.1 (-2.9)
+     - 17.1 / 15.2 (+1.9)
+     - 39.9 / 36.7 (+3.2)
    * - mpd_top, func, SS
-     - 80.8 / 40.7 (+40.2)
-     - 36.1 / 117.9 (-81.7)
-     - 102.6 / 56.4 (+46.1)
-     - 114.4 / 128.3 (-13.9)
-     - 81.7
-     - 471.8
+     - 40.1 / 40.7 (-0.5)
+     - 76.8 / 117.9 (-41.0)
+     - 61.8 / 56.4 (+5.4)
+     - 127.2 / 128.3 (-1.1)
    * - mpd_top, func, TT
-     - 162.1 / 134.0 (+28.1)
-     - 136.1 / 186.1 (-50.1)
-     - 60.7 / 28.9 (+31.7)
-     - 76.5 / 86.1 (-9.6)
-     - 50.1
-     - 349.2
+     - 133.8 / 134.0 (-0.3)
+     - 164.4 / 186.1 (-21.7)
+     - 32.3 / 28.9 (+3.4)
+     - 85.7 / 86.1 (-0.4)
    * - mpd_top, func, FF
-     - 202.7 / 178.8 (+24.0)
-     - 189.6 / 227.2 (-37.6)
-     - 38.8 / 12.6 (+26.2)
-     - 55.2 / 63.6 (-8.4)
-     - 37.6
-     - 277.9
+     - 178.7 / 178.8 (-0.1)
+     - 213.6 / 227.2 (-13.6)
+     - 14.8 / 12.6 (+2.1)
+     - 64.9 / 63.6 (+1.3)
    * - mpd_top, shift, SS
-     - 1055.0 / 583.2 (+471.8)
-     - 7467.4 / 7540.9 (-73.5)
-     - 102.6 / 56.4 (+46.1)
-     - 114.4 / 128.3 (-13.9)
-     - 471.8
-     - 471.8
+     - 5546.6 / 5520.1 (+26.5)
+     - 7503.0 / 7540.9 (-37.9)
+     - 61.8 / 56.4 (+5.4)
+     - 127.2 / 128.3 (-1.1)
    * - mpd_top, shift, TT
-     - 1074.0 / 724.8 (+349.2)
-     - 7646.5 / 7696.6 (-50.0)
-     - 60.7 / 28.9 (+31.7)
-     - 76.5 / 86.1 (-9.6)
-     - 349.2
-     - 349.2
+     - 6045.4 / 6028.5 (+16.9)
+     - 7672.5 / 7696.6 (-24.0)
+     - 32.3 / 28.9 (+3.4)
+     - 85.7 / 86.1 (-0.4)
    * - mpd_top, shift, FF
-     - 1080.5 / 802.6 (+277.9)
-     - 7747.9 / 7786.2 (-38.3)
-     - 38.8 / 12.6 (+26.2)
-     - 55.2 / 63.6 (-8.4)
-     - 277.9
-     - 277.9
+     - 6337.2 / 6326.5 (+10.7)
+     - 7768.5 / 7786.2 (-17.7)
+     - 14.8 / 12.6 (+2.1)
+     - 64.9 / 63.6 (+1.3)
    * - mpd_top_eco, func, SS
-     - 81.0 / 42.5 (+38.5)
-     - 35.8 / 115.9 (-80.0)
-     - 102.4 / 58.0 (+44.4)
-     - 114.8 / 126.9 (-12.2)
-     - 80.0
-     - 471.7
+     - 42.0 / 42.5 (-0.5)
+     - 74.8 / 115.9 (-41.0)
+     - 63.4 / 58.0 (+5.4)
+     - 125.8 / 126.9 (-1.1)
    * - mpd_top_eco, func, TT
-     - 162.2 / 133.5 (+28.7)
-     - 135.9 / 186.6 (-50.7)
-     - 60.6 / 28.2 (+32.4)
-     - 76.8 / 87.0 (-10.2)
-     - 50.7
-     - 349.1
+     - 133.2 / 133.5 (-0.3)
+     - 164.9 / 186.6 (-21.7)
+     - 31.6 / 28.2 (+3.4)
+     - 86.6 / 87.0 (-0.4)
    * - mpd_top_eco, func, FF
-     - 202.8 / 180.9 (+21.9)
-     - 189.4 / 225.0 (-35.6)
-     - 38.7 / 14.6 (+24.2)
-     - 55.4 / 61.7 (-6.3)
-     - 35.6
-     - 277.9
+     - 180.8 / 180.9 (-0.1)
+     - 211.4 / 225.0 (-13.6)
+     - 16.7 / 14.6 (+2.1)
+     - 63.0 / 61.7 (+1.4)
    * - mpd_top_eco, shift, SS
-     - 1054.9 / 583.2 (+471.7)
-     - 7467.4 / 7540.9 (-73.5)
-     - 102.4 / 58.0 (+44.4)
-     - 114.8 / 126.9 (-12.2)
-     - 471.7
-     - 471.7
+     - 5546.5 / 5520.1 (+26.5)
+     - 7503.0 / 7540.9 (-37.9)
+     - 63.4 / 58.0 (+5.4)
+     - 125.8 / 126.9 (-1.1)
    * - mpd_top_eco, shift, TT
-     - 1073.9 / 724.8 (+349.1)
-     - 7646.5 / 7696.6 (-50.0)
-     - 60.6 / 28.2 (+32.4)
-     - 76.8 / 87.0 (-10.2)
-     - 349.1
-     - 349.1
+     - 6045.3 / 6028.4 (+16.9)
+     - 7672.5 / 7696.6 (-24.0)
+     - 31.6 / 28.2 (+3.4)
+     - 86.6 / 87.0 (-0.4)
    * - mpd_top_eco, shift, FF
-     - 1080.5 / 802.6 (+277.9)
-     - 7747.9 / 7786.2 (-38.3)
-     - 38.7 / 14.6 (+24.2)
-     - 55.4 / 61.7 (-6.3)
-     - 277.9
-     - 277.9
+     - 6337.1 / 6326.5 (+10.7)
+     - 7768.5 / 7786.2 (-17.7)
+     - 16.7 / 14.6 (+2.1)
+     - 63.0 / 61.7 (+1.4)
 
-The remaining differences have the following causes:
+Before the early views and the split of the reference arrival, the same
+comparison read up to 21.7 ps apart at the slice and 81.7 ps at the top,
+with every input optimistic. Without the early view alone, outputs hold
+read 24.3 ps (slice) and 26.8 ps (top) optimistic at SS.
 
-- Sign-off counts a setup budget from the reference pin's late clock
-  arrival and a hold budget from its early one, while its table gives the
-  midpoint, from which the wrapper counts both. Every port therefore reads
-  half the spread better in the wrapper at the inputs and half the spread
-  worse at the outputs, in both checks. We timed one port of each clock in
-  mode func in sessions built as sign-off's (sign-off's Liberty list, the
-  final netlist, sign-off's parasitics and the project's constraints),
-  which gave sign-off's slacks (``hr_req`` 32.98 ps at SS, ``sr_cca_hold``
-  12.62 ps at FF, for instance) and the arrivals below. Sign-off's
-  ``reference`` row of each clock equals their midpoint.
-- A model keeps one clock-to-output delay for each arc, from the late
-  analysis, and the chip's early derate starts from it. At ``hr_data[17]``
-  of the slice at SS the wrapper's early arrival is 371.8 ps against
-  sign-off's 350.4 ps, so hold at the outputs is optimistic in the views.
+Port by port, at SS, which is the widest corner:
 
 .. list-table::
    :header-rows: 1
 
-   * - level, corner
-     - reference arrival, late / early (ps)
-     - inputs, setup
-     - inputs, hold
-     - outputs, setup
-     - outputs, hold
-   * - mpd_slice, SS
-     - ``clk`` 260.3 / 212.4, ``fe_clk`` 161.4 / 132.5
-     - -7.0
-     - +1.6
-     - +2.3
-     - +24.4
-   * - mpd_slice, FF
-     - ``clk`` 132.7 / 112.5, ``fe_clk`` 82.8 / 67.8
-     - -1.1
-     - +1.9
-     - -2.9
-     - +13.6
-   * - mpd_top, SS
-     - ``clk`` 564.5 / 483.1
-     - -0.5
-     - +5.4
-     - -41.0
-     - +26.8
-   * - mpd_top, FF
-     - ``clk`` 331.3 / 283.2
-     - 0.0
-     - +2.2
-     - -13.6
-     - +15.6
+   * - level
+     - most pessimistic port (view minus sign-off)
+     - most optimistic port
+   * - mpd_slice
+     - ``hr_addr[8]`` input setup -7.0 ps, ``scan_out[1]`` output setup -5.0 ps
+     - ``scan_in[1]`` input setup +15.9 ps, ``hr_addr[8]`` input hold +11.6 ps
+   * - mpd_top
+     - ``scan_out[15]`` output setup -53.4 ps, ``rx_data[115]`` input hold -37.6 ps
+     - ``rx_data[115]`` input setup +64.6 ps (2,078 ps of slack), ``scan_out[11]`` output hold +50.4 ps
 
-The table gives the differences of the worst port slacks in mode func
-(view minus sign-off, ps) with the half spread of the worst ports' clock
-taken out. With that, the inputs lie within 8 ps of sign-off, the outputs'
-setup is up to 41 ps pessimistic at the top, and the outputs' hold is 14 to
-27 ps optimistic.
+At the top, every port whose paths lie in the top's own logic
+(``sr_*``, ``rp_*``, ``sr_cca_hold``, ``scan_in[2]``) agrees within 7 ps.
+The large differences are all on ports whose paths cross a slice
+(``rx_data``, the slices' ``scan_out`` chains). There the top's sign-off
+reads the flow's slice views, with their tables over input slew and load,
+and the top's hand-off view was written with the slice's hand-off views,
+whose tables run over load alone and whose early view is read for hold. We
+did not split how much of each difference comes from either slice view.
+Flat timing, which reads no view, is the reference for those paths.
 
-- At the top, the slices are the slice's hand-off views, while the top's
-  sign-off read the flow's slice views.
-- ``rst_n`` and ``fe_rst_n`` at the top are bounded by
-  ``set_max_delay -ignore_clock_latency``, and the view's arcs have the
-  insertion delay taken off, so their recovery checks come out 278 to
-  472 ps better than sign-off's. They give the top's worst input setup in
-  mode shift and the "largest by port" column of the top. The integration
-  notes tell the chip to time them with the stand-alone constraints.
+``rst_n`` and ``fe_rst_n`` at the top are bounded by ``set_max_delay
+-ignore_clock_latency``, which a view cannot hold, since its arcs have the
+insertion delay taken off. Their recovery checks read 277 to 472 ps better
+in the view than in sign-off (for instance ``rst_n`` at SS, 1,055.0 /
+583.2 ps). The integration notes tell the chip to time them with the
+stand-alone constraints.
 
 Which views the top's timing reads
 ----------------------------------
@@ -315,43 +266,24 @@ Which views the top's timing reads
 - The top's sign-off runs (``signoff/mpd_top.toml`` and
   ``signoff/mpd_top_eco.toml``, ``[[macro]] mpd_slice``) read the flow's
   slice views in ``build/mpd_slice/views``, written from the router's
-  extraction. They are unchanged.
+  extraction. They are unchanged, and so is the top's layout, which was
+  built with them.
 - Flat timing (``make top-flat-timing``, ``scripts/flat_timing.tcl``) reads
   no slice view. It reads both final netlists, with each level's sign-off
   parasitics, and the kit's Liberty files.
+- The hand-off views of the top are written with the slice's hand-off
+  views.
 
 Commands
 --------
 
-The build folder is a copy of release 1.0's. The layout and view targets
-were held with ``-o``, since their stamps were current::
+The build folder is a copy of release 1.0's, whose layouts and sign-off runs
+are those of the release commit. The views and figures above come from::
 
-    make -j3 handoff-libs -o build/mpd_slice/views/mpd_slice.lef
-    make handoff-slacks -o build/mpd_slice/views/mpd_slice.lef
-    make handoff -o build/mpd_slice/final.gds -o build/mpd_top/final.gds -o build/eco/final.gds \
-      -o build/mpd_slice/views/mpd_slice.lef -o build/mpd_top/views/mpd_top.lef -o build/eco/views/mpd_top.lef
+    make -j6 handoff-slacks
 
-The views and figures above come from commit 51a496c, the first views
-from the script of commit dbfdcb5 with the Makefile of dccc94d.
-
-Hand-off files
---------------
-
-``make handoff`` took 10 minutes on one core. Of its 33 files, only the
-nine Liberty views differ from release 1.0's hand-off
-(``runs/handoff_sha256.txt``). The GDS, LEF, netlists, SPEF and stand-alone
-constraints are the same files. The new views' SHA-256 sums, as
-``build/handoff/SHA256SUMS`` gives them::
-
-    b2299fab64d04a0f01d6f66fb8dadb889c8714d9c85d678714114d119f7795dd  mpd_slice/mpd_slice_FF.lib
-    81d01f0565b269da6dfda975b3d490e20f6f18bff877b74c05aa54ae6be28cf3  mpd_slice/mpd_slice_SS.lib
-    c9808c54ee2b5ecba1de610c4304d88b94a8b369876a3bb683bddccbc2914303  mpd_slice/mpd_slice_TT.lib
-    c83e5c5ff607e602db2cea41dcdb57fef7f9bd790ac66c90b9109c490e0c46f7  mpd_top/mpd_top_FF.lib
-    46eed18f2ba74b8baae3bc125b92b8b58142455f41eb01327d92f8b1fe5692a3  mpd_top/mpd_top_SS.lib
-    741f779887664aa84f8a9bfbbfcc4f0a13a9864e084ed7597149ccd6ed432601  mpd_top/mpd_top_TT.lib
-    1b1f03da447ff96aded32af2e5b7baa5ee6a05211bc16c9fdf416117bea18d92  mpd_top_eco/mpd_top_FF.lib
-    543c12705879c95c8f341f140ba34ca9694fb8256a902707d6492b77bb2d1916  mpd_top_eco/mpd_top_SS.lib
-    5d223719af34ec18e6790592c3cdf26b6f55358a9eb25509b904c870eda345cd  mpd_top_eco/mpd_top_TT.lib
+with the scripts of the commit that adds this record. ``make handoff``
+copies the views and the early views of every level into the hand-off.
 
 Checks seen to fail
 -------------------
@@ -361,38 +293,40 @@ Checks seen to fail
 
       SAME VIEW FAIL: ... differ in their arcs
 
-- ``scripts/handoff_view.tcl`` for the top without a hand-off slice view::
+- ``scripts/handoff_view.tcl`` for the top without a hand-off slice view,
+  and with a slice view that has no early view beside it::
 
       HANDOFF VIEW FAIL: sign-off read the block view .../build/mpd_slice/views/mpd_slice_slow.lib,
         and no hand-off view replaces it
+      HANDOFF VIEW FAIL: .../mpd_slice_SS_early.lib is missing
 
 - ``scripts/view_port_slacks.py`` on copies of the slice's sign-off tables
-  in ``build/view_slacks_check/bad``: a reference pin renamed, the output
-  hold rows removed, and an unknown command::
+  in ``build/view_slacks_check/bad``: the output hold rows removed, and an
+  unknown command; and on arrival files with the reference pin renamed and
+  with the early and late arrivals swapped::
 
-      VIEW PORT SLACKS FAIL: mpd_slice func SS: .../effective.sdc:18: no clock arrival of clk at reference pin u_nosuch/CLK
       VIEW PORT SLACKS FAIL: mpd_slice func SS: func SS: no figure for outputs hold (sign-off 0 ports, view 194)
       VIEW PORT SLACKS FAIL: mpd_slice func SS: .../effective.sdc:5: command not understood: set_input_delay_typo 1.0 [get_ports {fr_go}]
+      VIEW PORT SLACKS FAIL: mpd_slice func SS: no early and late arrival at sign-off's reference pin
+        u_history.g_stream[7].g_used.u_stream.next_word_data[17]$_DFF_P_/CLK
+      VIEW PORT SLACKS FAIL: mpd_slice func SS: .../mpd_slice_SS.func.reference:1: early arrival after the late one
 
 Not done or not matching
 ------------------------
 
-- The views do not agree with sign-off. Apart from the reset inputs, the
-  worst port slacks differ by up to 21.7 ps at the slice and 81.7 ps at the
-  top (SS). Part of this is the single reference arrival of the comparison,
-  which a chip that counts the budgets from the mean clock arrival meets as
-  well.
-- Hold at the outputs is optimistic in the views, by 14 to 27 ps once the
-  reference midpoint is taken out. TT and mode shift were not taken apart
-  in this way, and the sessions that measured the arrivals are not kept.
-- The reset inputs at the top are 278 to 472 ps better in the view than in
+- The views agree with sign-off within 7 ps on every worst port slack of
+  the slice, and on the top's inputs and outputs hold within 5.4 ps. The
+  top's outputs setup reads up to 41 ps pessimistic, and single ports whose
+  paths cross a slice differ by up to 65 ps, optimistic on some
+  (``scan_out[11]`` hold +50.4 ps at SS). These differences stay.
+- The reset inputs at the top are 277 to 472 ps better in the view than in
   sign-off.
 - ``scan_en`` has no arcs, so its change between shift and capture is timed
   neither by the views nor by sign-off.
 - The clock-to-output arcs carry no derate of their own, and a chip that
   derates every cell derates the block's clock tree with them.
+- The early view moves each table by one gap, taken at no external load.
 - Flat timing reads the kit's sequential files, not sign-off's corrected
   copies, and at FF its file pattern also takes the kit's second
   ``SIMPLE_RVT_FF`` file of another date, which the other scripts name one
   by one to avoid.
-- The runs table has no row for this work, which reached no layout stage.
