@@ -215,9 +215,12 @@ module mpd_tb;
       current_line = '0;
       current_line[279:272] = stim[lines - 1][279:272] & 8'h03;
     end
-    rx_data = current_line[255:0];
-    rx_valid = current_line[263:256];
-    rx_tag = current_line[271:264];
+    // The words change by non-blocking assignment, after every process of
+    // the falling edge has read them, so that a register clocked on the
+    // falling edge holds the previous line.
+    rx_data <= current_line[255:0];
+    rx_valid <= current_line[263:256];
+    rx_tag <= current_line[271:264];
     rst_n = current_line[272];
     fe_rst_n = current_line[273];
     sr_cca_hold = current_line[274];
