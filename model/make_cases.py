@@ -13,12 +13,13 @@ CASE_ROOT = ROOT / "tests" / "cases"
 
 RATE = 160e6
 ANTENNAS = 8
+HISTORY = 4096
 LEVEL = 2000.0
 NOISE_FLOOR = 150.0
 RESET_LINES = 20
 FIRST_LINE = RESET_LINES + mpd.ACCEPT_EDGE - 1
 
-MAX_LINES = 16384
+MAX_LINES = 24576
 MAX_STALLS = 4
 
 # Reads into a full reply queue while a sample beat waits on the port: only
@@ -245,16 +246,29 @@ def case_legacy():
 
 
 def case_he():
-    b = Builder("he", 103, 10600)
+    b = Builder("he", 103, 11571)
     b.setup(FIRST_LINE, threshold_field(4_000_000), recommended(18))
     b.packet(2400 - 2196, 5000, anchor=2400, lag=2048, window=128, cfo_hz=-30e3, snr_db=18)
     snr = 15
-    b.write(5100, mpd.REG_RHO, full_weight(snr))
-    b.write(5101, mpd.REG_THRESHOLD, threshold_field(-3_000_000))
-    b.read(5102, mpd.REG_THRESHOLD)
-    b.read(5103, mpd.REG_RHO)
-    b.packet(7700 - 2324, 10600, anchor=7700, lag=2048, window=256, cfo_hz=45e3, snr_db=snr)
+    b.write(6071, mpd.REG_RHO, full_weight(snr))
+    b.write(6072, mpd.REG_THRESHOLD, threshold_field(-3_000_000))
+    b.read(6073, mpd.REG_THRESHOLD)
+    b.read(6074, mpd.REG_RHO)
+    b.packet(8671 - 2324, b.lines, anchor=8671, lag=2048, window=256, cfo_hz=45e3, snr_db=snr)
+    same_word_after_wrap(b)
     return b, {"indications": 2, "hyps": {2, 3}}
+
+
+def same_word_after_wrap(b):
+    """The second replay starts in the history word where the first one
+    ended, one pass of the history later. The word is written again in
+    between, so a replay path that kept its last word cached would send the
+    old samples."""
+    first, second = mpd.Model().run(b.stimulus()).replays[:2]
+    start = second.peak - second.length + 1
+    if start >> 2 != (first.peak >> 2) + HISTORY // 4:
+        raise ValueError(f"{b.name}: replay from sample {start} does not start in the word of sample "
+                         f"{first.peak} one pass later")
 
 
 def case_noise():
@@ -522,6 +536,15 @@ ENERGY_FAULTS_SHORT = {
 ENERGY_FAULTS_LONG = {
     "pipe 1, bit 13 of the energy of a": (2048, "a", 13, 0),
     "pipe 1, bit 10 of the square of b_q": (2048, "b_q", 10, 1),
+    "pipe 1, bit 25 of the square of b_q": (2048, "b_q", 25, 0),
+    "pipe 1, bit 1 of b_i inverted before its square": (2048, "b_i", 1, "inverted root"),
+}
+
+# One bit of a multiply pipeline's product a_i * b_i inverted in one slice,
+# as (lag of its jobs, bit, slice).
+PRODUCT_FAULTS_LONG = {
+    f"pipe 1 of slice {slice_number}, bit 1 of a_i * b_i inverted": (2048, 1, slice_number)
+    for slice_number in range(ANTENNAS)
 }
 
 
@@ -531,7 +554,8 @@ def stuck(value, bit, level):
 
 def faulty_energy_terms(i, q, fault):
     """Energy terms of the fault's lag for one antenna, as the pipeline with
-    the stuck bit forms them.
+    the stuck bit forms them. A fault of level "inverted root" inverts the
+    bit of the part before it is squared.
 
     A bit stuck high also lifts the leaving terms of the zero samples after a
     restart, and the sums keep that offset. We subtract the term of zero
@@ -544,8 +568,11 @@ def faulty_energy_terms(i, q, fault):
     zero = np.zeros(1, dtype=np.int64)
 
     def terms(ai, aq, bi, bq):
-        squares = {"a_i": ai * ai, "a_q": aq * aq, "b_i": bi * bi, "b_q": bq * bq}
-        if value in squares:
+        roots = {"a_i": ai, "a_q": aq, "b_i": bi, "b_q": bq}
+        squares = {name: root * root for name, root in roots.items()}
+        if level == "inverted root":
+            squares[value] = (roots[value] ^ (1 << bit)) ** 2
+        elif value in squares:
             squares[value] = stuck(squares[value], bit, level)
         energy_a = squares["a_i"] + squares["a_q"]
         energy_b = squares["b_i"] + squares["b_q"]
@@ -558,8 +585,24 @@ def faulty_energy_terms(i, q, fault):
     return terms(i, q, bi, bq) - terms(zero, zero, zero, zero)
 
 
+def faulty_product_terms(i, q, fault):
+    """In-phase products of the fault's lag for one antenna, with one bit of
+    a_i * b_i inverted. Zero operands give a product of 2, which the shift
+    drops, so the zero samples after a restart keep their zero terms."""
+    lag, bit, _ = fault
+    bi = np.zeros_like(i)
+    bq = np.zeros_like(q)
+    bi[lag:] = i[:-lag]
+    bq[lag:] = q[:-lag]
+    return (((i * bi) ^ (1 << bit)) + q * bq) >> 3
+
+
 def confirmations_with_fault(stim, fault, segment=0):
-    """Confirmations of one segment when the energy path of slice 0 has the
+    """Confirmations of one segment when the sums carry a fault. A fault of
+    four fields is a stuck bit of the energy path of slice 0, one of three
+    fields an inverted bit of the product a_i * b_i of one slice. A function
+    changes the sums itself, in the slices that it names, as a restart
+    fault does. The result is the list of confirmations with a given
     fault, or of the model itself for None."""
     model = mpd.Model()
     segments = mpd.segments_of(stim)
@@ -567,7 +610,15 @@ def confirmations_with_fault(stim, fault, segment=0):
     seg = segments[segment]
     i, q = model.samples(stim, seg)
     corr_i, corr_q, energy = mpd.window_sums(i, q, model.mul_pipes)
-    if fault is not None:
+    if callable(fault):
+        fault(stim, segment, i, q, corr_i, corr_q, energy)
+    elif fault is not None and len(fault) == 3:
+        slice_number = fault[2]
+        terms = faulty_product_terms(i[:, slice_number], q[:, slice_number], fault)
+        for hyp in range(mpd.HYPS):
+            if mpd.LAG[hyp] == fault[0] and np.any(energy[hyp]):
+                corr_i[hyp, :, slice_number] = mpd.wrap(mpd.moving_sum(terms, mpd.WINDOW[hyp]), mpd.SUM_W)
+    elif fault is not None:
         terms = faulty_energy_terms(i[:, 0], q[:, 0], fault)
         for hyp in range(mpd.HYPS):
             if mpd.LAG[hyp] == fault[0] and np.any(energy[hyp]):
@@ -580,6 +631,13 @@ def bit_burst(rng, length, magnitude_i, magnitude_q, faults):
     """Samples whose parts lie in the given magnitude ranges, with random signs,
     and whose squares have the bit of every fault set. An exact copy of the
     burst then gives these operands to both a and b."""
+    return shaped_burst(rng, length, magnitude_i, magnitude_q, faults)
+
+
+def shaped_burst(rng, length, magnitude_i, magnitude_q, faults, odd=False, copy_i=1):
+    """A burst as bit_burst draws it, with odd parts alone if asked. A part
+    whose bit a fault inverts before its square must square to less, where
+    the I part of b is copy_i times that of a."""
     shape = (length, ANTENNAS)
     i = np.zeros(shape, dtype=np.int64)
     q = np.zeros(shape, dtype=np.int64)
@@ -591,19 +649,31 @@ def bit_burst(rng, length, magnitude_i, magnitude_q, faults):
         squares = {"a_i": i * i, "a_q": q * q, "b_i": i * i, "b_q": q * q,
                    "a": i * i + q * q, "b": i * i + q * q}
         redraw[:] = False
-        for _, value, bit, _ in faults:
-            redraw |= ((squares[value] >> bit) & 1) == 0
+        roots = {"a_i": i, "a_q": q, "b_i": copy_i * i, "b_q": q}
+        for _, value, bit, level in faults:
+            if level == "inverted root":
+                redraw |= (roots[value] ^ (1 << bit)) ** 2 >= roots[value] ** 2
+            else:
+                redraw |= ((squares[value] >> bit) & 1) == 0
+        if odd:
+            redraw |= (i % 2 == 0) | (q % 2 == 0)
     return i + 1j * q
 
 
-def product_bit_threshold(b, start, hyp, magnitude_i, magnitude_q, faults):
+def product_bit_threshold(b, start, hyp, magnitude_i, magnitude_q, faults, product_faults=None, copy_i=1):
     """A burst of one window and its exact copy one lag later, with the peak
     metric of the hypothesis exactly on the threshold, then a stronger burst a
     symbol later. Nothing confirms in the model. Every fault lowers the energy
     of that peak and lifts its metric above the threshold, so the weak burst
-    becomes a first peak that the strong one confirms. The generator refuses a
-    burst for which any fault, in slice 0 alone, changes no indication. The
-    case is extended to hold the block if needed."""
+    becomes a first peak that the strong one confirms. A product fault moves
+    the correlation instead, which needs a copy that is not the burst itself,
+    since bit 1 of a square is always 0: copy_i = -1 negates the I parts of
+    the copy, and the burst's parts are then odd. The generator draws the
+    burst again until every fault, in slice 0 or in the slice that the fault
+    names, changes an indication. The case is extended to hold the block if
+    needed."""
+    checked = dict(faults)
+    checked.update(product_faults or {})
     lag, window = mpd.LAG[hyp], mpd.WINDOW[hyp]
     first = start + 600
     second = first + lag + window
@@ -614,31 +684,142 @@ def product_bit_threshold(b, start, hyp, magnitude_i, magnitude_q, faults):
         b.extend(stop + window // 2 - b.lines)
     rho = 100
     b.write(start, mpd.REG_RHO, rho)
-    for _ in range(5000):
-        values = bit_burst(b.rng, window, magnitude_i, magnitude_q, faults.values())
+    unchanged = None
+    for _ in range(20000):
+        values = shaped_burst(b.rng, window, magnitude_i, magnitude_q, faults.values(), odd=bool(product_faults),
+                              copy_i=copy_i)
         b.silence(first, stop)
         b.signal[first:first + window] = values
-        b.signal[first + lag:first + lag + window] = values
+        b.signal[first + lag:first + lag + window] = copy_i * values.real + 1j * values.imag
         local = b.signal[low:peak + 1]
         i = np.round(local.real).astype(np.int64)
         q = np.round(local.imag).astype(np.int64)
         value = int(mpd.metric(*mpd.combine(*mpd.window_sums(i, q)), rho)[hyp, peak - low])
-        if value % 256 == 255:
+        if value % 256 != 255:
+            continue
+        stronger = np.round(1.3 * bit_burst(b.rng, window, magnitude_i, magnitude_q, []))
+        b.signal[second:second + window] = stronger
+        b.signal[second + lag:second + lag + window] = copy_i * stronger.real + 1j * stronger.imag
+        b.write(start + 1, mpd.REG_THRESHOLD, value >> 8)
+        stim = b.stimulus()
+        reference = [(c.close, c.hyp, c.peak) for c in confirmations_with_fault(stim, None)]
+        unchanged = [name for name, fault in checked.items()
+                     if [(c.close, c.hyp, c.peak) for c in confirmations_with_fault(stim, fault)] == reference]
+        if not unchanged:
             break
-    else:
+    if unchanged is None:
         raise ValueError(f"{b.name}: no burst at line {first} hits the threshold exactly")
-    stronger = np.round(1.3 * bit_burst(b.rng, window, magnitude_i, magnitude_q, []))
-    b.signal[second:second + window] = stronger
-    b.signal[second + lag:second + lag + window] = stronger
-    b.write(start + 1, mpd.REG_THRESHOLD, value >> 8)
-    stim = b.stimulus()
-    reference = [(c.close, c.hyp, c.peak) for c in confirmations_with_fault(stim, None)]
-    for name, fault in faults.items():
-        found = [(c.close, c.hyp, c.peak) for c in confirmations_with_fault(stim, fault)]
-        if found == reference:
-            raise ValueError(f"{b.name}: the burst at line {first} shows no change for {name}")
+    if unchanged:
+        raise ValueError(f"{b.name}: the burst at line {first} shows no change for {', '.join(unchanged)}")
     # the strong burst is a first peak whose window closes a symbol later
     return stop + lag + window + window // 4
+
+
+# RESTART FAULTS
+# Faults that a restart leaves in the lag-2048 sums, as functions that change
+# the sums of the segment after the restart, in slice 0 alone or in every
+# slice. Where the exact sample depends on latencies that the contract leaves
+# free, every choice is listed and each must change an indication.
+def samples_before(stim, segment):
+    model = mpd.Model()
+    return model.samples(stim, mpd.segments_of(stim)[segment - 1])
+
+
+def kept_h4_leaving_terms(back, slices):
+    """h4's leaving terms of a frame shortly before the restart stay in their
+    register, so the first update after it subtracts them."""
+    def change(stim, segment, i, q, corr_i, corr_q, energy):
+        lag, window = mpd.LAG[4], mpd.WINDOW[4]
+        before_i, before_q = samples_before(stim, segment)
+        k = len(before_i) - back + 1 - window
+        for slice_number in slices:
+            a_i, a_q = int(before_i[k, slice_number]), int(before_q[k, slice_number])
+            b_i, b_q = int(before_i[k - lag, slice_number]), int(before_q[k - lag, slice_number])
+            terms = ((a_i * b_i + a_q * b_q) >> 3, (a_q * b_i - a_i * b_q) >> 3,
+                     (a_i * a_i + a_q * a_q + b_i * b_i + b_q * b_q) >> 3)
+            for sums, term in zip((corr_i, corr_q, energy), terms):
+                sums[4, :, slice_number] = mpd.wrap(sums[4, :, slice_number] - term, mpd.SUM_W)
+    return change
+
+
+def late_h3_leaving_samples(first, count, slices):
+    """The leaving sample of h3 reads zero for samples first to first+count-1
+    after the restart, so their energy stays in the sum."""
+    def change(stim, segment, i, q, corr_i, corr_q, energy):
+        window = mpd.WINDOW[3]
+        for slice_number in slices:
+            kept = np.zeros(energy.shape[1], dtype=np.int64)
+            for k in range(first, first + count):
+                kept[k + window] += (int(i[k, slice_number]) ** 2 + int(q[k, slice_number]) ** 2) >> 3
+            energy[3, :, slice_number] = mpd.wrap(energy[3, :, slice_number] + np.cumsum(kept), mpd.SUM_W)
+    return change
+
+
+RESTART_FAULTS = {}
+for where, slices in (("slice 0", [0]), ("every slice", list(range(ANTENNAS)))):
+    for back in range(1, 7):
+        RESTART_FAULTS[f"h4 leaving terms of frame {back} from the end kept in {where}"] = \
+            kept_h4_leaving_terms(back, slices)
+    for first in (0, 1):
+        RESTART_FAULTS[f"h3 leaving samples {first} to {first + 31} read as zero in {where}"] = \
+            late_h3_leaving_samples(first, 32, slices)
+
+
+def confirmations_after_restart(stim, segment, change=None):
+    return [(c.close, c.hyp, c.peak) for c in confirmations_with_fault(stim, change, segment)]
+
+
+def restart_threshold(b, start):
+    """A one-line core reset, a short stretch of noise, then a weak h3 burst
+    of one window whose peak metric is one above the threshold, and a
+    stronger one a symbol later. Silence around the burst makes h4 tie with
+    h3, so h3 confirms. A restart fault that lowers h3 or lifts h4 hands the
+    indication to h4. The generator models each fault and refuses a burst
+    that one of them leaves unchanged."""
+    lag, window = mpd.LAG[3], mpd.WINDOW[3]
+    rho = 100
+    back = start + 1 + mpd.ACCEPT_EDGE - 1
+    first = back + 600
+    second = first + lag + window
+    peak = first + lag + window - 1
+    stop = second + lag + window
+    end = stop + window // 4 + 400
+    if end > b.lines:
+        b.extend(end - b.lines)
+    b.reset(start, start + 1, core=True, front_end=False)
+    b.write(back, mpd.REG_RHO, rho)
+    b.write(back + 2, mpd.REG_CTRL, 1)
+    low = first - 600
+    segments = mpd.segments_of(b.stimulus())
+    segment = len(segments) - 1
+    # The last leaving samples of h4 before the reset get silent lag
+    # partners and a small level, so that a kept register holds a little
+    # energy alone, which lifts h4 without disarming it.
+    before = segments[segment - 1].lines
+    for back_frames in range(0, 8):
+        k = len(before) - back_frames + 1 - mpd.WINDOW[4]
+        b.silence(before[k - mpd.LAG[4]], before[k - mpd.LAG[4]] + 1)
+        b.signal[before[k]] = 64 + 64j
+    for _ in range(5000):
+        b.silence(back + 100, end)
+        b.rotated_burst(first, window, lag, 64, 0.7)
+        local = b.signal[low:peak + 1]
+        i = np.clip(np.round(local.real), -32768, 32767).astype(np.int64)
+        q = np.clip(np.round(local.imag), -32768, 32767).astype(np.int64)
+        value = int(mpd.metric(*mpd.combine(*mpd.window_sums(i, q)), rho)[3, peak - low])
+        if value % 256 != 0:
+            continue
+        b.rotated_burst(second, window, lag, 90, -2.2)
+        b.write(back + 1, mpd.REG_THRESHOLD, (value - 1) >> 8)
+        stim = b.stimulus()
+        reference = confirmations_after_restart(stim, segment)
+        if [hyp for _, hyp, _ in reference] != [3]:
+            continue
+        unchanged = [name for name, change in RESTART_FAULTS.items()
+                     if confirmations_after_restart(stim, segment, change) == reference]
+        if not unchanged:
+            return end
+    raise ValueError(f"{b.name}: no burst after the reset at line {start} shows every restart fault")
 
 
 def case_ties():
@@ -912,8 +1093,10 @@ def case_config():
         if early and firsts != [peak] or not early and (len(firsts) != 1 or firsts[0] <= peak):
             raise ValueError(f"config: threshold write at line {where} gives first peaks {firsts}, peak {peak}")
     # a burst on the exact threshold whose products set bit 13 of |a|^2 and
-    # bit 10 of b_q^2 in the lag-2048 pipeline
-    product_bit_threshold(b, 5600, 2, (91, 118), (32, 45), ENERGY_FAULTS_LONG)
+    # bits 10 and 25 of b_q^2 in the lag-2048 pipeline, and whose copy with
+    # the I parts negated makes an error in bit 1 of a_i * b_i lift the metric
+    product_bit_threshold(b, 5600, 2, (14000, 16000), (5793, 8191), ENERGY_FAULTS_LONG, PRODUCT_FAULTS_LONG,
+                          copy_i=-1)
     # an h1 confirmation whose window holds metrics just above the most
     # negative value only
     floor_window(b, b.lines)
@@ -939,6 +1122,10 @@ def case_stall():
     b.read(7304, mpd.REG_DETECTS)
     b.read(7305, mpd.REG_PHASE)
     turned_plateau(b, 7440)
+    # a one-line core reset after the plateau, then a weak h3 burst one above
+    # the threshold, which errors that the restart leaves in the h3 and h4
+    # sums hand to h4
+    restart_threshold(b, b.lines + 1000)
     return b, {"indications": None}
 
 

@@ -5,7 +5,7 @@ module mpd_tb;
   import mpd_pkg::*;
 
   // CASE FILES
-  localparam int MAX_LINES = 16384;
+  localparam int MAX_LINES = 24576;
   localparam int MAX_EXPECT = 1024;
   localparam int LINE_W = 280;
   localparam int EXPECT_W = 192;
