@@ -457,3 +457,10 @@ Not checked
   122,100). The sign-off's figure above moved less than the machine's load
   spread (load average 4 to 5 from other work), so we give no figure for
   the cost alone. The twelve runs stay well inside the 40 s limit.
+
+Later
+-----
+
+The mutant check ran again as a whole at ``423b7a7``, on the default draws
+and seeds 3 to 5 of both levels and seeds 3 and 4 of the change. Its
+verdicts and survivors are in ``runs/2026-12-21-mutant-draws.rst``.

@@ -311,3 +311,10 @@ Not checked
   was about 37 s before this work (``tests/cases/README.rst``) and was not
   measured again. Scaled by the lines it would be near 41 s, so the next
   full mutant run should read it.
+
+Later
+-----
+
+The mutant check ran again as a whole at ``423b7a7``, on the default draws
+and seeds 3 to 5 of both levels and seeds 3 and 4 of the change. Its
+verdicts and survivors are in ``runs/2026-12-21-mutant-draws.rst``.
