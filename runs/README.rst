@@ -354,6 +354,36 @@ taps and macros.
      - 0
      -
      -
+   * - `2026-12-21-release-1.0.1`_ mpd_slice, release 1.0.1, 423b7a7
+     - mpd_slice
+     - sign-off (release)
+     - +32.3
+     - 0
+     - +12.0
+     -
+     - 0
+     -
+     -
+   * - `2026-12-21-release-1.0.1`_ mpd_top, release 1.0.1, 423b7a7
+     - mpd_top
+     - sign-off (release)
+     - +40.7
+     - 0
+     - +1.5
+     -
+     - 0
+     -
+     -
+   * - `2026-12-21-release-1.0.1`_ mpd_top_eco, release 1.0.1, 423b7a7
+     - mpd_top
+     - sign-off (release, ECO)
+     - +39.6
+     - 0
+     - +1.5
+     -
+     - 0
+     -
+     -
 
 .. _2026-12-20-slice-placement: 2026-12-20-slice-placement.rst
 .. _2026-12-20-slice-route: 2026-12-20-slice-route.rst
@@ -366,3 +396,4 @@ taps and macros.
 .. _mpd_top_signoff: mpd_top_signoff.txt
 .. _2026-12-21-drc-draws: 2026-12-21-drc-draws.rst
 .. _2026-12-21-release-1.0: 2026-12-21-release-1.0.rst
+.. _2026-12-21-release-1.0.1: 2026-12-21-release-1.0.1.rst
