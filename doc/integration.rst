@@ -41,11 +41,14 @@ in ``build/handoff/mpd_slice``.
      - 6,385 flops
      - 6,398 flops
 
-Both revisions' figures are from their release runs of release 1.0
-(``runs/2026-12-21-release-1.0.rst``). Timed flat with the slices, the ECO
-revision keeps +0.6 ps of hold at FF against the base's +0.8 ps. A chip that takes the ECO revision
-must rerun its own scan patterns for chain 16, and software that writes
-``CTRL`` keeps the base behaviour by writing 0 to bits 2:1.
+Both revisions' figures are from their release runs of release 1.0.1
+(``runs/2026-12-21-release-1.0.1.rst``), the same as release 1.0's. Timed
+flat with the slices, the ECO revision keeps +0.6 ps of hold at FF against
+the base's +0.8 ps, on the same input path (``sr_cca_hold``), which the
+patch does not touch (``runs/2026-12-21-eco-flat-hold.rst``). A chip that
+takes the ECO revision must rerun its own scan patterns for chain 16, and
+software that writes ``CTRL`` keeps the base behaviour by writing 0 to bits
+2:1.
 
 Views
 -----
