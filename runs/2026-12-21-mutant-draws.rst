@@ -102,7 +102,7 @@ the same mutants from the same RTL, so only the bench differs.
      - 20 of 20
      - **fail**, all under 26
 
-Eight of the eleven draws now meet both bars; five of them did not
+Eight of the eleven draws now meet both bars; four of them did not
 before. Three draws stay under the bar over all modules: seed 4 of the
 slice, and seed 4 of the top and of the change, which draw the same
 mutants. Every control bar is met; seed 3 of both tops meets it exactly.
