@@ -106,8 +106,10 @@ Eight of the eleven draws now meet both bars; four of them did not
 before. Three draws stay under the bar over all modules: seed 4 of the
 slice, and seed 4 of the top and of the change, which draw the same
 mutants. Every control bar is met; seed 3 of both tops meets it exactly.
-Every mutant that the earlier draws caught is caught again. No survivor
-lies on a line that the change adds.
+Every survivor here survived the earlier draw of the same seed, so, as far
+as the earlier records list those draws' survivors (all but the change's
+default draw, whose list we no longer have), no mutant that was caught
+before escapes now. No survivor lies on a line that the change adds.
 
 Survivors
 ---------
