@@ -374,6 +374,32 @@ handoff-slacks: $(HANDOFF_LIBS) $(VIEW_SLACK_SCRIPTS)
 	$(call view_port_slacks,mpd_top_eco,mpd_top,--apart 'rst_n fe_rst_n'); \
 	exit $$status
 
+# FLAT TIMING OF THE TOP'S PORTS
+# Each port's worst slack of the base top in flat timing, with sign-off's
+# port budgets, against the top's sign-off run and its hand-off view, in the
+# functional mode at SS and FF. It reads the views' reports of make
+# handoff-slacks. Shift mode is left out: flat timing reads the kit's
+# sequential files, with which a clock gate whose SE is held at 1 passes no
+# clock edge, so the chains' flops behind gates have no paths there.
+# OpenROAD times it, since it reads an output's hold budget from the
+# reference pin's early clock arrival, as sign-off does (tools/README.rst).
+FLAT_PORTS := $(BUILD)/flat_ports
+FLAT_PORT_SCRIPTS := scripts/flat_port_slacks.tcl scripts/flat_port_compare.py scripts/view_port_slacks.py
+
+.PHONY: flat-port-slacks
+flat-port-slacks: $(FLAT_PORT_SCRIPTS)
+	rm -rf $(FLAT_PORTS) && mkdir -p $(FLAT_PORTS)
+	status=0; for mode in func; do for corner in SS FF; do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=$(BUILD)/signoff/mpd_top FLAT_SLICE=$(BUILD)/signoff/mpd_slice \
+	    PORTS_SIGNOFF=$(BUILD)/signoff/mpd_top/timing/$$mode/$$corner/sta.tsv PORTS_OUT=$(FLAT_PORTS)/$${mode}_$${corner}.tsv \
+	    PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -no_init -threads $(TOP_THREADS) -exit scripts/flat_port_slacks.tcl \
+	    > $(FLAT_PORTS)/$${mode}_$${corner}.log 2>&1 || status=1; \
+	  grep -h '^FLAT PORTS' $(FLAT_PORTS)/$${mode}_$${corner}.log || { tail -5 $(FLAT_PORTS)/$${mode}_$${corner}.log; status=1; }; \
+	  $(PYTHON) scripts/flat_port_compare.py --label "mpd_top $$mode $$corner" --apart 'rst_n fe_rst_n' \
+	    --signoff $(BUILD)/signoff/mpd_top/timing/$$mode/$$corner/sta.tsv \
+	    --view $(HANDOFF_SLACKS)/mpd_top/$${mode}_$${corner}.tsv --flat $(FLAT_PORTS)/$${mode}_$${corner}.tsv || status=1; \
+	done; done; exit $$status
+
 .PHONY: handoff top-views eco-views
 top-views: $(TOP_HANDOFF_VIEWS)/mpd_top.lef
 eco-views: $(ECO_HANDOFF_VIEWS)/mpd_top.lef

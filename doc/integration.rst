@@ -98,11 +98,14 @@ within 5.4 ps of the top's for inputs and for outputs hold (run record
 "Hand-off Liberty views"). Note the following:
 
 - Setup at the top's outputs is pessimistic, by up to 41 ps at SS.
-- Single ports whose paths cross a slice (``rx_data``, the slices'
-  ``scan_out`` chains) differ from the top's sign-off by up to 65 ps, and
-  ``scan_out[11]`` reads 50 ps optimistic in hold at SS. The top's sign-off
-  times those paths with other slice views than the models were written
-  with. Keep that margin on them, or time them flat.
+- Single ports whose paths cross a slice (``rx_*``, the slices' ``scan_in``
+  and ``scan_out`` chains) differ from the top's sign-off by up to 65 ps,
+  and from flat timing of the block by more: in hold the models read up to
+  129 ps more than flat timing at SS and 66 ps more at FF (``scan_out[7]``,
+  ``scan_out[11]``). Flat timing keeps at least 39.8 ps of hold at FF on
+  those ports. Keep 130 ps of hold margin on them at SS and 70 ps at FF,
+  or time them flat (run record "Hand-off Liberty views", section Against
+  flat timing).
 - ``rst_n`` and ``fe_rst_n`` are bounded by a maximum delay that ignores
   clock latency. The model's recovery arcs have the insertion delay taken
   off, so these two ports must be timed with the stand-alone constraints

@@ -274,6 +274,83 @@ Which views the top's timing reads
 - The hand-off views of the top are written with the slice's hand-off
   views.
 
+Against flat timing
+-------------------
+
+The top's sign-off reads the flow's slice views, and the top's view was
+written with the slice's hand-off views, so on paths that cross a slice
+neither is the reference. ``make flat-port-slacks`` times every port of the
+base top flat, both netlists with each level's sign-off parasitics and no
+slice view (``scripts/flat_port_slacks.tcl``), after setting every port
+delay again as the top's sign-off table lists it, with its value, clock and
+reference pin. ``scripts/flat_port_compare.py`` then sets the three side by
+side. We ran it in the build of release 1.0.1 (``423b7a7``) after ``make
+handoff-slacks``, with the scripts of the commit that adds this section; the
+two sessions took 19 minutes.
+Worst port slack of each category in ps, sign-off / view / flat, resets set
+apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mpd_top, func
+     - inputs, setup
+     - outputs, setup
+     - inputs, hold
+     - outputs, hold
+   * - SS
+     - 40.7 / 40.1 / 40.7
+     - 117.9 / 76.8 / 117.9
+     - 56.4 / 61.8 / 56.4
+     - 128.3 / 127.2 / 128.3
+   * - FF
+     - 178.8 / 178.7 / 178.8
+     - 227.2 / 213.6 / 227.2
+     - 12.6 / 14.8 / 12.6
+     - 63.6 / 64.9 / 63.6
+
+- Every worst figure of flat timing equals sign-off's. Every port whose
+  paths lie in the top's own logic (``rp_*``, ``sr_*``, ``scan_in[16]``,
+  ``scan_in[17]``, ``scan_out[16]``) reads the same slack in flat timing as
+  in sign-off, to 0.1 ps; the view lies within 43.2 ps of them at SS and
+  18.1 ps at FF, the largest being its outputs setup pessimism.
+- On single ports whose paths cross a slice (``rx_*``, the other
+  ``scan_in`` and ``scan_out``), flat timing differs from both. Against it, the view is up
+  to 129.0 ps optimistic in hold at SS and 66.1 ps at FF (``scan_out[11]``,
+  ``scan_out[7]``), and up to 168.1 ps pessimistic in setup; the top's own
+  sign-off, through the flow's slice views, is up to 99.4 ps (SS) and
+  54.6 ps (FF) optimistic in hold on ``scan_out[7]`` and 126.5 ps
+  pessimistic in setup. The chains' outputs thus leave a slice earlier in
+  flat timing than either slice view says. We did not find why.
+- Where the view or sign-off lies more than 10 ps from flat timing, flat
+  timing keeps at least 95.8 ps of hold at SS and 39.8 ps at FF
+  (``scan_in[8]``, view 50.4 ps, sign-off 57.6 ps), and at least 117.9 ps
+  of setup.
+
+So the view's worst figures agree with flat timing as they do with
+sign-off: within 5.4 ps in hold at SS and 2.2 ps at FF, and 0.6 ps in
+inputs setup; outputs setup stays 41 ps pessimistic. Single
+cross-slice ports can read up to 66 ps too much hold at FF in the view, on
+ports with 39.8 ps or more of hold in flat timing.
+
+Shift mode was not compared: flat timing reads the kit's sequential files,
+with which a clock gate whose ``SE`` is held at 1 passes no clock edge, and
+its first run in shift mode stopped with ``FLAT PORTS FAIL: mpd_top shift
+SS: flat timing has no path for inputs setup of scan_in[10], which sign-off
+times``. The comparison was also seen to fail on a flat table with one row
+removed and on one with a slack that is not a number::
+
+    FLAT PORTS FAIL: mpd_top func SS (missing): flat timing has no row for outputs setup of sr_hyp[2], which sign-off times
+    FLAT PORTS FAIL: mpd_top func SS (garbled): .../garbled.tsv:1144: 'abc' is not a number
+
+The router's timer, given the same script, took the reference pin's late
+clock arrival for an output's hold budget, and read ``sr_timing[5]`` at
++25.0 ps of hold at FF where sign-off and OpenROAD read +63.6 ps
+(``tools/README.rst``). The project's flat timing check uses the router's
+timer, so its output hold figures are that much more pessimistic than
+sign-off's; its worst hold path is an input (``sr_cca_hold``), where both
+agree.
+
 Commands
 --------
 
