@@ -91,3 +91,36 @@ eco-four-state: $(BUILD)/eco/final.def $(BUILD)/eco/tree/design.json
 	  --top mpd_tb +test=$(FOUR_STATE_TEST) +cases=$(BUILD)/eco/tree/tests/cases +period_ns=1 +netlist \
 	  > $(ECO_VERIFY)/four_state.log 2>&1; \
 	  $(call check_sim_log,$(ECO_VERIFY)/four_state.log,BENCH PASS)
+
+# UNIT BENCHES
+# The frame controller under slice skew and the slice ingress under a slow
+# core clock, each with its own seeds. UNIT_TREE points the runs at another
+# source tree, such as a mutant's scratch copy.
+UNIT_TREE ?= .
+UNIT_BUILD ?= $(VERIFY_BUILD)/unit
+UNIT_SEEDS ?= 1 2 3
+UNIT_FRAME_SOURCES := rtl/mpd_pkg.sv rtl/mpd_sync.sv rtl/mpd_reset_sync.sv rtl/mpd_reset_ctrl.sv rtl/mpd_frame_ctrl.sv \
+                      tb/unit/mpd_frame_ctrl_tb.sv
+UNIT_INGRESS_SOURCES := rtl/mpd_pkg.sv rtl/mpd_sync.sv rtl/mpd_reset_sync.sv rtl/mpd_reset_ctrl.sv rtl/mpd_clock_gate.sv \
+                        tests/models/ICGx1_ASAP7_75t_R.sv rtl/mpd_slice_ingress.sv tb/unit/mpd_slice_ingress_tb.sv
+
+# $(1) sources, $(2) bench, $(3) seed, $(4) log
+define run_unit_bench
+	$(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_BUILD_THREADS) $(addprefix $(UNIT_TREE)/,$(1)) \
+	  --top $(2) --seed $(3) +seed=$(3) > $(4) 2>&1; \
+	  $(call check_sim_log,$(4),BENCH PASS)
+endef
+
+# Each seed is a run of its own, so one failing seed does not hide another.
+.PHONY: unit-benches unit-frame-bench unit-ingress-bench
+unit-benches: unit-frame-bench unit-ingress-bench
+unit-frame-bench: $(foreach seed,$(UNIT_SEEDS),unit-frame-s$(seed))
+unit-ingress-bench: $(foreach seed,$(UNIT_SEEDS),unit-ingress-s$(seed))
+
+unit-frame-s%:
+	@mkdir -p $(UNIT_BUILD)
+	$(call run_unit_bench,$(UNIT_FRAME_SOURCES),mpd_frame_ctrl_tb,$*,$(UNIT_BUILD)/frame_ctrl_s$*.log)
+
+unit-ingress-s%:
+	@mkdir -p $(UNIT_BUILD)
+	$(call run_unit_bench,$(UNIT_INGRESS_SOURCES),mpd_slice_ingress_tb,$*,$(UNIT_BUILD)/slice_ingress_s$*.log)
