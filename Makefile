@@ -593,4 +593,4 @@ ci-bench: $(BUILD)/eco/design.json
 	for config in $(LEVEL_CONFIGS) signoff/mpd_top_eco.toml; do cat $(BUILD)/signoff/ci_$$(basename $$config .toml).log; done; \
 	exit $$status
 
-ci: ci-tests ci-slice $(TOP_CI) ci-bench
+ci: ci-tests unit-benches ci-slice $(TOP_CI) ci-bench

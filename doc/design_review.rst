@@ -39,7 +39,9 @@ finding whose cover is a sign-off check names the check.
      - The ingest restart is a handshake. The core side enters reset first
        and leaves only after it has seen, through a synchronizer, the
        front-end side leave.
-     - ``reset_core``, ``reset_fe``
+     - ``reset_core``, ``reset_fe``, and the unit benches
+       ``tb/unit/mpd_frame_ctrl_tb.sv`` and ``tb/unit/mpd_slice_ingress_tb.sv``
+       (``make unit-benches``, restarts from either pin in mid-traffic)
    * - R3
      - A restart while the metric falls takes the tail of a symbol as a
        peak.
@@ -150,7 +152,9 @@ finding whose cover is a sign-off check names the check.
        across slices the spare is about 8 cycles, not 10.
      - low
      - The table counts 22 cycles.
-     - ``indication_latency`` of every run that indicates, against 30
+     - ``indication_latency`` of every run that indicates, against 30, and
+       ``tb/unit/mpd_frame_ctrl_tb.sv`` (frame wait under a spread of one
+       cycle, ``make unit-benches``)
    * - R14
      - "From the next frame boundary" means different samples at different
        pipeline stages.

@@ -406,6 +406,39 @@ reason is argued in full. In short:
      - rtl/mpd_frame_ctrl.sv:44: u_frame_ctrl.new_q[0] stuck at 0 in '(count_q[s] != '0) \|\| new_q[s]', in the logic of u_frame_ctrl.available
      - top: frame controller counts
 
+Unit benches
+------------
+
+The survivors above in the frame controller (keys "top: frame controller
+counts") and in the slice ingress with its synchronizers (slice A, and the
+ingress's two of slice H) were applied one at a time to a copy of the RTL and
+run on the two unit benches of ``make unit-benches``
+(``runs/2026-12-21-unit-benches.rst``). The frame controller's bench gives
+each slice's announcements 0 to 1 core cycles of skew and restarts in
+mid-traffic, and the ingress bench runs a slow or held-off core side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivors
+     - caught by
+     - stands
+   * - frame controller: default 101, seed 4 0, 25 and 27 (both tops)
+     - the frame controller's bench, all four (25 in both its readings)
+     -
+   * - slice ingress and its synchronizers: slice default 8, seed 3 20,
+       seed 4 4, 16, 28 and 99, seed 5 6, and top seed 4 21 and seed 5 20
+     - the ingress bench, all nine
+     -
+   * - slice seed 5 19 (``head_ready`` stuck at 1 in ``read_bin``'s
+       condition)
+     -
+     - acts only on a pop without an announced word, which the frame
+       controller never issues and ``a_pop_announced`` forbids
+
+The unit benches are not part of the bench that the sign-off command's
+mutant check runs, so the draws' scores above stay as they are.
+
 Runs without a mutant
 ---------------------
 
