@@ -41,6 +41,14 @@ define run_layout
 	  $(3)
 endef
 
+# From the clock tree on, hold repair may take the delay cells (HB*xp67),
+# which the list above bars with every xp cell, and the slice's repair at
+# global route pads only the ends that miss hold (hold_repair.tcl).
+LATE_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+SLICE_LATE := DONT_USE_CELLS='$(LATE_DONT_USE)' PRE_GLOBAL_ROUTE_TCL=$(abspath tools/hold_repair.tcl)
+SLICE_LATE_FILES := tools/hold_repair.tcl
+
 # A script run in the router's shell, with the platform's views read.
 # $(1) script, $(2) log, further settings in the environment
 define run_router_script

@@ -124,9 +124,7 @@ $(foreach stage,$(TOP_STAGES),$(TOP_BUILD)/$(stage).done) $(TOP_BUILD)/final.def
 # flow's list bars with every xp cell: one serves a scan link's hold where
 # two to four buffers would, and these crowded the replay column. The
 # router's crosstalk cures are turned off before the tree (top_parts.tcl).
-TOP_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
-  O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
-TOP_LATE := DONT_USE_CELLS='$(TOP_DONT_USE)'
+TOP_LATE := DONT_USE_CELLS='$(LATE_DONT_USE)'
 
 # The register pins get a clock slew limit of 90 ps at SS, of which the tree
 # builder aims at four fifths, to stay under sign-off's 60 ps at TT.
