@@ -35,7 +35,8 @@ SLICE_SDC := constraints/mpd_slice_func.sdc
 SLICE_CONFIG := flow/mpd_slice/config.mk
 SLICE_FLOORPLAN_SCRIPTS := $(SLICE_CONFIG) flow/mpd_slice/outline.tcl flow/mpd_slice/macros.tcl flow/mpd_slice/pdn.tcl flow/common/scan_swap.tcl
 SLICE_PLACE_SCRIPTS := $(SLICE_CONFIG) flow/mpd_slice/pins.tcl flow/common/scan_stitch.tcl
-SLICE_CTS_SCRIPTS := flow/mpd_slice/clock.mk flow/common/wire_rc.tcl flow/common/sram_clock_detach.tcl flow/common/post_cts.tcl
+SLICE_CTS_SCRIPTS := flow/mpd_slice/clock.mk flow/common/wire_rc.tcl flow/common/sram_clock_detach.tcl flow/common/post_cts.tcl \
+  flow/common/scan_stitch.tcl flow/common/hold_classes.tcl $(SLICE_LATE_FILES)
 SLICE_ROUTE_SCRIPTS := flow/mpd_slice/route.mk
 
 $(eval $(call content_stamp,$(SLICE_BUILD)/synth.inputs,$(SLICE_SOURCES) tools/synth.tcl tools/flow.mk $(SLICE_SDC)))
@@ -66,17 +67,17 @@ $(SLICE_BUILD)/place.done: $(SLICE_BUILD)/place.inputs $(SLICE_BUILD)/gp.done
 	touch $@
 
 $(SLICE_BUILD)/cts.done: $(SLICE_BUILD)/cts.inputs $(SLICE_BUILD)/place.done
-	$(call run_layout,$(SLICE_CONFIG),$(SLICE_LAYOUT),do-4_1_cts do-4_cts)
+	$(call run_layout,$(SLICE_CONFIG),$(SLICE_LAYOUT),$(SLICE_LATE) do-4_1_cts do-4_cts)
 	RESULTS=$(SLICE_RESULTS) STAGE=4_cts OUT=$(SLICE_BUILD)/cts \
 	  $(call run_router_script,flow/common/export.tcl,$(SLICE_BUILD)/cts_export.log)
 	touch $@
 
 $(SLICE_BUILD)/grt.done: $(SLICE_BUILD)/route.inputs $(SLICE_BUILD)/cts.done
-	$(call run_layout,$(SLICE_CONFIG),$(SLICE_LAYOUT),do-5_1_grt)
+	$(call run_layout,$(SLICE_CONFIG),$(SLICE_LAYOUT),$(SLICE_LATE) do-5_1_grt)
 	touch $@
 
 $(SLICE_BUILD)/route.done: $(SLICE_BUILD)/grt.done
-	$(call run_layout,$(SLICE_CONFIG),$(SLICE_LAYOUT),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call run_layout,$(SLICE_CONFIG),$(SLICE_LAYOUT),$(SLICE_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	touch $@
 
 # The final stage writes the database and DEF before extraction, since
@@ -209,6 +210,19 @@ slice-clock-arrivals:
 	    $(call run_router_script,scripts/clock_arrivals.tcl,$(SLICE_ARRIVALS)/$$corner.log); \
 	  cat $(SLICE_ARRIVALS)/$$corner.txt; \
 	done
+
+# Hold slack by endpoint at FF, from the estimate that the repair at global
+# route uses and from sign-off's extraction of the routed slice. The largest
+# loss between them sets the slice's hold margin (flow/mpd_slice/clock.mk).
+SLICE_HOLD_GAP := $(SLICE_BUILD)/hold_gap
+.PHONY: slice-hold-gap
+slice-hold-gap:
+	rm -rf $(SLICE_HOLD_GAP) && mkdir -p $(SLICE_HOLD_GAP)
+	GAP_SOURCE=estimate GAP_DB=$(SLICE_RESULTS)/5_1_grt.odb GAP_SDC=$(SLICE_SDC) GAP_OUT=$(SLICE_HOLD_GAP)/estimate.txt \
+	  $(call run_router_script,scripts/hold_gap.tcl,$(SLICE_HOLD_GAP)/estimate.log)
+	GAP_SOURCE=spef GAP_DB=$(SLICE_RESULTS)/6_final.odb GAP_SDC=$(SLICE_SDC) GAP_SPEF=$(BUILD)/signoff/mpd_slice/parasitics/FF.spef \
+	  GAP_OUT=$(SLICE_HOLD_GAP)/signoff.txt $(call run_router_script,scripts/hold_gap.tcl,$(SLICE_HOLD_GAP)/signoff.log)
+	$(PYTHON) scripts/hold_gap.py --estimate $(SLICE_HOLD_GAP)/estimate.txt --signoff $(SLICE_HOLD_GAP)/signoff.txt
 
 own-checks: slice-own-checks
 

@@ -1,19 +1,19 @@
 name,figure,value
 mpd_slice,bench_indication_latency,22
 mpd_slice,bench_replay_cycles,2560
-mpd_slice,cell_area_um2,4511.2
+mpd_slice,cell_area_um2,4103.0
 mpd_slice,core_area_um2,18688
 mpd_slice,die_area_um2,19953.7
 mpd_slice,excepted_endpoints,424
 mpd_slice,exceptions,10
-mpd_slice,hold_slack_ns,0.011995
+mpd_slice,hold_slack_ns,0.007631
 mpd_slice,max_delays_ns,1
 mpd_slice,period_ns,1
-mpd_slice,power_mw,34.4714
-mpd_slice,setup_slack_ns,0.032319
+mpd_slice,power_mw,34.2523
+mpd_slice,setup_slack_ns,0.049715
 mpd_slice,synth_cells,22396
 mpd_slice,timed_endpoints,24656
-mpd_slice,wire_length_um,203630
+mpd_slice,wire_length_um,197001
 mpd_top,bench_indication_latency,22
 mpd_top,bench_replay_cycles,2560
 mpd_top,cell_area_um2,4882.84

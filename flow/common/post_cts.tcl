@@ -1,9 +1,9 @@
 # SRAM CLOCK PINS
-# Each SRAM gets a buffer of its own beside its clock pin, driven from the
-# net above the nearest leaf buffer of the register tree. The SRAM is then
-# clocked one buffer below that net, as the nearby registers are, so its
-# inputs need no more hold padding than a register's. A leaf behind a clock
-# gate is never chosen.
+# Each SRAM gets a buffer of its own beside its clock pin, driven from a net
+# of the register tree: SRAM_CLOCK_LEVELS levels above the input of the
+# nearest leaf buffer. The level is chosen so that the bank is clocked with
+# the registers that write it, and its inputs need no more hold padding than
+# a register's. A leaf behind a clock gate is never chosen.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -63,6 +63,15 @@ foreach entry $::sram_clock_pins {
     error "no leaf of the $root tree without a clock gate for SRAM $name"
   }
   lassign $best leaf parent
+  set levels [expr {[info exists ::env(SRAM_CLOCK_LEVELS)] ? $::env(SRAM_CLOCK_LEVELS) : 0}]
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver ""
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+    set parent [[$driver findITerm A] getNet]
+  }
 
   set buffer [odb::dbInst_create $block [$leaf getMaster] sram_clock_buffer_$count]
   set net [odb::dbNet_create $block sram_clock_$count]
@@ -81,7 +90,7 @@ foreach entry $::sram_clock_pins {
   }
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "SRAM clock: %s on %s, beside leaf %s (%.1f um away)" $name [$net getName] [$leaf getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "SRAM clock: %s on %s, beside leaf %s (%.1f um away), tapped from %s" $name [$net getName] [$leaf getName] [expr {$best_distance / double($dbu)}] [$parent getName]]
   incr count
 }
 
@@ -92,6 +101,24 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# SCAN CHAINS BY CLOCK LEAF
+# The chains were stitched by location before the tree existed, so most links
+# joined flops of different leaves and needed hold padding. They are stitched
+# again now, leaf by leaf, with the same ports and members.
+set ::scan_order_by_leaf 1
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# HOLD CLASSES
+source [file join [file dirname [info script]] hold_classes.tcl]
+set hold_target $::env(HOLD_SLACK_MARGIN)
+set hold_before [hold_classes_collect $hold_target]
+hold_classes_table $hold_before "after the tree, under $hold_target ps"
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+estimate_parasitics -placement
+hold_buffer_classes $hold_before hold* "after the tree's repair"
+hold_classes_table [hold_classes_collect $hold_target] "after the tree's repair, under $hold_target ps"

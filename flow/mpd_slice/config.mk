@@ -40,6 +40,9 @@ export PRE_IO_PLACEMENT_TCL = $(SLICE_FLOW)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.62
+# Timed global placement kept the 1,110 buffers of its trial repair (91 um2),
+# which is more than the tree's repair adds without it.
+export GPL_TIMING_DRIVEN = 0
 export TNS_END_PERCENT = 100
 
 # LATER STAGES
