@@ -39,6 +39,10 @@ export SLICE_LEF := $(abspath $(TOP_SLICE_LEF))
 export SLICE_LIB := $(abspath $(word 1,$(TOP_SLICE_LIBS)))
 export SLICE_LIB_FAST := $(abspath $(word 2,$(TOP_SLICE_LIBS)))
 export SLICE_GDS := $(abspath $(TOP_SLICE_GDS))
+# Only the routed views carry the slice's clock insertion, which the top's
+# tree stage needs, so the trial views serve placement alone.
+TOP_SLICE_INSERTION := $(patsubst %.lib,%.insertion,$(word 1,$(TOP_SLICE_LIBS)))
+export SLICE_INSERTION := $(abspath $(TOP_SLICE_INSERTION))
 
 # CONTENT STAMPS
 # As the Makefile's stamps, with a third list of files that another level
@@ -58,8 +62,8 @@ $(eval $(call top_stamp,$(TOP_BUILD)/synth.inputs,$(TOP_SOURCES) tools/synth.tcl
 $(eval $(call top_stamp,$(TOP_BUILD)/floorplan.inputs,$(TOP_BUILD)/synth.v $(TOP_SDC) tools/flow.mk $(TOP_FLOORPLAN_SCRIPTS),$(TOP_SLICE_LEF) $(TOP_SLICE_LIBS)))
 $(eval $(call top_stamp,$(TOP_BUILD)/gp.inputs,$(TOP_BUILD)/floorplan.inputs $(TOP_GP_SCRIPTS)))
 $(eval $(call top_stamp,$(TOP_BUILD)/place.inputs,$(TOP_BUILD)/gp.inputs $(TOP_PLACE_SCRIPTS)))
-$(eval $(call top_stamp,$(TOP_BUILD)/cts.inputs,$(TOP_BUILD)/place.inputs $(TOP_CTS_SCRIPTS) tools/top_parts.tcl,,TOP_LATE TOP_CTS_ARGS))
-$(eval $(call top_stamp,$(TOP_BUILD)/route.inputs,$(TOP_BUILD)/cts.inputs $(TOP_ROUTE_SCRIPTS)))
+$(eval $(call top_stamp,$(TOP_BUILD)/cts.inputs,$(TOP_BUILD)/place.inputs $(TOP_CTS_SCRIPTS) tools/top_parts.tcl,$(TOP_SLICE_INSERTION),TOP_LATE TOP_CTS_ARGS))
+$(eval $(call top_stamp,$(TOP_BUILD)/route.inputs,$(TOP_BUILD)/cts.inputs $(TOP_ROUTE_SCRIPTS) tools/hold_repair.tcl))
 $(eval $(call top_stamp,$(TOP_BUILD)/gds.inputs,$(TOP_BUILD)/route.inputs flow/common/gds_without_dates.py,$(TOP_SLICE_GDS)))
 
 $(TOP_ABSTRACT)/mpd_slice.lef: flow/mpd_top/slice_abstract.py rtl/mpd_slice.sv
@@ -161,7 +165,7 @@ $(TOP_BUILD)/cts.done: $(TOP_BUILD)/cts.inputs $(TOP_BUILD)/place.done
 	touch $@
 
 $(TOP_BUILD)/grt.done: $(TOP_BUILD)/route.inputs $(TOP_BUILD)/cts.done
-	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),$(TOP_LATE) do-5_1_grt)
+	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),$(TOP_LATE) PRE_GLOBAL_ROUTE_TCL=$(abspath tools/hold_repair.tcl) do-5_1_grt)
 	touch $@
 
 $(TOP_BUILD)/route.done: $(TOP_BUILD)/grt.done
@@ -271,11 +275,13 @@ top-signoff-after-slice: slice-signoff $(TOP_BUILD)/final.gds
 	exit $$status
 
 # The top's own checks on its placed and routed databases: floorplan and
-# chains, the scan shift through the slices' and the top's chains, and the
-# SLVT share of each level and of the whole design.
+# chains, the scan shift through the slices' and the top's chains, the
+# SLVT share of each level and of the whole design, the clock arrivals and
+# the scan enable timing flat with the slices.
 .PHONY: top-own-checks slvt-share
 top-own-checks: $(TOP_BUILD)/final.def
 	$(MAKE) --no-print-directory top-check scan-shift-top slvt-share top-clock-arrivals
+	$(MAKE) --no-print-directory scan-enable-timing SCAN_ENABLE_LEVELS=mpd_top
 
 # Insertion delay and spread of each clock at the top's registers, port
 # registers apart, with the slices' registers read flat beside them, from
