@@ -97,16 +97,29 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def flow/common/gds_without_dates
 
 # VIEWS FOR THE TOP
 # LEF and one Liberty file a corner, each written in a session of its own,
-# into a new folder that is moved into place whole.
+# into a new folder that is moved into place whole. The views time the
+# slice on sign-off's own extraction of it, so that the top's sign-off, its
+# flow and the hand-off see the slice as the slice's sign-off and flat
+# timing do. The sign-off command's parasitics step alone writes that
+# extraction, the same as its whole run does, and the top need not wait for
+# the slice's whole run.
 SLICE_VIEWS := $(SLICE_BUILD)/views
+SLICE_EXTRACTION := $(BUILD)/signoff/slice_extraction
+
+$(SLICE_EXTRACTION)/parasitics/SS.spef: $(SLICE_BUILD)/final.gds
+	signoff run signoff/mpd_slice.toml --only parasitics -j $(THREADS) --out $(SLICE_EXTRACTION) \
+	  > $(SLICE_EXTRACTION).log 2>&1 || { tail -5 $(SLICE_EXTRACTION).log; exit 1; }
+	for corner in SS TT FF; do test -s $(SLICE_EXTRACTION)/parasitics/$$corner.spef || exit 1; done
 
 # $(1) role, $(2) corner
 define slice_view
 	VIEW_ROLE=$(1) VIEW_CORNER=$(2) VIEW_DB=$(SLICE_RESULTS)/6_final.odb VIEW_SDC=$(SLICE_SDC) VIEW_OUT=$(SLICE_VIEWS).new \
+	  VIEW_SPEF=$(SLICE_EXTRACTION)/parasitics/$(2).spef \
 	  $(call run_router_script,flow/common/views.tcl,$(SLICE_VIEWS).new/$(1).log)
 endef
 
-$(SLICE_VIEWS)/mpd_slice.lef: $(SLICE_BUILD)/final.def flow/common/views.tcl $(SLICE_SDC)
+$(SLICE_VIEWS)/mpd_slice.lef: $(SLICE_BUILD)/final.def $(SLICE_EXTRACTION)/parasitics/SS.spef flow/common/views.tcl \
+    flow/common/clock_insertion.tcl $(SLICE_SDC)
 	rm -rf $(SLICE_VIEWS).new && mkdir -p $(SLICE_VIEWS).new
 	$(call slice_view,slow,SS)
 	$(call slice_view,typical,TT)
@@ -127,7 +140,7 @@ slice-views: $(SLICE_VIEWS)/mpd_slice.lef
 
 # The slice's Liberty views are written with its LEF, and the top's stages
 # wait for them under make -j.
-$(foreach role,slow typical fast,$(SLICE_VIEWS)/mpd_slice_$(role).lib): $(SLICE_VIEWS)/mpd_slice.lef ;
+$(foreach role,slow typical fast,$(SLICE_VIEWS)/mpd_slice_$(role).lib $(SLICE_VIEWS)/mpd_slice_$(role).insertion): $(SLICE_VIEWS)/mpd_slice.lef ;
 
 all: slice-place slice-timing slice-picture slice-placed-check slice-gds
 TOP_ALL ?= $(if $(wildcard tools/top.mk),top-place top-timing top-picture top-gds eco-gds)
@@ -390,23 +403,22 @@ handoff-slacks: $(HANDOFF_LIBS) $(VIEW_SLACK_SCRIPTS)
 
 # FLAT TIMING OF THE TOP'S PORTS
 # Each port's worst slack of the base top in flat timing, with sign-off's
-# port budgets, against the top's sign-off run and its hand-off view, in the
-# functional mode at SS and FF. It reads the views' reports of make
-# handoff-slacks. Shift mode is left out: flat timing reads the kit's
-# sequential files, with which a clock gate whose SE is held at 1 passes no
-# clock edge, so the chains' flops behind gates have no paths there.
-# OpenROAD times it, since it reads an output's hold budget from the
-# reference pin's early clock arrival, as sign-off does (tools/README.rst).
+# port budgets, against the top's sign-off run and its hand-off view, in
+# both modes at SS and FF. It reads the views' reports of make
+# handoff-slacks. OpenSTA times it: it takes an output's hold budget from
+# the reference pin's early clock arrival, as sign-off does, and it joins
+# the two halves of each net at a slice pin, which OpenROAD's hierarchical
+# link left without wire (tools/README.rst).
 FLAT_PORTS := $(BUILD)/flat_ports
 FLAT_PORT_SCRIPTS := scripts/flat_port_slacks.tcl scripts/flat_port_compare.py scripts/view_port_slacks.py
 
 .PHONY: flat-port-slacks
 flat-port-slacks: $(FLAT_PORT_SCRIPTS)
 	rm -rf $(FLAT_PORTS) && mkdir -p $(FLAT_PORTS)
-	status=0; for mode in func; do for corner in SS FF; do \
+	status=0; for mode in func shift; do for corner in SS FF; do \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=$(BUILD)/signoff/mpd_top FLAT_SLICE=$(BUILD)/signoff/mpd_slice \
 	    PORTS_SIGNOFF=$(BUILD)/signoff/mpd_top/timing/$$mode/$$corner/sta.tsv PORTS_OUT=$(FLAT_PORTS)/$${mode}_$${corner}.tsv \
-	    PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -no_init -threads $(TOP_THREADS) -exit scripts/flat_port_slacks.tcl \
+	    PLATFORM_DIR=$(PLATFORM_DIR) sta -no_splash -threads 1 -exit scripts/flat_port_slacks.tcl \
 	    > $(FLAT_PORTS)/$${mode}_$${corner}.log 2>&1 || status=1; \
 	  grep -h '^FLAT PORTS' $(FLAT_PORTS)/$${mode}_$${corner}.log || { tail -5 $(FLAT_PORTS)/$${mode}_$${corner}.log; status=1; }; \
 	  $(PYTHON) scripts/flat_port_compare.py --label "mpd_top $$mode $$corner" --apart 'rst_n fe_rst_n' \

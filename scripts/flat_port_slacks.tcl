@@ -1,15 +1,15 @@
 # WORST SLACK OF EACH TOP PORT IN FLAT TIMING
-# The top and its eight slices are read as in scripts/flat_timing.tcl, each
-# level with its own final netlist and sign-off parasitics. Every port delay
-# is then set again from the top's sign-off table of the same mode and
-# corner (PORTS_SIGNOFF, its sta.tsv), with the value, clock and reference
-# pin that sign-off used, so that a port's budget is the same as in sign-off
-# and only the paths inside the slices are timed differently. Settings come
-# from the environment: FLAT_MODE, FLAT_CORNER, FLAT_TOP, FLAT_SLICE,
-# PORTS_SIGNOFF and PORTS_OUT, which receives one row a port and side:
-# max|min, port, worst slack in ps (or none). The session fails on a missing
-# file, a port delay row that it does not understand, a port with delays of
-# two clocks, or a reference pin that the flat netlist lacks.
+# The top and its eight slices are read as one hierarchy, each level with its
+# own final netlist and sign-off parasitics. Every port delay is then set again
+# from the top's sign-off table of the same mode and corner (PORTS_SIGNOFF, its
+# sta.tsv), with the value, clock and reference pin that sign-off used, so that
+# a port's budget is the same as in sign-off and only the paths inside the
+# slices are timed differently. Settings come from the environment:
+# FLAT_MODE, FLAT_CORNER, FLAT_TOP, FLAT_SLICE, PORTS_SIGNOFF and PORTS_OUT,
+# which receives one row a port and side: max|min, port, worst slack in ps
+# (or none). The session fails on a missing file, a port delay row that it
+# does not understand, a port with delays of two clocks, or a reference pin
+# that the flat netlist lacks.
 set platform $::env(PLATFORM_DIR)
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -18,28 +18,59 @@ set top_spef $::env(FLAT_TOP)/parasitics/$corner.spef
 set slice_netlist $::env(FLAT_SLICE)/layout/final.v
 set slice_spef $::env(FLAT_SLICE)/parasitics/$corner.spef
 set table $::env(PORTS_SIGNOFF)
-set sdc constraints/mpd_top_$mode.sdc
-foreach file [list $top_netlist $top_spef $slice_netlist $slice_spef $sdc $table] {
+set step [file dirname $table]/sta.tcl
+set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/mpd_top_$mode.sdc"}]
+foreach file [list $top_netlist $top_spef $slice_netlist $slice_spef $sdc $table $step] {
   if {![file readable $file]} {
     puts "FLAT PORTS FAIL: $file is missing"
     exit 1
   }
 }
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+# OpenROAD's hierarchical link leaves every net that crosses a slice pin
+# without wire (report_net gave 0 fF on u_slice3/scan_out[1] and on
+# u_slice3/fe_clk), while OpenSTA joins the two levels' parts at the pin, so
+# the session must run in OpenSTA.
+if {[info commands ord::get_db_block] ne ""} {
+  puts "FLAT PORTS FAIL: run in sta, which keeps the parasitics of nets across the slice pins"
+  exit 1
 }
-read_lef $platform/lef/fakeram_256x128.lef
-foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*VT_${corner}_nldm_*.lib*] {
-  read_liberty $lib
+
+# SIGN-OFF'S LIBERTY
+# The top's timing step names the files, among them sign-off's corrected
+# sequential files, with which a clock gate held in shift passes the clock.
+# The slice view that it lists is left out, since the slices are read whole.
+set channel [open $step]
+set text [read $channel]
+close $channel
+if {![regexp -line {^set ::so::libs \[list (.*)\]$} $text -> quoted]} {
+  puts "FLAT PORTS FAIL: $step names no Liberty files"
+  exit 1
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+set views 0
+foreach path [regexp -all -inline {"[^"]*"} $quoted] {
+  set path [string trim $path \"]
+  if {[regexp {/build/signoff/[^/]+/(liberty/.*)$} $path -> below]} {
+    set path $::env(FLAT_TOP)/$below
+  } elseif {[regexp {/views/[^/]+\.lib$} $path]} {
+    incr views
+    continue
+  }
+  if {![file readable $path]} {
+    puts "FLAT PORTS FAIL: $path is missing"
+    exit 1
+  }
+  read_liberty $path
+}
+if {$views != 1} {
+  puts "FLAT PORTS FAIL: $step lists $views slice views in place of one"
+  exit 1
+}
 read_verilog $slice_netlist
 read_verilog $top_netlist
-link_design -hier mpd_top
+link_design mpd_top
 set slices [lsort -unique [lmap cell [get_cells u_slice*] {
-  if {![regexp {^(u_slice[0-9]+)/} [get_full_name $cell] -> slice]} continue
+  if {![regexp {^(u_slice[0-9]+)} [get_full_name $cell] -> slice]} continue
   set slice
 }]]
 if {[llength $slices] != 8} {
@@ -54,6 +85,9 @@ proc read_constraints {sdc} {
   set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
   set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
   set_propagated_clock [all_clocks]
+  sta::set_analysis_type_cmd on_chip_variation
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
 }
 read_constraints $sdc
 read_spef $top_spef
@@ -103,9 +137,16 @@ if {$budgets == 0} {
   exit 1
 }
 
-# WORST SLACK OF EACH CONSTRAINED PORT
+# WORST SLACK OF EACH PORT
+# Ports without a budget (the resets and scan_en) are reported as well.
+set names {}
+foreach object [concat [all_inputs] [all_outputs]] {
+  if {![sta::is_clock_src [sta::get_port_pin $object]]} {
+    lappend names [get_full_name $object]
+  }
+}
 set out [open $::env(PORTS_OUT) w]
-foreach port [lsort [array names port_clock]] {
+foreach port [lsort -unique $names] {
   set object [get_ports [list $port]]
   set direction [get_property $object direction]
   foreach side {max min} {
@@ -128,4 +169,4 @@ foreach port [lsort [array names port_clock]] {
   }
 }
 close $out
-puts "FLAT PORTS DONE: $budgets port delays of sign-off, [array size port_clock] ports, $mode at $corner"
+puts "FLAT PORTS DONE: $budgets port delays of sign-off on [array size port_clock] ports, [llength $names] ports timed, $mode at $corner"

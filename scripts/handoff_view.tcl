@@ -91,24 +91,32 @@ read_spef $spef
 
 # CONSTRAINTS
 # A driving cell on the ports would be counted into every arc of the view,
-# so the copy that is read here leaves those lines out. Case analysis stays,
-# and the view holds only the arcs of this mode.
+# so the copy that is read here leaves those lines out. The output loads are
+# left out too: the constraints ask for clock arrivals while they are read,
+# the timer then keeps each net's reduced model with the load in it, and the
+# model adds the chip's load on top of that. Case analysis stays, and the
+# view holds only the arcs of this mode.
 set channel [open $sdc]
 set lines_of_sdc [split [read $channel] "\n"]
 close $channel
 set copy [file rootname $out].sdc
 set channel [open $copy w]
 set dropped 0
+set unloaded 0
 foreach line $lines_of_sdc {
   if {[string match "set_driving_cell*" [string trim $line]]} {
     incr dropped
     continue
   }
+  if {[string match "set_load*" [string trim $line]]} {
+    incr unloaded
+    continue
+  }
   puts $channel $line
 }
 close $channel
-if {!$dropped} {
-  fail "$sdc has no set_driving_cell to leave out"
+if {!$dropped || !$unloaded} {
+  fail "$sdc has no set_driving_cell or no set_load to leave out"
 }
 set ::clock_tree_built 1
 puts "CONSTRAINTS BEGIN"
@@ -154,7 +162,10 @@ if {[llength $missing]} {
 # is moved by the difference. The figure without derates must repeat the
 # model's. The clock-to-output arcs stay underived, since the chip's derates
 # reach them.
-proc input_margins {inputs} {
+proc input_margins {inputs {latencies_name ""}} {
+  if {$latencies_name ne ""} {
+    upvar $latencies_name latencies
+  }
   set margins [dict create]
   foreach port $inputs {
     set name [get_full_name $port]
@@ -171,6 +182,9 @@ proc input_margins {inputs} {
           set key [list $name $clock [expr {$side eq "max" ? "setup" : "hold"}] $rf]
           if {![dict exists $margins $key] || $value > [dict get $margins $key]} {
             dict set margins $key $value
+            if {$latencies_name ne ""} {
+              dict set latencies $key [expr {1e12 * $latency}]
+            }
           }
         }
       }
@@ -178,6 +192,19 @@ proc input_margins {inputs} {
   }
   return $margins
 }
+
+# PORTS TIMED WITHOUT LATENCY
+# A port bounded by set_max_delay -ignore_clock_latency (the resets) is timed
+# without the clock's latency at either end, while the model's setup arc has
+# the capturing clock's latency taken off, which read 472 ps too optimistic
+# on rst_n at SS. That latency, derated, is put back into those arcs.
+set unlatched {}
+foreach line $lines_of_sdc {
+  if {[regexp {^\s*set_max_delay\s.*-ignore_clock_latency.*-from\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $line -> names]} {
+    lappend unlatched {*}$names
+  }
+}
+set restored 0
 
 set inputs {}
 foreach port [all_inputs] {
@@ -191,7 +218,8 @@ foreach clock [all_clocks] {
   set_input_delay 0 -clock $twin -add_delay $inputs
   group_path -name $twin -from [get_clocks $twin]
 }
-set derated [input_margins $inputs]
+set latencies [dict create]
+set derated [input_margins $inputs latencies]
 unset_timing_derate
 set underived [input_margins $inputs]
 
@@ -221,6 +249,10 @@ foreach line [split $text "\n"] {
     }
     set shift [expr {[dict get $derated $key] - [dict get $underived $key]}]
     set largest [expr {max($largest, abs($shift))}]
+    if {$pin in $unlatched && $kind eq "setup"} {
+      set shift [expr {$shift + [dict get $latencies $key]}]
+      incr restored
+    }
     set line $head[format %.5f [expr {$value + $shift}]]$tail
     incr moved
   }
@@ -336,5 +368,5 @@ close $channel
 file rename -force $early_out.draft $early_out
 file rename -force $draft $out
 puts "HANDOFF VIEW DONE: $out, $arcs arcs, [llength $libs] Liberty files as sign-off's $mode $corner step,\
-  $moved check arcs derated by up to [format %.1f $largest] ps, $shifted clock-to-output tables\
+  $moved check arcs derated by up to [format %.1f $largest] ps, $restored with the clock latency of [llength $unlatched] ports put back, $shifted clock-to-output tables\
   moved by up to [format %.1f $widest] ps in $early_out, [llength $pins] reference pins"

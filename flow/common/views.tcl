@@ -43,12 +43,19 @@ close $channel
 # PARASITICS
 # Extraction reaches the timer only through a SPEF file, which is read after
 # the constraints, since a load set later is timed wrongly. The constraints
-# are read first with ideal clocks so that the clock nets are known.
-set spef $::env(VIEW_OUT)/${name}_$::env(VIEW_ROLE).spef
+# are read first with ideal clocks so that the clock nets are known. Where
+# sign-off's parasitics of the corner are given (VIEW_SPEF), they are read in
+# place of the router's own extraction, so that the top's sign-off, its flow
+# and flat timing see the slice alike.
 read_sdc $copy
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef
+if {[info exists ::env(VIEW_SPEF)]} {
+  set spef $::env(VIEW_SPEF)
+} else {
+  set spef $::env(VIEW_OUT)/${name}_$::env(VIEW_ROLE).spef
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+}
 set ::clock_tree_built 1
 read_sdc $copy
 set_propagated_clock [all_clocks]
@@ -61,3 +68,6 @@ write_timing_model -library_name ${name}_$::env(VIEW_ROLE) -cell_name $name $::e
 if {$::env(VIEW_ROLE) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)/$name.lef
 }
+
+# INSERTION
+source [file join [file dirname [info script]] clock_insertion.tcl]
