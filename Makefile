@@ -206,10 +206,12 @@ signoff: slice-signoff
 # OWN CHECKS
 # The project's checks on each routed level, run by the signoff target after
 # the sign-off command: the placed floorplan, the scan shift through every
-# chain and the four-state reset run. The top's make include adds its own.
+# chain, the four-state reset run, the clock arrivals and the scan enable
+# timing. The top's make include adds its own.
 .PHONY: own-checks slice-own-checks
 slice-own-checks: $(SLICE_BUILD)/final.def
 	$(MAKE) --no-print-directory slice-placed-check scan-shift four-state slice-clock-arrivals
+	$(MAKE) --no-print-directory scan-enable-timing SCAN_ENABLE_LEVELS=mpd_slice
 
 # Insertion delay and spread of each clock at the registers, port registers
 # apart, from the slice's sign-off netlist and parasitics at SS and FF.
@@ -238,6 +240,32 @@ slice-hold-gap:
 	$(PYTHON) scripts/hold_gap.py --estimate $(SLICE_HOLD_GAP)/estimate.txt --signoff $(SLICE_HOLD_GAP)/signoff.txt
 
 own-checks: slice-own-checks
+
+# SCAN ENABLE TIMING
+# Sign-off holds scan_en in both modes, so its change between shift and
+# capture is timed here, at SS and FF, from the port to the SE pins of each
+# shift clock's registers and clock gates, with the budgets of the
+# integration notes (section Test). The top and the ECO top are timed flat
+# and also check that the enable reaches every slice pin no sooner than the
+# slice's budget assumes. Each level's own checks run it for that level.
+# The router's shell times it, since the top took 41 s a corner there and
+# 362 s in OpenROAD, on one thread each.
+SCAN_ENABLE := $(BUILD)/scan_enable
+SCAN_ENABLE_SIGNOFF := $(BUILD)/signoff
+SCAN_ENABLE_LEVELS := mpd_slice mpd_top mpd_top_eco
+SCAN_ENABLE_CORNERS := SS FF
+SCAN_ENABLE_SCRIPT := scripts/scan_enable_timing.tcl
+
+.PHONY: scan-enable-timing
+scan-enable-timing: $(SCAN_ENABLE_SCRIPT)
+	mkdir -p $(SCAN_ENABLE)
+	for level in $(SCAN_ENABLE_LEVELS); do for corner in $(SCAN_ENABLE_CORNERS); do \
+	  rm -f $(SCAN_ENABLE)/$${level}_$$corner.*; \
+	  ENABLE_LEVEL=$$level ENABLE_CORNER=$$corner ENABLE_SLICE=$(SCAN_ENABLE_SIGNOFF)/mpd_slice \
+	    ENABLE_TOP=$(SCAN_ENABLE_SIGNOFF)/$$level ENABLE_REPORT=$(SCAN_ENABLE)/$${level}_$$corner.txt \
+	    $(call run_router_script,$(SCAN_ENABLE_SCRIPT),$(SCAN_ENABLE)/$${level}_$$corner.log); \
+	  cat $(SCAN_ENABLE)/$${level}_$$corner.txt; \
+	done; done
 
 # HAND-OFF VIEWS
 # Each level's GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist
@@ -546,7 +574,8 @@ eco-picture: runs/mpd_top_eco_patch.png
 # The change's whole sign-off run, after the slice's, whose verdict its
 # levels check reads, then flat timing of the patched top with the slices,
 # the scan shift through every chain and the four-state reset run on the
-# patched netlist, its SLVT share and its clock arrivals. SIGNOFF_FLAGS reaches every whole run (--release), and
+# patched netlist, its SLVT share, its clock arrivals and its scan enable
+# timing. SIGNOFF_FLAGS reaches every whole run (--release), and
 # SIGNOFF_JOBS sets their cores in place of the layout's thread counts, so
 # that the top's two runs can go side by side under make -j2. Each chain
 # names what it builds, so that the layouts are made once, before either.
@@ -563,6 +592,7 @@ eco-own-checks: $(BUILD)/eco/final.def
 	$(MAKE) --no-print-directory eco-scan-shift eco-four-state
 	$(MAKE) --no-print-directory slvt-share SLVT_TOP_DEF=$(BUILD)/eco/final.def
 	$(MAKE) --no-print-directory top-clock-arrivals TOP_ARRIVALS=$(BUILD)/eco/clock_arrivals ARRIVAL_TOP_SIGNOFF=$(ECO_SIGNOFF)
+	$(MAKE) --no-print-directory scan-enable-timing SCAN_ENABLE_LEVELS=mpd_top_eco
 
 signoff: eco-signoff-after-slice
 eco-signoff-after-slice: slice-signoff $(BUILD)/eco/final.gds $(BUILD)/eco/synth.v $(BUILD)/eco/design.json

@@ -265,6 +265,37 @@ output, so some chains shift out the complement of what was shifted in.
      - 11
      - inverted
 
+The tester changes ``scan_en`` only between shift and capture. Sign-off and
+the hand-off constraints hold it in each mode, so its change is timed by the
+project's own check (``make scan-enable-timing``), in the shift constraints
+with the hold taken off. The check times the enable as an input against
+each shift clock in turn, from the register nearest the clock's mean
+arrival as for the other port budgets, to the SE pins of that clock's flops
+and clock gates. The chip must meet the top's budget at the block's pin,
+and the slice's budget binds the top's enable tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``scan_en`` input delay against ``clk`` and ``fe_clk`` (ns)
+     - derivation
+   * - ``mpd_top``
+     - 0 to 2.0
+     - the tester's fifth of the 10 ns shift period, as for ``scan_in``
+   * - ``mpd_slice``
+     - 0.2 to 7.0
+     - 70% of the period outside the slice, as for ``scan_in``, and the
+       least delay that the top's enable tree must keep
+
+Inside the slice two flops take SE straight from the pin, on a leaf clocked
+later than the reference register, and they need the enable at least 46 ps
+after the clock at SS. The slice's minimum of 0.2 ns covers that with room,
+and in release 1.0.1 the top's tree delays the enable to every slice pin by
+more than 0.3 ns at FF (run record "Scan enable timing"). The check of the
+top fails where a slice pin gets the enable sooner than 0.2 ns after the
+block's pin.
+
 Known limits
 ------------
 
