@@ -1,5 +1,5 @@
 # CLOCK BALANCE
-# Two corrections to the built tree, at the slow corner's late arrivals.
+# Corrections to the built tree, mostly at the slow corner's late arrivals.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -117,30 +117,133 @@ foreach inst [$block getInsts] {
 puts "Clock balance: $moved gates moved"
 estimate_parasitics -placement
 
+# SLICE REGISTERS
+# The tree builder takes one insertion delay for a hardened block, the same
+# for each of its clock pins and not the mean of the slice's registers, so
+# the top's registers come late against the slices' own: by about 150 ps on
+# fe_clk, whose tree inside the slice is short, and by some 30 ps on clk.
+# Timed flat, the slices' registers set the mean arrival that the top's port
+# budgets count from. The slice's view folder gives each clock's mean
+# arrival at its registers (SLICE_INSERTION, slow corner), and the top's
+# registers of a clock that are late by more than 10 ps against the slices'
+# are brought back to them.
+set insertion [dict create]
+set channel [open $::env(SLICE_INSERTION)]
+foreach line [split [read $channel] "\n"] {
+  if {[llength $line] == 2} {
+    dict set insertion {*}$line
+  }
+}
+close $channel
+
+set slices [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mpd_slice"} continue
+  set inst
+}]
+proc slice_arrival {clock slices insertion} {
+  mean [lmap slice $slices {
+    expr {[pin_arrival [$slice findITerm $clock]] + [dict get $insertion $clock]}
+  }]
+}
+
+proc top_lateness {clock slices insertion} {
+  set own [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[string match u_slice* [get_full_name $pin]]} continue
+    get_property $pin arrival_max_rise
+  }]
+  set inside [lmap slice $slices {
+    expr {[pin_arrival [$slice findITerm $clock]] + [dict get $insertion $clock]}
+  }]
+  set late [expr {[mean $own] - [mean $inside]}]
+  puts [format "Clock balance: %s registers of the top at %.1f ps, the slices' at %.1f ps" $clock [mean $own] [mean $inside]]
+  return $late
+}
+
+# The lateness is made up at the eight slice pins, each of which gets one
+# more clock buffer in front of it a round, until the top's registers lie
+# within 10 ps of the slices'. Moving the top's own leaves up their branches
+# instead spread the top's fe_clk registers over 93 ps.
+set pin_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set pin_buffers 0
+foreach clock [dict keys $insertion] {
+  set late [top_lateness $clock $slices $insertion]
+  for {set round 0} {$round < 10 && $late > 10} {incr round} {
+    foreach slice $slices {
+      set pin [$slice findITerm $clock]
+      set net [$pin getNet]
+      set buffer [odb::dbInst_create $block $pin_buffer slice_clock_buffer_$pin_buffers]
+      set inner [odb::dbNet_create $block slice_clock_$pin_buffers]
+      $inner setSigType CLOCK
+      set box [$pin getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      $pin disconnect
+      $pin connect $inner
+      [$buffer findITerm Y] connect $inner
+      incr pin_buffers
+    }
+    estimate_parasitics -placement
+    set late [top_lateness $clock $slices $insertion]
+  }
+}
+puts "Clock balance: $pin_buffers buffers in front of the slices' clock pins"
+
 # PORT REGISTERS
-# Port budgets count from the mean arrival of all registers, and a register
-# on a port path must lie within 30 ps of it. Each port register that lies
-# further off is hung on the leaf net of its own branch, within 40 um, whose
-# registers lie nearest the mean. A leaf takes at most four more registers,
-# so its own arrival stays as measured.
-set target [mean [lmap pin [all_registers -clock [get_clocks clk] -clock_pins] {
-  if {[string match u_slice* [get_full_name $pin]]} continue
-  get_property $pin arrival_max_rise
-}]]
+# Port budgets count from the mean arrival of all registers at each corner,
+# and sign-off takes it one corner at a time. A port register whose leaf is
+# mostly wire reaches the mean at the slow corner and comes late at the fast
+# one, which closes the window of a tight port such as sr_cca_hold. Each
+# port register that lies more than 15 ps off the mean at either corner is
+# hung on the leaf net of its own branch, within 40 um, whose registers lie
+# nearest the mean at both corners. A leaf takes at most four more
+# registers, so its own arrival stays as measured. The arrivals are those of
+# the port budgets' own helper, midway between early and late.
+proc corner_arrivals {} {
+  set arrivals [dict create]
+  dict for {corner pins} [::clock_arrival::sinks clk] {
+    dict for {pin latency} $pins {
+      dict set arrivals [get_full_name $pin] $corner $latency
+    }
+  }
+  return $arrivals
+}
+
+proc pin_name {iterm} {
+  get_full_name [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Largest distance from the corners' means of a set of clock pins' mean.
+proc corner_offset {arrivals means names} {
+  set worst 0.0
+  dict for {corner mean} $means {
+    set own [mean [lmap name $names { dict get $arrivals $name $corner }]]
+    set worst [expr {max($worst, abs($own - $mean))}]
+  }
+  return $worst
+}
+
+set arrivals [corner_arrivals]
+set means [dict create]
+foreach corner [dict keys [dict get $arrivals [lindex [dict keys $arrivals] 0]]] {
+  dict set means $corner [mean [lmap {name corners} $arrivals { dict get $corners $corner }]]
+}
 
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [net_driver $net]
   if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
-  set sinks [lmap iterm [$net getITerms] {
+  set names [lmap iterm [$net getITerms] {
     if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
     if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
-    set iterm
+    set name [pin_name $iterm]
+    if {![dict exists $arrivals $name]} continue
+    set name
   }]
-  if {![llength $sinks]} continue
+  if {![llength $names]} continue
   lassign [[$driver getInst] getLocation] x y
-  lappend leaves [list $net $x $y [mean [lmap iterm $sinks { pin_arrival $iterm }]] [branch_root $net]]
+  lappend leaves [list $net $x $y [corner_offset $arrivals $means $names] [branch_root $net]]
 }
 
 set port_registers [dict create]
@@ -162,26 +265,27 @@ foreach path_end [concat [find_timing_paths -to $data_ports -group_path_count 10
 }
 
 set rehung 0
+set unmoved {}
 set taken [dict create]
 set reach [expr {40 * $dbu}]
 foreach name [dict keys $port_registers] {
   set inst [$block findInst $name]
   if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
   set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL"} continue
-  set off [expr {[pin_arrival $clock_pin] - $target}]
-  if {abs($off) <= 15} continue
+  if {$clock_pin eq "NULL" || ![dict exists $arrivals [pin_name $clock_pin]]} continue
+  set off [corner_offset $arrivals $means [list [pin_name $clock_pin]]]
+  if {$off <= 15} continue
   set root [branch_root [$clock_pin getNet]]
   lassign [$inst getLocation] x y
   set best ""
-  set best_off [expr {abs($off)}]
+  set best_off $off
   foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y arrival leaf_root
+    lassign $leaf net leaf_x leaf_y leaf_off leaf_root
     if {$leaf_root ne $root || abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} continue
     if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 4} continue
-    if {abs($arrival - $target) < $best_off - 10} {
+    if {$leaf_off < $best_off - 10} {
       set best $net
-      set best_off [expr {abs($arrival - $target)}]
+      set best_off $leaf_off
     }
   }
   if {$best ne "" && $best ne [$clock_pin getNet]} {
@@ -189,11 +293,52 @@ foreach name [dict keys $port_registers] {
     $clock_pin connect $best
     dict incr taken [$best getName]
     incr rehung
+    puts [format "Clock balance: port register %s %.1f ps off the mean, hung on %s (%.1f ps)" $name $off [$best getName] $best_off]
+  } else {
+    lappend unmoved $clock_pin
   }
 }
-puts [format "Clock balance: %d of %d port registers hung on leaves nearer the mean of %.1f ps" $rehung \
-  [dict size $port_registers] $target]
+puts [format "Clock balance: %d of %d port registers hung on leaves nearer the mean at every corner" $rehung \
+  [dict size $port_registers]]
 estimate_parasitics -placement
+
+# LATE PORT REGISTERS
+# Port registers that are late at the slow corner and found no leaf nearer
+# the mean move with their leaf: its buffer goes up its branch to the net
+# that makes up for the leaf's lateness best.
+set slow_corner [lindex [dict keys $means] 0]
+set slow_mean [dict get $means $slow_corner]
+set late_leaves [dict create]
+foreach clock_pin $unmoved {
+  set net [$clock_pin getNet]
+  set driver [net_driver $net]
+  if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+  set names [lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set name [pin_name $iterm]
+    if {![dict exists $arrivals $name]} continue
+    set name
+  }]
+  set late [expr {[mean [lmap name $names { dict get $arrivals $name $slow_corner }]] - $slow_mean}]
+  if {$late > 15} {
+    dict set late_leaves [$net getName] [list $driver $late]
+  }
+}
+set lifted 0
+dict for {net entry} $late_leaves {
+  lassign $entry driver late
+  set above [lift_clock_pin [[$driver getInst] findITerm A] $late]
+  if {$above ne ""} {
+    incr lifted
+    puts [format "Clock balance: leaf %s of port registers %.1f ps late, moved up to %s" $net $late $above]
+  }
+}
+puts "Clock balance: $lifted of [dict size $late_leaves] late leaves of port registers moved up their branches"
+estimate_parasitics -placement
+set target [mean [lmap pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  if {[string match u_slice* [get_full_name $pin]]} continue
+  get_property $pin arrival_max_rise
+}]]
 
 # EARLY PORT REGISTERS
 # Port registers still clocked well before the mean get a buffer on their

@@ -176,8 +176,12 @@ proc only_driver {net} {
   }
   return [lindex $drivers 0]
 }
+# Hold repair may put delay cells between the inverter and the gate.
 set take [pin_net u_detect.u_sequencer.u_winner_gate.u_icg ENA]
 set take_inverter [[only_driver $take] getInst]
+while {[regexp {^(BUF|HB)} [[$take_inverter getMaster] getName]]} {
+  set take_inverter [[only_driver [[$take_inverter findITerm A] getNet]] getInst]
+}
 if {![string match INV* [[$take_inverter getMaster] getName]]} {
   error "ECO: the winner gate's enable comes from [[$take_inverter getMaster] getName], not an inverter"
 }
@@ -195,6 +199,22 @@ dict set port_net take_n $take_n
 set rewired {}
 proc drive_data {port inst_name} {
   set iterm [[find_inst $inst_name] findITerm D]
+
+  # Hold cells that serve the register alone stay in front of it, and the
+  # patch drives the first of them.
+  while {[set net [$iterm getNet]] ne "NULL"} {
+    set driver ""
+    set loads 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != 1 || ![string match hold* [$driver getName]]} break
+    set iterm [$driver findITerm A]
+  }
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     lappend ::rewired [$old getName]

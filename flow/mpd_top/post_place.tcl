@@ -35,16 +35,15 @@ foreach bterm [$block getBTerms] {
   incr count
 }
 
-# DELAYED INPUTS
-# Two inputs get delay cells behind their port buffers, kept out of the
-# repairs. Timed flat, the mean arrival of fe_clk counts the slices' own
-# registers, which the tree clocks about 130 ps before the top's, and the
-# input of scan chain 17 then misses hold by 34 ps at FF; two cells (about
-# 80 ps at FF) leave its budget of 400 ps ample room. The capture register
-# of sr_cca_hold is timed against a reference register on another branch of
-# the tree, so the derates leave it a narrow window: on extracted wires it
-# missed hold by 4 ps at FF where setup kept 49 ps at SS. One small cell
-# (about 15 ps at FF, 35 ps at SS) goes in before the flow's own hold repair.
+# DELAYED INPUT
+# The capture register of sr_cca_hold is timed against a reference register
+# on another branch of the tree, and sign-off takes that register at each
+# corner on its own, so the derates leave the path a window of some 50 ps.
+# The flow's repair, which times both corners against one reference, padded
+# it up to 28 ps of hold at FF and left 9.5 ps of setup at SS in sign-off,
+# and -0.8 ps flat. One delay cell (about 38 ps at FF, 85 ps at SS) goes in
+# behind the port buffer instead, and every net from the port to the
+# register is kept out of the repairs.
 proc delay_input {port cell stages} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -77,11 +76,28 @@ proc delay_input {port cell stages} {
   foreach delay $delays {
     $delay setDoNotTouch 1
   }
-  puts "Delayed input: $port behind $stages $cell"
+
+  # Nets with a single load, from the port on to the first register.
+  set net [[$block findBTerm $port] getNet]
+  set kept 0
+  for {set depth 0} {$depth < 12} {incr depth} {
+    $net setDoNotTouch 1
+    incr kept
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    if {[llength $loads] != 1} break
+    set load [[lindex $loads 0] getInst]
+    if {[regexp {^(SDF|DFF)} [[$load getMaster] getName]]} break
+    set output ""
+    foreach iterm [$load getITerms] {
+      if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+    }
+    if {$output eq "" || $output eq "NULL"} break
+    set net $output
+  }
+  puts "Delayed input: $port behind $stages $cell, $kept nets kept out of the repairs"
 }
 
-delay_input {scan_in[17]} HB4xp67_ASAP7_75t_R 2
-delay_input sr_cca_hold HB1xp67_ASAP7_75t_R 1
+delay_input sr_cca_hold HB4xp67_ASAP7_75t_R 1
 
 # REGIONS AFTER PLACEMENT
 # The placer keeps every cell out of a region that it does not belong to,
