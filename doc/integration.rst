@@ -97,19 +97,19 @@ the models' worst port slacks lie within 7 ps of the slice's sign-off, and
 within 5.4 ps of the top's for inputs and for outputs hold (run record
 "Hand-off Liberty views"). Note the following:
 
-- Setup at the top's outputs is pessimistic, by up to 41 ps at SS.
+- The top's model is written without the output loads. Its outputs then
+  read up to 17 ps from flat timing at SS, on the optimistic side in setup
+  (``rp_data[124]``), where the loaded model read 43 ps pessimistic.
 - Single ports whose paths cross a slice (``rx_*``, the slices' ``scan_in``
-  and ``scan_out`` chains) differ from the top's sign-off by up to 65 ps,
-  and from flat timing of the block by more: in hold the models read up to
-  129 ps more than flat timing at SS and 66 ps more at FF (``scan_out[7]``,
-  ``scan_out[11]``). Flat timing keeps at least 39.8 ps of hold at FF on
-  those ports. Keep 130 ps of hold margin on them at SS and 70 ps at FF,
-  or time them flat (run record "Hand-off Liberty views", section Against
-  flat timing).
+  and ``scan_out`` chains) read up to 64 ps from flat timing at SS and 24 ps
+  at FF in the top's model, which is written with the slice's hand-off
+  model inside. Those models hold one value for each check, at zero input
+  slew. Keep 65 ps of margin on these ports at SS or time them flat (run
+  record "Slice views against flat timing").
 - ``rst_n`` and ``fe_rst_n`` are bounded by a maximum delay that ignores
-  clock latency. The model's recovery arcs have the insertion delay taken
-  off, so these two ports must be timed with the stand-alone constraints
-  and not with the model.
+  clock latency. The model now puts the capturing clock's latency back into
+  their setup arcs, and they read within 5 ps of sign-off; the stand-alone
+  constraints remain the reference for them.
 
 Outline and pins
 ----------------

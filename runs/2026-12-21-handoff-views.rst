@@ -407,3 +407,15 @@ Not done or not matching
   copies, and at FF its file pattern also takes the kit's second
   ``SIMPLE_RVT_FF`` file of another date, which the other scripts name one
   by one to avoid.
+
+Later
+-----
+
+The flat timing of section Against flat timing was wrong. OpenROAD's
+hierarchical link left every net across a slice pin without wire, so the
+slices' output buffers and the top's buffers behind them were timed fast,
+and the reset pins were not timed. Timed again in OpenSTA, which joins the
+two levels' parts of such a net, the top's sign-off and flat timing agree
+within 8.0 ps on every port, and the gaps of up to 129 ps (SS) and 66 ps
+(FF) were flat timing's own. The run record "Slice views against flat
+timing" has the figures and the fixes.
