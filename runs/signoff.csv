@@ -16,32 +16,32 @@ mpd_slice,timed_endpoints,24656
 mpd_slice,wire_length_um,197001
 mpd_top,bench_indication_latency,22
 mpd_top,bench_replay_cycles,2560
-mpd_top,cell_area_um2,4882.84
+mpd_top,cell_area_um2,4678.93
 mpd_top,core_area_um2,209106
 mpd_top,die_area_um2,211486
 mpd_top,excepted_endpoints,28
 mpd_top,exceptions,14
-mpd_top,hold_slack_ns,0.001455
+mpd_top,hold_slack_ns,0.005337
 mpd_top,max_delays_ns,1
 mpd_top,period_ns,1
-mpd_top,power_mw,288.777
-mpd_top,setup_slack_ns,0.04066
+mpd_top,power_mw,286.866
+mpd_top,setup_slack_ns,0.021353
 mpd_top,synth_cells,18162
 mpd_top,timed_endpoints,27068
-mpd_top,wire_length_um,693720
+mpd_top,wire_length_um,685251
 mpd_top_eco,bench_indication_latency,22
 mpd_top_eco,bench_replay_cycles,2560
-mpd_top_eco,cell_area_um2,4916.9
+mpd_top_eco,cell_area_um2,4713.92
 mpd_top_eco,core_area_um2,209106
 mpd_top_eco,die_area_um2,211486
-mpd_top_eco,eco_cells,240
+mpd_top_eco,eco_cells,249
 mpd_top_eco,excepted_endpoints,28
 mpd_top_eco,exceptions,14
-mpd_top_eco,hold_slack_ns,0.001462
+mpd_top_eco,hold_slack_ns,0.005377
 mpd_top_eco,max_delays_ns,1
 mpd_top_eco,period_ns,1
-mpd_top_eco,power_mw,288.831
-mpd_top_eco,setup_slack_ns,0.039591
+mpd_top_eco,power_mw,286.920
+mpd_top_eco,setup_slack_ns,0.021353
 mpd_top_eco,synth_cells,18317
 mpd_top_eco,timed_endpoints,27120
-mpd_top_eco,wire_length_um,695907
+mpd_top_eco,wire_length_um,687435
