@@ -251,7 +251,7 @@ passed. Its figures against release 1.0.1:
      - 52.4%
    * - setup at SS, func and shift
      - +32.3 ps, +504.8 ps
-     - +49.7 ps, +503.4 ps
+     - +49.7 ps, +503.6 ps
    * - hold at FF, func and shift
      - +12.0 ps, +12.0 ps
      - +7.6 ps, +7.6 ps
@@ -267,9 +267,14 @@ passed. Its figures against release 1.0.1:
    * - spread of ``clk`` at SS
      - 25.4 ps
      - 41.2 ps
+   * - SLVT share of the slice's cells (``make slvt-share``)
+     - 3.4%
+     - 9.6%
 
-The spread of ``clk`` grew with the smaller leaf buffers and the SRAM
-taps; the registers on port paths lie within 8.0 ps of the mean at SS
+The repair after the tree, which on the untimed placement does the setup
+work that the timed placement did before, swapped more cells to SLVT; the
+share stays far under the 35% cap. The spread of ``clk`` grew with the
+smaller leaf buffers and the SRAM taps; the registers on port paths lie within 8.0 ps of the mean at SS
 (limit 30 ps). Of the power, 27.4 mW is the SRAMs; leakage rose from 0.53
 to 0.54 mW with the tree's repair on the untimed placement.
 

@@ -384,6 +384,46 @@ taps and macros.
      - 0
      -
      -
+   * - `2026-12-21-slice-hold`_ chains by leaf, SRAM taps, 11 ps target (run D)
+     - mpd_slice
+     - global route
+     -
+     -
+     -
+     -
+     -
+     - 9874
+     - 52.8%
+   * - `2026-12-21-slice-hold`_ run H, BUFx10 leaves, 371e64e
+     - mpd_slice
+     - sign-off
+     - +49.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 9798
+     - 52.4%
+   * - `2026-12-21-top-hold`_ top on the new slice, slices' clock pins buffered, 371e64e
+     - mpd_top
+     - sign-off steps
+     - +21.4
+     - 0
+     - +5.3
+     -
+     - 0
+     -
+     -
+   * - `2026-12-21-top-hold`_ the change on the new top, 371e64e
+     - mpd_top
+     - sign-off steps (ECO)
+     - +21.4
+     - 0
+     - +5.4
+     -
+     - 0
+     -
+     -
 
 .. _2026-12-20-slice-placement: 2026-12-20-slice-placement.rst
 .. _2026-12-20-slice-route: 2026-12-20-slice-route.rst
@@ -397,3 +437,5 @@ taps and macros.
 .. _2026-12-21-drc-draws: 2026-12-21-drc-draws.rst
 .. _2026-12-21-release-1.0: 2026-12-21-release-1.0.rst
 .. _2026-12-21-release-1.0.1: 2026-12-21-release-1.0.1.rst
+.. _2026-12-21-slice-hold: 2026-12-21-slice-hold.rst
+.. _2026-12-21-top-hold: 2026-12-21-top-hold.rst
