@@ -107,6 +107,7 @@ SLICE_VIEWS := $(SLICE_BUILD)/views
 SLICE_EXTRACTION := $(BUILD)/signoff/slice_extraction
 
 $(SLICE_EXTRACTION)/parasitics/SS.spef: $(SLICE_BUILD)/final.gds
+	mkdir -p $(dir $(SLICE_EXTRACTION))
 	signoff run signoff/mpd_slice.toml --only parasitics -j $(THREADS) --out $(SLICE_EXTRACTION) \
 	  > $(SLICE_EXTRACTION).log 2>&1 || { tail -5 $(SLICE_EXTRACTION).log; exit 1; }
 	for corner in SS TT FF; do test -s $(SLICE_EXTRACTION)/parasitics/$$corner.spef || exit 1; done
