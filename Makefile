@@ -354,7 +354,10 @@ endef
 # The top's take the slice's hand-off view of the same corner for its eight
 # macros. The view keeps the mode's case analysis, which removes only the
 # arcs of scan_en, so each corner is written in both modes and the two views
-# must agree. The functional one is kept and serves both modes.
+# must agree. The functional one is kept and serves both modes. The clock
+# gates see scan_en too, so the latest clock tree path of a view may differ
+# between the modes by a fraction of a picosecond (0.19 ps at FF on the slice
+# of release 1.1): the views must agree within 0.5 ps.
 HANDOFF_VIEWS := $(BUILD)/handoff_views
 HANDOFF_VIEW_SCRIPTS := scripts/handoff_view.tcl scripts/same_view.py
 
@@ -377,8 +380,8 @@ define handoff_view
 	mkdir -p $(dir $(5))
 	$(call handoff_view_session,$(1),func,$(2),$(3),$(4),$(basename $(5)).func.lib,$(6),$(7))
 	$(call handoff_view_session,$(1),shift,$(2),$(3),$(4),$(basename $(5)).shift.lib,$(6),$(7))
-	$(PYTHON) scripts/same_view.py $(basename $(5)).func.lib $(basename $(5)).shift.lib
-	$(PYTHON) scripts/same_view.py $(basename $(5)).func_early.lib $(basename $(5)).shift_early.lib
+	$(PYTHON) scripts/same_view.py --tolerance 0.5 $(basename $(5)).func.lib $(basename $(5)).shift.lib
+	$(PYTHON) scripts/same_view.py --tolerance 0.5 $(basename $(5)).func_early.lib $(basename $(5)).shift_early.lib
 	mv $(basename $(5)).func_early.lib $(basename $(5))_early.lib
 	mv $(basename $(5)).func.lib $(5)
 	rm $(basename $(5)).shift.lib $(basename $(5)).shift_early.lib
