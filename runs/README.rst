@@ -424,6 +424,36 @@ taps and macros.
      - 0
      -
      -
+   * - `2026-12-21-release-1.1`_ mpd_slice, release 1.1, e8e8b7e
+     - mpd_slice
+     - sign-off (release)
+     - +49.7
+     - 0
+     - +7.6
+     -
+     - 0
+     -
+     -
+   * - `2026-12-21-release-1.1`_ mpd_top, release 1.1, e8e8b7e
+     - mpd_top
+     - sign-off (release)
+     - +21.4
+     - 0
+     - +5.3
+     -
+     - 0
+     -
+     -
+   * - `2026-12-21-release-1.1`_ mpd_top_eco, release 1.1, e8e8b7e
+     - mpd_top
+     - sign-off (release, ECO)
+     - +21.4
+     - 0
+     - +5.4
+     -
+     - 0
+     -
+     -
 
 .. _2026-12-20-slice-placement: 2026-12-20-slice-placement.rst
 .. _2026-12-20-slice-route: 2026-12-20-slice-route.rst
@@ -439,3 +469,4 @@ taps and macros.
 .. _2026-12-21-release-1.0.1: 2026-12-21-release-1.0.1.rst
 .. _2026-12-21-slice-hold: 2026-12-21-slice-hold.rst
 .. _2026-12-21-top-hold: 2026-12-21-top-hold.rst
+.. _2026-12-21-release-1.1: 2026-12-21-release-1.1.rst
