@@ -42,7 +42,7 @@ Fixes
   global route from 3,900 to 6,559 and missed setup by 6.2 ps.
 - The delay cells behind the input of scan chain 17 are gone.
 - Port registers are now placed by their arrival at both corners, with the
-  same helper that sets the port budgets, and a leaf of late port
+  same procedure that sets the port budgets, and a leaf of late port
   registers moves up its branch.
 - ``sr_cca_hold`` has a budget of 650 ps outside the 1 ns period, and its
   capture register and the reference register sit on different branches,
