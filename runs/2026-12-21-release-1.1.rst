@@ -110,9 +110,10 @@ modes at SS and FF (``scan_out[3]`` outputs setup -4.6 ps, ``scan_out[1]``
 outputs hold +3.7 ps at SS). The top's hand-off view lies up to +59.2 ps
 (``rx_data[118]``, inputs setup) and -37.3 ps (``rx_data[117]``, inputs
 hold) from flat timing at SS, on ports that keep at least 48.4 ps of slack
-flat. Two runs of that target overlapped in one folder; its last run wrote
-the figures quoted here, and the target stopped with status 2 on the
-overlap, so it was not seen to pass whole.
+flat. Two runs of that target, on the same netlists and parasitics,
+overlapped in one folder: the first stopped with status 2 when the second
+emptied the folder, and the second exited 0 after 48 min (2,893 s) with the
+figures quoted here. A run alone was not made.
 
 Not run here: the test command at ``e8e8b7e`` (it passed at ``371e64e`` in
 12 min), DRC beyond sign-off's seeded fifth of the windows.
