@@ -109,6 +109,14 @@ estimate_parasitics -placement
 set ::scan_order_by_leaf 1
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# SPARE FLOPS
+# They are free for the tree builder and the stitch; no repair may touch them.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # HOLD CLASSES
 source [file join [file dirname [info script]] hold_classes.tcl]
 set hold_target $::env(HOLD_SLACK_MARGIN)

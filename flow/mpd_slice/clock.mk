@@ -19,6 +19,10 @@ export SRAM_CLOCK_LEVELS = 2
 # seen from the estimate at global route to sign-off's extraction at FF,
 # 5.7 ps among the endpoints within 20 ps (make slice-hold-gap).
 export SKIP_CTS_REPAIR_TIMING = 1
+# Setup repair sizes, swaps pins and thresholds and removes buffers, but adds
+# none: with buffering, the estimate after the tree (132 ps short) drew 671
+# buffers and 28 um2 more than this, which the spares' area leaves no room for.
+export SETUP_MOVE_SEQUENCE = size,unbuffer,swap,vt_swap
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 export LEVEL_SDC = $(PROJECT_ROOT)/constraints/mpd_slice_func.sdc
 export HOLD_SLACK_MARGIN = 11

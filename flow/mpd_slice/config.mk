@@ -45,6 +45,14 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export TNS_END_PERCENT = 100
 
+# SPARE CELLS
+# About 1% of the logic's area, at the centroids of 22 um tiles with at least
+# 100 cells, and more on 10 um tiles in the replay control (doc/spares.rst).
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/spares.tcl
+export SPARE_TILE = 22
+export SPARE_MIN_CELLS = 100
+export SPARE_DENSE = {^u_replay\\?\.} 10 30
+
 # LATER STAGES
 # Kept in files of their own, so that a change there redoes only its stages.
 include $(SLICE_FLOW)/clock.mk

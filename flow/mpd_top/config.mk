@@ -53,6 +53,16 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
 
+# SPARE CELLS
+# About 2.5% of the logic's area, at the centroids of 28 um tiles with at
+# least 60 cells, and more on 10 um tiles in the configuration and status
+# registers, the sequencer and the replay control (doc/spares.rst).
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/spares.tcl
+export SPARE_TILE = 28
+export SPARE_MIN_CELLS = 60
+export SPARE_DENSE = {^u_config\\?\.} 10 25 {^u_detect\\?\.u_sequencer\\?\.} 10 25 \
+  {^u_replay\\?\.(?!u_fifo|u_skid|g_relay)} 10 25
+
 # LATER STAGES
 # Kept in files of their own, so that a change there redoes only its stages.
 include $(TOP_FLOW)/clock.mk
