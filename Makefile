@@ -606,6 +606,78 @@ eco-signoff-after-slice: slice-signoff $(BUILD)/eco/final.gds $(BUILD)/eco/synth
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
+# DETECTED CHANGE
+# STATUS[4] comes later as a metal-only revision of the base's routed top, so
+# rtl/ and the tests stay as they are here too. Its patches in eco/detected
+# apply to the base alone, not on top of the hysteresis change, in a copy in
+# build/metal/tree where every case is generated again. A base case that
+# reads STATUS after an indication expects bit 4 set under the change.
+METAL_BUILD := $(BUILD)/metal
+METAL_TREE := $(METAL_BUILD)/tree
+METAL_PATCHES := $(sort $(wildcard eco/detected/*.patch))
+METAL_TESTS := $(patsubst +test=%,%,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')) detected
+
+$(METAL_TREE)/design.json: $(METAL_PATCHES) $(wildcard rtl/*.sv model/*.py tb/*.sv tests/*.py tests/cases/README.rst) design.json
+	rm -rf $(METAL_TREE) && mkdir -p $(METAL_TREE)
+	cp -r rtl model tb tests design.json $(METAL_TREE)/
+	for patch in $(METAL_PATCHES); do patch -d $(METAL_TREE) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
+	cd $(METAL_TREE) && $(PYTHON) model/make_cases.py > cases.log
+
+# The design file of the change's sign-off, with paths from the project's
+# root, as the hysteresis change's.
+$(METAL_BUILD)/design.json: $(METAL_TREE)/design.json scripts/eco_design.py
+	$(PYTHON) scripts/eco_design.py $(METAL_TREE) $@
+
+include tools/metal.mk
+
+.PHONY: metal-tree metal-tests metal-bench metal-base-bench metal-netlist-bench metal-base-netlist-bench
+metal-tree: $(METAL_TREE)/design.json $(METAL_BUILD)/design.json
+
+metal-tests: $(METAL_TREE)/design.json
+	cd $(METAL_TREE) && $(PYTHON) -m pytest -q tests/test_model.py
+
+metal-bench: $(METAL_TREE)/design.json
+	@mkdir -p $(METAL_TREE)/logs
+	status=0; for test in $(METAL_TESTS); do \
+	  echo "bench $$test"; \
+	  ( $(call run_tree_bench,$(METAL_TREE),$$test,logs/$$test.log) ) || status=1; \
+	done; exit $$status
+
+# The detected run must fail on the frozen revision. A target below passes
+# only when the bench ran to its end and refused a STATUS reply, so a run
+# that crashed or found no case does not count as the expected failure.
+# $(1) log
+define metal_status_refused
+	grep -q '^BENCH FAIL: [0-9]* errors' $(1) && grep -q '^BENCH FAIL: reply [0-9]* (read on line [0-9]*): 84' $(1)
+endef
+
+# The frozen RTL takes the place of the copy's rtl/ in a second copy.
+METAL_BASE := $(METAL_BUILD)/base
+metal-base-bench: $(METAL_TREE)/design.json
+	rm -rf $(METAL_BASE) && mkdir -p $(METAL_BASE)/tests/cases $(METAL_BASE)/logs
+	cp -r rtl $(METAL_TREE)/tb $(METAL_TREE)/design.json $(METAL_BASE)/
+	cp -r tests/models $(METAL_BASE)/tests/
+	cp -r $(METAL_TREE)/tests/cases/detected $(METAL_BASE)/tests/cases/
+	! ( $(call run_tree_bench,$(METAL_BASE),detected,logs/detected.log) )
+	$(call metal_status_refused,$(METAL_BASE)/logs/detected.log)
+
+# The detected run on the synthesized tops of the change and of the frozen
+# revision, whose slices are the frozen RTL.
+metal-netlist-bench: $(METAL_BUILD)/synth.v $(METAL_TREE)/design.json
+	$(call run_top_netlist_bench,$(METAL_BUILD)/synth.v,detected,$(METAL_BUILD)/netlist/detected.log)
+
+metal-base-netlist-bench: $(TOP_BUILD)/synth.v $(METAL_TREE)/design.json
+	! ( $(call run_top_netlist_bench,$(TOP_BUILD)/synth.v,detected,$(METAL_BUILD)/base_netlist/detected.log) )
+	$(call metal_status_refused,$(METAL_BUILD)/base_netlist/detected.log)
+
+# CI builds the copy and plays the detected run on the change and on the
+# frozen RTL, in under a minute. The copy's model tests and its other runs
+# stay with metal-tests and metal-bench.
+.PHONY: ci-metal
+ci-metal: $(METAL_BUILD)/design.json
+	$(MAKE) --no-print-directory metal-bench METAL_TESTS=detected
+	$(MAKE) --no-print-directory metal-base-bench
+
 # SIZING STUDY
 # Cell counts of the slice at each accepted MUL_PIPES, from a copy of the
 # package with the value changed.
@@ -653,4 +725,4 @@ ci-bench: $(BUILD)/eco/design.json
 	for config in $(LEVEL_CONFIGS) signoff/mpd_top_eco.toml; do cat $(BUILD)/signoff/ci_$$(basename $$config .toml).log; done; \
 	exit $$status
 
-ci: ci-tests unit-benches ci-slice $(TOP_CI) ci-bench
+ci: ci-tests unit-benches ci-slice $(TOP_CI) ci-bench ci-metal

@@ -308,3 +308,77 @@ check on the same netlist, and was fixed before the change's sign-off run.
        before the fix), and the full-scale searches of the
        ``weaker_hysteresis`` run in the gate simulation of the patched
        netlist
+
+Detected change
+---------------
+
+The detected change (``doc/interface.rst``, section Detected change) was
+worked through against the interface, the frozen RTL and the base
+revision's routed top of release 1.1 before its patch was written. Each
+finding below comes with its case. The outcome column is used as in the
+second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 16 26 7 10 21 15
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - outcome
+     - fix or reason for none
+     - covered by
+   * - D1
+     - A clear that wins over the set loses an indication.
+     - ``STATUS`` reads 0x10 and software writes 0x10. A second
+       indication is counted in the cycle in which the write applies.
+       With the clear taking priority the bit falls, and nothing in
+       ``STATUS`` shows the second indication.
+     - medium
+     - fixed in the specification
+     - The set wins, as for bits 3:0. The next state is
+       ``(detected and not clear) or counted``.
+     - not visible at the ports, since the latency from the completing
+       sample to ``DETECTS`` is free. The RTL's next-state form, and the
+       equivalence check of the patched top, which is not built yet
+   * - D2
+     - An indication between a read of ``STATUS`` and its clear is lost
+       from the bit.
+     - Software reads 0x10, a second indication is counted, and then the
+       write of 0x10 applies and clears both.
+     - low
+     - already handled
+     - None in the bit, which only tells that an indication came since the
+       last clear. ``DETECTS`` counts every indication, and the interface
+       says so.
+     - ``detected`` in the change's copy reads ``DETECTS`` beside
+       ``STATUS`` (``make metal-bench``, passes)
+   * - D3
+     - Base cases that read ``STATUS`` after an indication expect other
+       values under the change.
+     - ``reset_fe`` reads 0x04 on line 5400 in the base revision and 0x14
+       under the change, and ``stall`` reads 0x0E on line 7301 (with the
+       bench's drop bit) and 0x1E.
+     - medium
+     - fixed
+     - Every case is generated again in the change's copy from the
+       changed model, as the hysteresis change does for ``CTRL``.
+     - ``reset_fe`` and ``stall`` in ``make metal-bench`` (pass on the
+       change, fail on the frozen RTL), and ``detected`` on the frozen
+       RTL and its synthesized top (``make metal-base-bench``,
+       ``make metal-base-netlist-bench``)
+   * - D4
+     - The routed top of release 1.1 has no spare cells.
+     - The patch needs one flop on a leaf of ``clk``, a scan flop to keep
+       full scan, and about three gates. The routed top of release 1.1
+       holds 156,879 components, of which 101,997 are decap, 20,938
+       filler and 4,282 tap cells, and the rest are the netlist's logic,
+       since no stage of its flow placed spare cells.
+     - high
+     - open until the metal-only revision signs off
+     - Both levels now place spare clusters after global placement
+       (``doc/spares.rst``), the top's denser in ``u_config``. The logic
+       and the nets it needs are given in
+       ``runs/2026-12-22-detected-tests.rst``.
+     - the metal-only revision's sign-off, with base layers frozen

@@ -498,6 +498,35 @@ For example, with the field at 3 a winner written with m = 800 stores
 W = 900. A challenger needs 901 to take over, and the winner itself rewrites
 at 801. With m = -800 the winner stores W = -700.
 
+Detected change
+---------------
+
+The detected change is made after RTL freeze, as a metal-only revision of
+the base revision's routed top (``mpd_top_metal``) with its patch in
+``eco/detected/``, and is described here as it behaves once applied. It
+applies to the base revision only, not on top of the hysteresis change.
+Without it ``STATUS[4]`` reads as zero.
+
+With the change, ``STATUS[4]`` is the sticky bit ``detected``:
+
+- A core reset clears it. A reset of ``fe_rst_n`` alone keeps it, as it
+  keeps every register.
+- It is set in the cycle in which an indication is counted by ``DETECTS``,
+  so every indication sets it, whether it is replayed or missed.
+- A write to ``STATUS`` whose data has bit 4 set clears it. Like every
+  register write, a write carried at sample position n applies from sample
+  n+1 on.
+- Like the other bits of ``STATUS``, a bit that is set and cleared in the
+  same cycle stays set.
+
+For example, with ``STATUS`` at 0x14, a write of 0x0F leaves 0x10 and a
+write of 0x10 leaves 0x04.
+
+The bit tells that at least one indication came since the last clear. An
+indication counted between a read of ``STATUS`` and the clear that follows
+it is cleared with the one that was read, so software that must count
+indications reads ``DETECTS``.
+
 Replay
 ------
 
@@ -598,7 +627,7 @@ to it or to a read-only register do nothing.
      - ``STATUS``
      - read, write 1 to clear
      - 0
-     - [0] ``overrun``, [1] ``missed``, [2] ``aborted``, [3] ``reply_drop``
+     - [0] ``overrun``, [1] ``missed``, [2] ``aborted``, [3] ``reply_drop``; [4] reserved for the detected bit (section Detected change), read as zero
    * - 0x05
      - ``PHASE``
      - read
