@@ -35,7 +35,7 @@ SLICE_SDC := constraints/mpd_slice_func.sdc
 SLICE_CONFIG := flow/mpd_slice/config.mk
 SLICE_FLOORPLAN_SCRIPTS := $(SLICE_CONFIG) flow/mpd_slice/outline.tcl flow/mpd_slice/macros.tcl flow/mpd_slice/pdn.tcl flow/common/scan_swap.tcl
 SLICE_PLACE_SCRIPTS := $(SLICE_CONFIG) flow/mpd_slice/pins.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl
-SLICE_CTS_SCRIPTS := flow/mpd_slice/clock.mk flow/common/wire_rc.tcl flow/common/sram_clock_detach.tcl flow/common/post_cts.tcl \
+SLICE_CTS_SCRIPTS := flow/mpd_slice/clock.mk flow/common/wire_rc.tcl flow/common/sram_clock_detach.tcl flow/common/spare_release.tcl flow/common/post_cts.tcl \
   flow/common/scan_stitch.tcl flow/common/hold_classes.tcl $(SLICE_LATE_FILES)
 SLICE_ROUTE_SCRIPTS := flow/mpd_slice/route.mk
 

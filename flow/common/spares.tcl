@@ -57,6 +57,28 @@ foreach {pattern size least} $dense {
   lappend sites {*}$found
 }
 
+# Cells left farther than SPARE_REACH from every site get a cluster of their
+# own, farthest first, so that no cell of the level is out of reach.
+set reach [expr {$::env(SPARE_REACH) * $dbu}]
+while 1 {
+  set farthest ""
+  set farthest_distance 0
+  foreach cell $logic {
+    lassign $cell name x y
+    set nearest ""
+    foreach site $sites {
+      set distance [expr {hypot($x - [lindex $site 0], $y - [lindex $site 1])}]
+      if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest > $farthest_distance} {
+      set farthest_distance $nearest
+      set farthest [list $x $y 1]
+    }
+  }
+  if {$farthest_distance <= $reach} break
+  lappend sites $farthest
+}
+
 # CLUSTERS
 # Cells of a cluster are laid side by side in the row of its site; the
 # detailed placer legalizes them with the rest.
@@ -115,7 +137,7 @@ foreach site $sites {
     incr x [[$inst getMaster] getWidth]
     set master [$inst getMaster]
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    if {![regexp {^SDF} [$master getName]]} {
+    if {![string match SDF* [$master getName]]} {
       $inst setDoNotTouch 1
     }
     incr count
@@ -125,10 +147,15 @@ foreach site $sites {
   incr cluster
 }
 global_connect
-puts [format "Spares: %d clusters (%d on the level's tiles of %s um), %d cells, %.1f um2" \
-  $cluster $general $::env(SPARE_TILE) $count $area]
+puts [format "Spares: %d clusters (%d on the level's tiles of %s um), %d cells, %.1f um2, every cell within %s um" \
+  $cluster $general $::env(SPARE_TILE) $count $area $::env(SPARE_REACH)]
 
 # SCAN CHAINS
 # Stitched again by location, so that each spare flop has its place in its
 # clock's chain from now on.
 source [file join [file dirname [info script]] scan_stitch.tcl]
+foreach inst [$block getInsts] {
+  if {[string match spare_*_sdfh* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}

@@ -16,3 +16,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
   puts "SRAM clock: [$inst getName] taken off [$net getName] for the tree"
 }
+
+source [file join [file dirname [info script]] spare_release.tcl]

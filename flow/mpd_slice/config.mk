@@ -47,9 +47,11 @@ export TNS_END_PERCENT = 100
 
 # SPARE CELLS
 # About 1% of the logic's area, at the centroids of 22 um tiles with at least
-# 100 cells, and more on 10 um tiles in the replay control (doc/spares.rst).
+# 100 cells, more on 10 um tiles in the replay control, and wherever a cell
+# would otherwise lie over 40 um from a cluster (doc/spares.rst).
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/spares.tcl
 export SPARE_TILE = 22
+export SPARE_REACH = 40
 export SPARE_MIN_CELLS = 100
 export SPARE_DENSE = {^u_replay\\?\.} 10 30
 

@@ -54,12 +54,14 @@ export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
 
 # SPARE CELLS
-# About 2.5% of the logic's area, at the centroids of 28 um tiles with at
-# least 60 cells, and more on 10 um tiles in the configuration and status
-# registers, the sequencer and the replay control (doc/spares.rst).
+# About 2.5% of the logic's area: at the centroids of 50 um tiles with at
+# least 150 cells, more on 10 um tiles in the configuration and status
+# registers, the sequencer and the replay control, and wherever a cell would
+# otherwise lie over 50 um from a cluster (doc/spares.rst).
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/spares.tcl
-export SPARE_TILE = 28
-export SPARE_MIN_CELLS = 60
+export SPARE_TILE = 50
+export SPARE_REACH = 50
+export SPARE_MIN_CELLS = 150
 export SPARE_DENSE = {^u_config\\?\.} 10 25 {^u_detect\\?\.u_sequencer\\?\.} 10 25 \
   {^u_replay\\?\.(?!u_fifo|u_skid|g_relay)} 10 25
 

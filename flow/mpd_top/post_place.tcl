@@ -1,3 +1,8 @@
+# SPARE FLOPS
+# A chain may start on a spare flop, whose scan input takes a port buffer
+# below, so the spare flops are free here and until the tree is built.
+source [file join $::env(TOP_FLOW_DIR) .. common spare_release.tcl]
+
 # PORT BUFFERS
 # Every input that reaches logic must meet a buffer at its pin. The flow's
 # port buffering leaves fe_rst_n, which reaches only the reset synchronizer's
