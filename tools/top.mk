@@ -9,8 +9,8 @@ TOP_CONFIG := flow/mpd_top/config.mk
 TOP_FLOORPLAN_SCRIPTS := $(TOP_CONFIG) flow/mpd_top/floorplan.mk flow/mpd_top/floorplan.tcl flow/mpd_top/macro_place.tcl \
   flow/mpd_top/pdn.tcl flow/mpd_top/pins.tcl flow/mpd_top/regions.tcl flow/common/scan_swap.tcl
 TOP_GP_SCRIPTS := flow/common/scan_stitch.tcl flow/common/spares.tcl
-TOP_PLACE_SCRIPTS := flow/mpd_top/post_place.tcl flow/mpd_top/scan_enable.tcl
-TOP_CTS_SCRIPTS := flow/mpd_top/clock.mk flow/common/wire_rc.tcl flow/mpd_top/post_cts.tcl flow/mpd_top/clock_balance.tcl
+TOP_PLACE_SCRIPTS := flow/mpd_top/post_place.tcl flow/mpd_top/scan_enable.tcl flow/common/spare_release.tcl
+TOP_CTS_SCRIPTS := flow/mpd_top/clock.mk flow/common/wire_rc.tcl flow/mpd_top/post_cts.tcl flow/mpd_top/clock_balance.tcl flow/common/spare_release.tcl
 TOP_ROUTE_SCRIPTS := flow/mpd_top/route.mk flow/mpd_top/post_grt.tcl
 TOP_THREADS := 4
 

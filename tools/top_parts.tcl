@@ -3,3 +3,5 @@
 # buffers and overflowed the replay column. The setting is kept in the
 # database for the later stages.
 set_signoff_parts -noise_cures 0
+
+source [file join [file dirname [info script]] .. flow common spare_release.tcl]
