@@ -242,6 +242,31 @@ slice-hold-gap:
 
 own-checks: slice-own-checks
 
+# SPARE CELLS
+# Clusters, ties, clocks, chains and reach of each routed level's spares
+# (doc/spares.rst). The reach limit is that of the plan plus 10 um for the
+# cells that the tree and the repairs add after the spares are placed. A
+# revision names the spares that it connects.
+SPARE_LEFS := $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# $(1) level, $(2) DEF, $(3) reach in um, $(4) spares in use
+define spare_check
+	$(PYTHON) scripts/spare_cells.py --def $(2) $(SPARE_LEFS) --level $(1) --max-reach $(3) --used '$(4)' \
+	  > $(BUILD)/spares_$(1).txt; status=$$?; cat $(BUILD)/spares_$(1).txt; exit $$status
+endef
+
+.PHONY: slice-spare-check top-spare-check eco-spare-check
+slice-spare-check: $(SLICE_BUILD)/final.def scripts/spare_cells.py
+	$(call spare_check,mpd_slice,$<,50,)
+
+top-spare-check: $(BUILD)/mpd_top/final.def scripts/spare_cells.py
+	$(call spare_check,mpd_top,$<,60,)
+
+eco-spare-check: $(BUILD)/eco/final.def scripts/spare_cells.py
+	$(call spare_check,mpd_top_eco,$<,60,)
+
+own-checks: slice-spare-check top-spare-check
+
 # SCAN ENABLE TIMING
 # Sign-off holds scan_en in both modes, so its change between shift and
 # capture is timed here, at SS and FF, from the port to the SE pins of each
@@ -597,6 +622,7 @@ eco-own-checks: $(BUILD)/eco/final.def
 	$(MAKE) --no-print-directory slvt-share SLVT_TOP_DEF=$(BUILD)/eco/final.def
 	$(MAKE) --no-print-directory top-clock-arrivals TOP_ARRIVALS=$(BUILD)/eco/clock_arrivals ARRIVAL_TOP_SIGNOFF=$(ECO_SIGNOFF)
 	$(MAKE) --no-print-directory scan-enable-timing SCAN_ENABLE_LEVELS=mpd_top_eco
+	$(MAKE) --no-print-directory eco-spare-check
 
 signoff: eco-signoff-after-slice
 eco-signoff-after-slice: slice-signoff $(BUILD)/eco/final.gds $(BUILD)/eco/synth.v $(BUILD)/eco/design.json
