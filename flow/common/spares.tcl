@@ -3,10 +3,12 @@
 # placement where the logic lies: one cluster at the centroid of the cells of
 # each SPARE_TILE square that holds at least SPARE_MIN_CELLS cells, and more
 # on the finer tiles of SPARE_DENSE (pattern, tile, least cells) where late
-# changes are most likely. Each cluster has its own tie cells. Gates keep their outputs
-# open and are dont_touch from here on. The flop joins the clk tree and its
-# scan chain, so it stays free for the tree builder and is made dont_touch
-# once the tree is built (post_cts.tcl).
+# changes are most likely. Each cluster has its own tie cells. Gates keep
+# their outputs open. Every spare is dont_touch from here on, but the flop
+# joins the clk tree and the tree builder stops at a dont_touch sink, so
+# spare_release.tcl frees the flops just before the tree. The slice holds
+# them again once its chains are stitched by leaf; the top leaves them free
+# for hold padding at their scan inputs.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

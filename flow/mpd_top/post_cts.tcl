@@ -7,12 +7,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SPARE FLOPS
-# They were free for the tree builder; no repair may touch them.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match spare_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
+# They stay free from here on: a chain link into a spare flop can need hold
+# padding at its scan input, which the repair cannot add at a dont_touch
+# instance (one such link missed hold by 6.3 ps at FF). The spare check
+# confirms that they keep their size.
 
 source $::env(TOP_FLOW_DIR)/clock_balance.tcl
 
