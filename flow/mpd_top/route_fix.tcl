@@ -1,0 +1,134 @@
+# LAST REPAIR ON THE ROUTED TOP
+# The estimate that the repairs before routing work from reads a gated
+# branch of the tree up to 60 ps later than extraction does, so a few hold
+# ends that it passes miss after routing, and a scan enable net ended 3 ps
+# over the slew limit. This stage times the routed top on extracted wires,
+# repairs slew and hold with the slice's views of both corners, places only
+# the new cells and routes only the nets whose pins changed. Settings:
+# FIX_DB (the routed top, written back), FIX_SDC, FIX_REPORT.
+set platform $::env(PLATFORM_DIR)
+
+# LIBRARIES
+define_corners slow fast
+foreach {corner suffix slice_lib} [list slow SS $::env(SLICE_LIB) fast FF $::env(SLICE_LIB_FAST)] {
+  foreach vt {R L SL} {
+    foreach group [list AO_${vt}VT_${suffix}_nldm_211120.lib.gz INVBUF_${vt}VT_${suffix}_nldm_220122.lib.gz \
+                     OA_${vt}VT_${suffix}_nldm_211120.lib.gz SEQ_${vt}VT_${suffix}_nldm_220123.lib \
+                     SIMPLE_${vt}VT_${suffix}_nldm_211120.lib.gz] {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$group
+    }
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
+  read_liberty -corner $corner $slice_lib
+}
+read_db $::env(FIX_DB)
+set ::clock_tree_built 1
+read_sdc $::env(FIX_SDC)
+set_propagated_clock [all_clocks]
+# The ports get the sign-off budget's driver, so that slews reach the cells
+# behind them as in sign-off.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Sign-off checks the slews of the scan enable tree in both modes, and the
+# timer gives a net held by case analysis no slew, so the enable is left free.
+unset_case_analysis [get_ports scan_en]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set report [open $::env(FIX_REPORT) w]
+# MARGINS
+# Sign-off read the worst hold end 6.2 ps worse than this extraction does
+# (-14.5 against -8.3 ps at FF), so ends are padded to 12 ps for the 5 ps
+# goal. Slews keep 3% of the limit in hand.
+set hold_margin 12
+set slew_margin 3
+
+proc timing_line {label} {
+  puts $::report [format "%s: setup WNS at SS %.1f ps, hold WNS at FF %.1f ps" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  flush $::report
+}
+
+source flow/common/wire_rc.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+timing_line "routed"
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $::env(FIX_REPORT).hold_before
+
+# FILL
+# Fill takes every free site, so it leaves before repair and comes back after.
+set fill_masters {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match FILLER* $master] || [string match DECAP* $master]} {
+    lappend fill_masters $master
+    odb::dbInst_destroy $inst
+  }
+}
+set fill_masters [lsort -unique $fill_masters]
+
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+
+# REPAIR
+# Every cell keeps its place; new cells are placed in the gaps beside them.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -slew_margin $slew_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+    puts $report "added $name [[$inst getMaster] getName]"
+  } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    puts $report "resized $name [dict get $before $name] to [[$inst getMaster] getName]"
+  }
+}
+
+# ROUTING
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set touched 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] in $changed} {
+      set touched 1
+      break
+    }
+  }
+  if {$touched} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts $report "cells added or resized: [llength $changed], nets routed again: $rerouted"
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -verbose 1
+
+filler_placement $fill_masters
+global_connect
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+timing_line "repaired"
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $::env(FIX_REPORT).hold_after
+close $report
+write_db $::env(FIX_DB)
