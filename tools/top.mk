@@ -11,7 +11,7 @@ TOP_FLOORPLAN_SCRIPTS := $(TOP_CONFIG) flow/mpd_top/floorplan.mk flow/mpd_top/fl
 TOP_GP_SCRIPTS := flow/common/scan_stitch.tcl flow/common/spares.tcl
 TOP_PLACE_SCRIPTS := flow/mpd_top/post_place.tcl flow/mpd_top/scan_enable.tcl flow/common/spare_release.tcl
 TOP_CTS_SCRIPTS := flow/mpd_top/clock.mk flow/common/wire_rc.tcl flow/mpd_top/post_cts.tcl flow/mpd_top/clock_balance.tcl flow/common/spare_release.tcl
-TOP_ROUTE_SCRIPTS := flow/mpd_top/route.mk flow/mpd_top/post_grt.tcl
+TOP_ROUTE_SCRIPTS := flow/mpd_top/route.mk flow/mpd_top/post_grt.tcl flow/mpd_top/route_fix.tcl
 TOP_THREADS := 4
 
 # SLICE VIEWS
@@ -170,6 +170,9 @@ $(TOP_BUILD)/grt.done: $(TOP_BUILD)/route.inputs $(TOP_BUILD)/cts.done
 
 $(TOP_BUILD)/route.done: $(TOP_BUILD)/grt.done
 	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),$(TOP_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	FIX_DB=$(TOP_RESULTS)/5_route.odb FIX_SDC=$(TOP_RESULTS)/5_route.sdc FIX_REPORT=$(TOP_BUILD)/route_fix.txt \
+	  $(call run_router_script,flow/mpd_top/route_fix.tcl,$(TOP_BUILD)/route_fix.log)
+	grep -v '^added\|^resized' $(TOP_BUILD)/route_fix.txt
 	touch $@
 
 # The final stage writes the database and DEF before extraction, which drops
