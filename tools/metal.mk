@@ -27,3 +27,33 @@ define run_top_netlist_bench
 	  > $(3) 2>&1; \
 	  $(call check_sim_log,$(3),BENCH PASS)
 endef
+
+# METAL-ONLY REVISION ON ITS NETLIST
+# The scan shift through all 18 chains, the spare flop's among them, and the
+# four-state reset run of the copy's bench on the revision's routed top and
+# the slice's netlist, as for the hysteresis change.
+METAL_VERIFY := $(VERIFY_BUILD)/metal
+METAL_NETLISTS := $(METAL_BUILD)/final.v $(SCAN_SLICE_NETLIST)
+
+.PHONY: metal-scan-shift metal-four-state
+metal-scan-shift: $(METAL_BUILD)/final.def
+	$(call run_scan_shift,$(METAL_NETLISTS),mpd_top,$(SCAN_TOP_CHAINS),$(METAL_VERIFY)/scan_mpd_top)
+
+metal-four-state: $(METAL_BUILD)/final.def $(METAL_TREE)/design.json
+	@mkdir -p $(METAL_VERIFY)
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(METAL_NETLISTS) > $(METAL_VERIFY)/netlist.v
+	$(SIM_TOOL) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_BUILD_THREADS) $(VERIFY_CELL_MODELS) \
+	  tests/models/fakeram_256x128.sv $(METAL_TREE)/rtl/mpd_pkg.sv $(METAL_VERIFY)/netlist.v $(METAL_TREE)/tb/mpd_tb.sv \
+	  --top mpd_tb +test=$(FOUR_STATE_TEST) +cases=$(METAL_TREE)/tests/cases +period_ns=1 +netlist \
+	  > $(METAL_VERIFY)/four_state.log 2>&1; \
+	  $(call check_sim_log,$(METAL_VERIFY)/four_state.log,BENCH PASS)
+
+# The detected run on the routed tops of the revision and of the base, with
+# the slices as frozen RTL. The base must refuse a STATUS reply, as on RTL.
+.PHONY: metal-routed-bench metal-base-routed-bench
+metal-routed-bench: $(METAL_BUILD)/final.def $(METAL_TREE)/design.json
+	$(call run_top_netlist_bench,$(METAL_BUILD)/final.v,detected,$(METAL_BUILD)/routed/detected.log)
+
+metal-base-routed-bench: $(TOP_BUILD)/final.def $(METAL_TREE)/design.json
+	! ( $(call run_top_netlist_bench,$(TOP_BUILD)/final.v,detected,$(METAL_BUILD)/base_routed/detected.log) )
+	$(call metal_status_refused,$(METAL_BUILD)/base_routed/detected.log)
