@@ -51,8 +51,11 @@ byte for byte the one in release 1.1's build (SHA-256 ``60441738...4587``):
      - inverted output of ``u_config.packet[4]$_DFFE_PP_``
    * - core reset
      - ``_2204_``
-     - high while the core reset is asserted, from
-       ``u_reset_ctrl.u_core_sync.stage2``
+     - from ``u_reset_ctrl.u_core_sync.stage2``; it lies an odd number
+       of inversions from the synchronizer's ``QN``, so it is high while
+       the core reset is released (the first version of this table had the
+       polarity the wrong way round, and the metal-only patch walks the
+       reset tree from the synchronizer instead)
    * - address decode
      - ``u_config._0126_``
      - OR3, low when the address is 0x04, shared by read and write
@@ -68,9 +71,11 @@ repair split the high-fanout ones (``_0528_``, ``_2204_``,
 ``u_config._0118_``) into buffered branches, so the patch must take the
 branch nearest ``u_config``. The flop joins the leaf of the ``STATUS``
 registers (``clknet_leaf_107_clk`` in release 1.1) and, for full scan,
-must be a scan flop stitched into the top's core chain. The routed top has
-no spare cells (``doc/design_review.rst``, D4), so the revision cannot be
-built metal-only on that database as it stands.
+must be a scan flop stitched into the top's core chain. The routed top of
+release 1.1 has no spare cells (``doc/design_review.rst``, D4), so the
+revision could not be built metal-only on that database. The base of this
+release places spare clusters (``doc/spares.rst``), and the revision is
+recorded in ``runs/2026-12-22-metal-revision.rst``.
 
 What the run covers
 -------------------
