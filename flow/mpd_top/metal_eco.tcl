@@ -181,6 +181,39 @@ while {[llength $queue]} {
 }
 puts $report [format "core reset branch: %s, a sink %.1f um from the gate" [$core_reset getName] [expr {$best / double($dbu)}]]
 
+# READ DECODE
+# The decode's inverter drives two repair buffers beside it. A new load on
+# its own net took that net over the slew limit at SS (0.335 ns at the spare
+# gate), so the gate takes the buffered branch with a sink nearest to it.
+set read_gate [find_inst spare_${state_cluster}_and2x2_0]
+lassign [$read_gate getLocation] gate_x gate_y
+set queue [list $read]
+set best 1e12
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    lappend queue $output
+    foreach sink [$output getITerms] {
+      if {[$sink isOutputSignal]} continue
+      set gap [distance [$sink getInst] $gate_x $gate_y]
+      if {$gap < $best} {
+        set best $gap
+        set read_branch $output
+      }
+    }
+  }
+}
+if {![info exists read_branch]} {
+  error "metal patch: u_config._0118_ has no buffered branch"
+}
+set read $read_branch
+puts $report [format "read decode branch: %s, a sink %.1f um from the gate" [$read getName] [expr {$best / double($dbu)}]]
+
 # The router keeps the global routes of every net it is not told of.
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
