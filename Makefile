@@ -390,8 +390,43 @@ endef
 # gates see scan_en too, so the latest clock tree path of a view may differ
 # between the modes by a fraction of a picosecond (0.19 ps at FF on the slice
 # of release 1.1): the views must agree within 0.5 ps.
+# The timer's model holds one value for each check, taken at an input with no
+# slew, and counts an output's load at its last driver only. Every check and
+# clock-to-output arc of the model is therefore replaced by a table over input
+# transition or load, characterized on the level's own netlists and sign-off
+# parasitics, the top's with its eight slices, in a session of its own for each
+# mode and corner.
 HANDOFF_VIEWS := $(BUILD)/handoff_views
-HANDOFF_VIEW_SCRIPTS := scripts/handoff_view.tcl scripts/same_view.py
+HANDOFF_VIEW_SCRIPTS := scripts/handoff_view.tcl scripts/same_view.py scripts/view_tables.py
+HANDOFF_REVISIONS := mpd_slice mpd_top mpd_top_eco
+PORT_TABLE_SCRIPTS := scripts/port_tables.tcl scripts/flat_design.tcl
+PORT_TRANSITIONS := 1 2 4 8 16 32 64 128 256
+PORT_LOADS := 1 2 4 8 16 32
+handoff_cell = $(if $(filter mpd_slice,$(1)),mpd_slice,mpd_top)
+flat_inputs = $(BUILD)/signoff/$(1)/layout/final.v $(call handoff_spef_files,$(1)) \
+  $(if $(filter mpd_slice,$(1)),,$(BUILD)/signoff/mpd_slice/layout/final.v $(call handoff_spef_files,mpd_slice))
+
+# $(1) revision, $(2) mode, $(3) corner, $(4) tables
+define port_tables
+	TABLE_LEVEL=$(call handoff_cell,$(1)) TABLE_SIGNOFF=$(BUILD)/signoff/$(1) TABLE_SLICE=$(BUILD)/signoff/mpd_slice \
+	  TABLE_MODE=$(2) TABLE_CORNER=$(3) TABLE_SDC=constraints/$(call handoff_cell,$(1))_$(2).sdc \
+	  TABLE_SLICE_SDC=constraints/mpd_slice_$(2).sdc TABLE_TRANSITIONS='$(PORT_TRANSITIONS)' TABLE_LOADS='$(PORT_LOADS)' \
+	  TABLE_OUT=$(4) sta -no_splash -threads 1 -exit scripts/port_tables.tcl > $(4).log 2>&1 \
+	  || { tail -5 $(4).log; exit 1; }
+	grep -h 'PORT TABLES DONE' $(4).log
+endef
+
+# Tables of one mode and corner, named <cell>_<corner>.<mode>.tables.
+define port_table_rule
+$(HANDOFF_VIEWS)/$(1)/$(call handoff_cell,$(1))_%.tables: $(call flat_inputs,$(1)) $(PORT_TABLE_SCRIPTS) \
+	  constraints/$(call handoff_cell,$(1))_func.sdc constraints/$(call handoff_cell,$(1))_shift.sdc
+	mkdir -p $$(dir $$@)
+	$$(call port_tables,$(1),$$(word 2,$$(subst ., ,$$*)),$$(word 1,$$(subst ., ,$$*)),$$@)
+endef
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call port_table_rule,$(revision))))
+.SECONDARY: $(foreach revision,$(HANDOFF_REVISIONS),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_VIEWS)/$(revision)/$(call handoff_cell,$(revision))_$(corner).func.tables \
+  $(HANDOFF_VIEWS)/$(revision)/$(call handoff_cell,$(revision))_$(corner).shift.tables))
 
 # $(1) level, $(2) mode, $(3) corner, $(4) netlist, $(5) sign-off folder,
 # $(6) view, $(7) LEF and $(8) Liberty of the hardened block inside
@@ -401,6 +436,8 @@ define handoff_view_session
 	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -no_init -threads 1 -exit scripts/handoff_view.tcl \
 	  > $(basename $(6)).log 2>&1 || { tail -5 $(basename $(6)).log; exit 1; }
 	grep -h 'HANDOFF VIEW DONE' $(basename $(6)).log
+	$(PYTHON) scripts/view_tables.py --model $(6) --tables $(basename $(6)).tables \
+	  --out $(6) --early-out $(basename $(6))_early.lib
 endef
 
 # Each session also writes the early view beside the view and the clock
@@ -420,15 +457,18 @@ define handoff_view
 endef
 
 $(HANDOFF_VIEWS)/mpd_slice/mpd_slice_%.lib: $(SLICE_BUILD)/final.v $(BUILD)/signoff/mpd_slice/parasitics/%.spef \
+	  $(HANDOFF_VIEWS)/mpd_slice/mpd_slice_%.func.tables $(HANDOFF_VIEWS)/mpd_slice/mpd_slice_%.shift.tables \
 	  constraints/mpd_slice_func.sdc constraints/mpd_slice_shift.sdc $(HANDOFF_VIEW_SCRIPTS)
 	$(call handoff_view,mpd_slice,$*,$<,$(BUILD)/signoff/mpd_slice,$@,,)
 
 $(HANDOFF_VIEWS)/mpd_top/mpd_top_%.lib: $(TOP_BUILD)/final.v $(BUILD)/signoff/mpd_top/parasitics/%.spef \
+	  $(HANDOFF_VIEWS)/mpd_top/mpd_top_%.func.tables $(HANDOFF_VIEWS)/mpd_top/mpd_top_%.shift.tables \
 	  $(HANDOFF_VIEWS)/mpd_slice/mpd_slice_%.lib $(SLICE_VIEWS)/mpd_slice.lef \
 	  constraints/mpd_top_func.sdc constraints/mpd_top_shift.sdc $(HANDOFF_VIEW_SCRIPTS)
 	$(call handoff_view,mpd_top,$*,$<,$(BUILD)/signoff/mpd_top,$@,$(SLICE_VIEWS)/mpd_slice.lef,$(HANDOFF_VIEWS)/mpd_slice/mpd_slice_$*.lib)
 
 $(HANDOFF_VIEWS)/mpd_top_eco/mpd_top_%.lib: $(BUILD)/eco/final.v $(BUILD)/signoff/mpd_top_eco/parasitics/%.spef \
+	  $(HANDOFF_VIEWS)/mpd_top_eco/mpd_top_%.func.tables $(HANDOFF_VIEWS)/mpd_top_eco/mpd_top_%.shift.tables \
 	  $(HANDOFF_VIEWS)/mpd_slice/mpd_slice_%.lib $(SLICE_VIEWS)/mpd_slice.lef \
 	  constraints/mpd_top_func.sdc constraints/mpd_top_shift.sdc $(HANDOFF_VIEW_SCRIPTS)
 	$(call handoff_view,mpd_top,$*,$<,$(BUILD)/signoff/mpd_top_eco,$@,$(SLICE_VIEWS)/mpd_slice.lef,$(HANDOFF_VIEWS)/mpd_slice/mpd_slice_$*.lib)
@@ -438,57 +478,107 @@ HANDOFF_LIBS := $(call handoff_libs,mpd_slice,mpd_slice) $(call handoff_libs,mpd
   $(call handoff_libs,mpd_top_eco,mpd_top)
 
 # VIEWS AGAINST SIGN-OFF
-# Worst port slacks of each hand-off view in a wrapper that holds one
-# instance of it, timed with sign-off's constraints of each mode and corner,
-# against the level's sign-off run.
+# Every port slack of each hand-off view in a wrapper that holds one instance
+# of it, timed with sign-off's constraints of each mode and corner, against
+# the level's sign-off run. Besides the budget's BUFx2 driver and 5 fF loads,
+# each session times the view with half and with twice the input transition
+# that the driver gives at the level's median data input in flat timing
+# (11, 7 and 5 ps at SS, TT and FF in the slice, 54, 36 and 27 ps at the top,
+# whose inputs have longer wires), and with half and twice the load.
 HANDOFF_SLACKS := $(BUILD)/handoff_slacks
 VIEW_SLACK_SCRIPTS := scripts/view_port_slacks.py scripts/view_port_slacks.tcl
+HANDOFF_CONDITIONS_mpd_slice_SS := half:5.5:2.5 double:22:10
+HANDOFF_CONDITIONS_mpd_slice_TT := half:3.5:2.5 double:14:10
+HANDOFF_CONDITIONS_mpd_slice_FF := half:2.5:2.5 double:10:10
+HANDOFF_CONDITIONS_mpd_top_SS := half:27:2.5 double:108:10
+HANDOFF_CONDITIONS_mpd_top_TT := half:18:2.5 double:72:10
+HANDOFF_CONDITIONS_mpd_top_FF := half:13.5:2.5 double:54:10
+HANDOFF_MODES := func shift
+HANDOFF_SESSIONS := $(foreach revision,$(HANDOFF_REVISIONS),$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(revision)/$(mode)_$(corner))))
+handoff_apart = $(if $(filter mpd_slice,$(1)),,--apart 'rst_n fe_rst_n')
 
-# $(1) sign-off run, $(2) level, $(3) options, such as the ports set apart
-define view_port_slacks
-	$(PYTHON) scripts/view_port_slacks.py --level $(1) --design $(2) --view $(HANDOFF_VIEWS)/$(1)/$(2)_@CORNER@.lib \
-	  --early-view $(HANDOFF_VIEWS)/$(1)/$(2)_@CORNER@_early.lib \
-	  --arrivals $(HANDOFF_VIEWS)/$(1)/$(2)_@CORNER@.@MODE@.reference $(3) \
-	  --signoff $(BUILD)/signoff/$(1) --work $(HANDOFF_SLACKS)/$(1) --platform $(PLATFORM_DIR) \
-	  --corners '$(HANDOFF_CORNERS)' > $(HANDOFF_SLACKS)/$(1).txt || status=1; \
-	  cat $(HANDOFF_SLACKS)/$(1).txt
+# One mode and corner of one revision, named <mode>_<corner>.txt, with the
+# reports of every condition beside it.
+define view_slack_rule
+$(HANDOFF_SLACKS)/$(1)/%.txt: $(call handoff_libs,$(1),$(call handoff_cell,$(1))) $(VIEW_SLACK_SCRIPTS)
+	mkdir -p $$(dir $$@)
+	$(PYTHON) scripts/view_port_slacks.py --level $(1) --design $(call handoff_cell,$(1)) \
+	  --view $(HANDOFF_VIEWS)/$(1)/$(call handoff_cell,$(1))_@CORNER@.lib \
+	  --early-view $(HANDOFF_VIEWS)/$(1)/$(call handoff_cell,$(1))_@CORNER@_early.lib \
+	  --arrivals $(HANDOFF_VIEWS)/$(1)/$(call handoff_cell,$(1))_@CORNER@.@MODE@.reference $(call handoff_apart,$(1)) \
+	  --signoff $(BUILD)/signoff/$(1) --work $$(dir $$@) --platform $(PLATFORM_DIR) \
+	  --modes $$(word 1,$$(subst _, ,$$*)) --corners $$(word 2,$$(subst _, ,$$*)) \
+	  --conditions '$$(HANDOFF_CONDITIONS_$(call handoff_cell,$(1))_$$(word 2,$$(subst _, ,$$*)))' > $$@.draft || { cat $$@.draft; exit 1; }
+	mv $$@.draft $$@
 endef
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call view_slack_rule,$(revision))))
+
+HANDOFF_SLACK_REPORTS := $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_SLACKS)/$(session).txt)
 
 .PHONY: handoff-libs handoff-slacks
 handoff-libs: $(HANDOFF_LIBS)
 
-handoff-slacks: $(HANDOFF_LIBS) $(VIEW_SLACK_SCRIPTS)
-	rm -rf $(HANDOFF_SLACKS) && mkdir -p $(HANDOFF_SLACKS)
-	status=0; \
-	$(call view_port_slacks,mpd_slice,mpd_slice,); \
-	$(call view_port_slacks,mpd_top,mpd_top,--apart 'rst_n fe_rst_n'); \
-	$(call view_port_slacks,mpd_top_eco,mpd_top,--apart 'rst_n fe_rst_n'); \
-	exit $$status
+handoff-slacks: $(HANDOFF_SLACK_REPORTS)
+	cat $(HANDOFF_SLACK_REPORTS)
 
-# FLAT TIMING OF THE TOP'S PORTS
-# Each port's worst slack of the base top in flat timing, with sign-off's
-# port budgets, against the top's sign-off run and its hand-off view, in
-# both modes at SS and FF. It reads the views' reports of make
-# handoff-slacks. OpenSTA times it: it takes an output's hold budget from
-# the reference pin's early clock arrival, as sign-off does, and it joins
-# the two halves of each net at a slice pin, which OpenROAD's hierarchical
-# link left without wire (tools/README.rst).
+# FLAT TIMING OF THE PORTS
+# Each port's worst slack in flat timing, with sign-off's port budgets, in
+# both modes at SS, TT and FF, with the budget's drive and loads and in the
+# conditions of the views' comparison. The slice is timed with its own
+# parasitics, and each top with its eight slices. The comparison reads the
+# views' reports of make handoff-slacks. OpenSTA times it: it takes an
+# output's hold budget from the reference pin's early clock arrival, as
+# sign-off does, and it joins the two halves of each net at a slice pin,
+# which OpenROAD's hierarchical link left without wire (tools/README.rst).
 FLAT_PORTS := $(BUILD)/flat_ports
-FLAT_PORT_SCRIPTS := scripts/flat_port_slacks.tcl scripts/flat_port_compare.py scripts/view_port_slacks.py
+FLAT_PORT_SCRIPTS := scripts/flat_port_slacks.tcl scripts/flat_design.tcl
+
+define flat_port_rule
+$(FLAT_PORTS)/$(1)/%.tsv: $(call flat_inputs,$(1)) $(FLAT_PORT_SCRIPTS) \
+	  constraints/$(call handoff_cell,$(1))_func.sdc constraints/$(call handoff_cell,$(1))_shift.sdc
+	mkdir -p $$(dir $$@)
+	FLAT_LEVEL=$(call handoff_cell,$(1)) FLAT_MODE=$$(word 1,$$(subst _, ,$$*)) FLAT_CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	  FLAT_SIGNOFF=$(BUILD)/signoff/$(1) FLAT_SLICE=$(BUILD)/signoff/mpd_slice \
+	  FLAT_SLICE_SDC=constraints/mpd_slice_$$(word 1,$$(subst _, ,$$*)).sdc \
+	  FLAT_CONDITIONS='$$(HANDOFF_CONDITIONS_$(call handoff_cell,$(1))_$$(word 2,$$(subst _, ,$$*)))' \
+	  PORTS_SIGNOFF=$(BUILD)/signoff/$(1)/timing/$$(word 1,$$(subst _, ,$$*))/$$(word 2,$$(subst _, ,$$*))/sta.tsv \
+	  PORTS_OUT=$$@ sta -no_splash -threads 1 -exit scripts/flat_port_slacks.tcl > $$(basename $$@).log 2>&1 \
+	  || { tail -5 $$(basename $$@).log; exit 1; }
+	grep -h '^FLAT PORTS' $$(basename $$@).log
+endef
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call flat_port_rule,$(revision))))
+
+FLAT_PORT_TABLES := $(foreach session,$(HANDOFF_SESSIONS),$(FLAT_PORTS)/$(session).tsv)
 
 .PHONY: flat-port-slacks
-flat-port-slacks: $(FLAT_PORT_SCRIPTS)
-	rm -rf $(FLAT_PORTS) && mkdir -p $(FLAT_PORTS)
-	status=0; for mode in func shift; do for corner in SS FF; do \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=$(BUILD)/signoff/mpd_top FLAT_SLICE=$(BUILD)/signoff/mpd_slice \
-	    PORTS_SIGNOFF=$(BUILD)/signoff/mpd_top/timing/$$mode/$$corner/sta.tsv PORTS_OUT=$(FLAT_PORTS)/$${mode}_$${corner}.tsv \
-	    PLATFORM_DIR=$(PLATFORM_DIR) sta -no_splash -threads 1 -exit scripts/flat_port_slacks.tcl \
-	    > $(FLAT_PORTS)/$${mode}_$${corner}.log 2>&1 || status=1; \
-	  grep -h '^FLAT PORTS' $(FLAT_PORTS)/$${mode}_$${corner}.log || { tail -5 $(FLAT_PORTS)/$${mode}_$${corner}.log; status=1; }; \
-	  $(PYTHON) scripts/flat_port_compare.py --label "mpd_top $$mode $$corner" --apart 'rst_n fe_rst_n' \
-	    --signoff $(BUILD)/signoff/mpd_top/timing/$$mode/$$corner/sta.tsv \
-	    --view $(HANDOFF_SLACKS)/mpd_top/$${mode}_$${corner}.tsv --flat $(FLAT_PORTS)/$${mode}_$${corner}.tsv || status=1; \
-	done; done; exit $$status
+flat-port-slacks: $(FLAT_PORT_TABLES) $(HANDOFF_SLACK_REPORTS) scripts/flat_port_compare.py
+	status=0; for session in $(HANDOFF_SESSIONS); do \
+	  revision=$${session%/*}; name=$${session#*/}; mode=$${name%_*}; corner=$${name#*_}; \
+	  apart=$$(test $$revision = mpd_slice || echo 'rst_n fe_rst_n'); \
+	  $(PYTHON) scripts/flat_port_compare.py --label "$$revision $$mode $$corner" --apart "$$apart" \
+	    --signoff $(BUILD)/signoff/$$revision/timing/$$mode/$$corner/sta.tsv \
+	    --view $(HANDOFF_SLACKS)/$$session.tsv --flat $(FLAT_PORTS)/$$session.tsv || status=1; \
+	done; exit $$status
+
+# VIEWS AGAINST FLAT TIMING
+# Every port of every view must lie within 5 ps of flat timing with the
+# budget's drive and loads, and read no more than 5 ps more slack than flat
+# timing in the other conditions.
+HANDOFF_BOUNDS := $(BUILD)/handoff_bounds
+session_revision = $(patsubst %/,%,$(dir $(1)))
+session_mode = $(word 1,$(subst _, ,$(notdir $(1))))
+session_corner = $(word 2,$(subst _, ,$(notdir $(1))))
+bounds_session = $(call session_revision,$(1)):$(call session_mode,$(1)):$(call session_corner,$(1)):$(strip \
+  )$(BUILD)/signoff/$(call session_revision,$(1))/timing/$(call session_mode,$(1))/$(call session_corner,$(1))/sta.tsv:$(strip \
+  )$(HANDOFF_SLACKS)/$(1).tsv:$(FLAT_PORTS)/$(1).tsv
+
+.PHONY: handoff-bounds
+handoff-bounds: $(HANDOFF_SLACK_REPORTS) $(FLAT_PORT_TABLES) scripts/handoff_bounds.py
+	mkdir -p $(HANDOFF_BOUNDS)
+	$(PYTHON) scripts/handoff_bounds.py --conditions 'half double' --tolerance 5 \
+	  --ports $(HANDOFF_BOUNDS)/ports.tsv --summary $(HANDOFF_BOUNDS)/summary.tsv --groups $(HANDOFF_BOUNDS)/groups.tsv \
+	  $(foreach session,$(HANDOFF_SESSIONS),--session $(call bounds_session,$(session)))
 
 .PHONY: handoff top-views eco-views
 top-views: $(TOP_HANDOFF_VIEWS)/mpd_top.lef

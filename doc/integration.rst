@@ -63,8 +63,9 @@ Views
    * - ``mpd_top.lef``
      - abstract, pins and obstructions on M1 to M7
    * - ``mpd_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing model of each corner for both modes, from the sign-off run's
-       netlist, parasitics and Liberty files
+     - timing model of each corner for both modes, with its checks and
+       clock-to-output delays characterized on the sign-off run's netlists,
+       parasitics and Liberty files
    * - ``mpd_top_SS_early.lib``, ``_TT_early.lib``, ``_FF_early.lib``
      - the same models with the early clock-to-output delays, for the min
        analysis
@@ -77,39 +78,124 @@ Views
    * - ``mpd_slice.*``
      - the same views of the slice, for flat timing of the whole block
 
-The timing models are written from the constraints without
-``set_driving_cell``, since a driving cell would be counted into every arc.
-Each corner's model is written in a session of its own with that corner's
-sign-off parasitics, in both modes, and the two must agree. ``scan_en`` has
-no arcs, since it is held in each mode, as in the block's sign-off.
+The timing models are written by the timer from the constraints without
+``set_driving_cell`` and ``set_load``, since a driving cell or a load would
+be counted into every arc. Each corner's model is written in a session of its
+own with that corner's sign-off parasitics, in both modes, and the two must
+agree within 0.5 ps. ``scan_en`` has no arcs, since it is held in each mode,
+as in the block's sign-off.
+
+The timer's own model holds one value for each check, taken with no slew at
+the input, and counts an output's load only at its last driver. In the
+handed-off views every check and clock-to-output arc is therefore a table,
+characterized on the block's own netlists and sign-off parasitics with the
+eight slices in place (``make handoff``):
+
+- each input's setup, hold and recovery checks over the transition at its
+  pin, at 1, 2, 4 and so on up to 256 ps;
+- each output's clock-to-output delay and transition over the load, at 1,
+  2, 4, 8, 16 and 32 fF, to which each table's index adds the pin's own
+  capacitance, since the timer counts it into the load.
+
+The clock pins are driven by the budget's ``BUFx2`` while the tables are
+characterized, and every arc counts from the clock's arrival at the pin. The
+checks carry the block's own derates (5%, and 10% on the SRAMs). The
+clock-to-output delays are the block's derated arrivals divided by its 5%
+derate, 1.05 for the late and 0.95 for the early view, so that a chip which
+derates the block by 5% gets the block's own figure back, the SRAMs' 10%
+included.
 
 Each model has an early view beside it (``mpd_top_SS_early.lib`` and so
-on), which must be read for the min analysis (``read_liberty -min``). A
-model holds one clock-to-output delay for each arc, the late one. The early
-view moves each of these arcs to the early arrival of its output, and is
-the same as the model otherwise. The setup and hold arcs of the inputs carry
-the block's own derates, which are put back after the timer has written the
-model without them. The clock-to-output arcs carry none, and the chip's
-derates reach them.
+on), which must be read for the min analysis (``read_liberty -min``). It
+holds the early clock-to-output delays and output transitions, and the same
+checks as the model.
 
-Timed in a wrapper with the sign-off budgets counted from the clock port,
-the models' worst port slacks lie within 7 ps of the slice's sign-off, and
-within 5.4 ps of the top's for inputs and for outputs hold (run record
-"Hand-off Liberty views"). Note the following:
+Accuracy
+~~~~~~~~
 
-- The top's model is written without the output loads. Its outputs then
-  read up to 17 ps from flat timing at SS, on the optimistic side in setup
-  (``rp_data[124]``), where the loaded model read 43 ps pessimistic.
-- Single ports whose paths cross a slice (``rx_*``, the slices' ``scan_in``
-  and ``scan_out`` chains) read up to 64 ps from flat timing at SS and 24 ps
-  at FF in the top's model, which is written with the slice's hand-off
-  model inside. Those models hold one value for each check, at zero input
-  slew. Keep 65 ps of margin on these ports at SS or time them flat (run
-  record "Slice views against flat timing").
+We time each view in a wrapper with sign-off's budgets and compare every port
+with flat timing of the block (``make handoff-bounds``), the slice with its
+own parasitics and the top with its eight slices and theirs. The views are
+compared with the budget's ``BUFx2`` on every input and 5 fF on every output,
+and again with half and twice the input transition that the ``BUFx2`` gives
+at the level's median input, and with 2.5 and 10 fF.
+
+.. list-table:: View minus flat slack in ps (positive where the view reads more slack), both modes, SS, TT and FF, base and ECO top alike
+   :header-rows: 1
+
+   * - level, ports
+     - ``BUFx2``, 5 fF
+     - half, 2.5 fF
+     - twice, 10 fF
+   * - slice, ``rx_*``
+     - -2.0 to +3.6
+     - -0.7 to +1.7
+     - -0.6 to +1.6
+   * - slice, ``scan_in``
+     - -3.0 to +4.8
+     - -0.7 to +1.9
+     - -0.7 to +1.8
+   * - slice, ``fr_go``, ``hr_req``, ``hr_addr``
+     - -1.1 to +2.4
+     - +0.2 to +1.9
+     - +0.1 to +2.0
+   * - slice, resets
+     - -0.7 to +2.4
+     - -0.7 to +1.9
+     - -0.6 to +1.9
+   * - slice, outputs
+     - -0.7 to +1.9
+     - -0.7 to +1.9
+     - -0.7 to +2.0
+   * - top, ``rx_*``
+     - **-8.8 to +10.3**
+     - -0.1 to +2.2
+     - -0.7 to +2.7
+   * - top, ``scan_in``
+     - -0.3 to +3.0
+     - +0.1 to +2.0
+     - -0.4 to +2.4
+   * - top, ``rp_ready``, ``sr_cca_hold``
+     - +0.5 to +1.7
+     - +0.1 to +1.9
+     - -0.3 to +2.4
+   * - top, resets
+     - -0.2 to -0.1
+     - 0.0 to +0.1
+     - +0.2 to +0.6
+   * - top, outputs
+     - 0.0 to +2.1
+     - -0.1 to +2.1
+     - 0.0 to +2.2
+
+The half and twice transitions are 5.5 and 22 ps at SS, 3.5 and 14 ps at
+TT and 2.5 and 10 ps at FF for the slice, and 27 and 108, 18 and 72, and
+13.5 and 54 ps for the top, whose west pins carry long wires. The views must
+lie within 5 ps of flat timing on every port with the budget's driver and
+load, and read at most 5 ps more slack than flat timing in the other two
+conditions. The slice's views meet this on every port. The tops' views meet
+it everywhere but on ``rx_*`` with the budget's driver, where they read up to
+10.3 ps more hold slack and 8.8 ps less setup slack than flat timing (run
+record "Hand-off views against flat timing"). The chip's timer lumps each
+pin's capacitance at the pin (up to 20.5 fF on ``rx_*``, most of it wire),
+so a driver there is slower than on the real wire, which delays the data
+into hold and out of setup. Until the views carry that wire, keep 11 ps of
+hold margin on ``rx_*`` at the top, or time those pins flat.
+
+The tables can be trusted between their points, since the checks and delays
+change smoothly with transition and load there, and the half and twice
+conditions, which lie between points, show it. Note the following:
+
+- Below 1 ps and 1 fF the timer extrapolates from the first two points,
+  which costs little. Beyond 256 ps of input transition or 32 fF of load it
+  extrapolates from the last two points and is not characterized. The
+  budget's ``BUFx2`` gives up to 126 ps at the top's inputs at SS.
+- The clock pins were characterized with the budget's ``BUFx2`` driving
+  them. A chip clock that reaches a pin with a much different transition
+  moves the first stage of the block's tree, which the views do not follow.
 - ``rst_n`` and ``fe_rst_n`` are bounded by a maximum delay that ignores
-  clock latency. The model now puts the capturing clock's latency back into
-  their setup arcs, and they read within 5 ps of sign-off; the stand-alone
-  constraints remain the reference for them.
+  clock latency. Their setup arcs carry the capturing clock's latency, and
+  the stand-alone constraints remain the reference for them.
 
 Outline and pins
 ----------------

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Worst port slacks of the top in flat timing against its sign-off run and
+"""Worst port slacks of a level in flat timing against its sign-off run and
 its hand-off view, for one mode and corner.
 
 Sign-off's figures come from its timing table (sta.tsv), the view's from the

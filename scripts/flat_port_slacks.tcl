@@ -1,172 +1,144 @@
-# WORST SLACK OF EACH TOP PORT IN FLAT TIMING
-# The top and its eight slices are read as one hierarchy, each level with its
-# own final netlist and sign-off parasitics. Every port delay is then set again
-# from the top's sign-off table of the same mode and corner (PORTS_SIGNOFF, its
-# sta.tsv), with the value, clock and reference pin that sign-off used, so that
-# a port's budget is the same as in sign-off and only the paths inside the
-# slices are timed differently. Settings come from the environment:
-# FLAT_MODE, FLAT_CORNER, FLAT_TOP, FLAT_SLICE, PORTS_SIGNOFF and PORTS_OUT,
-# which receives one row a port and side: max|min, port, worst slack in ps
-# (or none). The session fails on a missing file, a port delay row that it
-# does not understand, a port with delays of two clocks, or a reference pin
-# that the flat netlist lacks.
-set platform $::env(PLATFORM_DIR)
+# WORST SLACK OF EACH PORT IN FLAT TIMING
+# A level is read flat with its sign-off parasitics (scripts/flat_design.tcl).
+# Every port delay is set from the level's sign-off table of the same mode and
+# corner (PORTS_SIGNOFF, its sta.tsv), with the value, clock and reference pin
+# that sign-off used, so that a port's budget is the same as in sign-off and
+# only the paths inside the slices are timed differently.
+# PORTS_OUT receives one row a port and side (max|min, port, worst slack in ps
+# or none) with the budget's driving cell and loads. FLAT_CONDITIONS names
+# further conditions as NAME:TRANSITION:LOAD (ps, fF), each with that input
+# transition on every data input and that load on every output, written to
+# PORTS_OUT with .NAME before its extension.
+source [file join [file dirname [info script]] flat_design.tcl]
+
+set level [expr {[info exists ::env(FLAT_LEVEL)] ? $::env(FLAT_LEVEL) : "mpd_top"}]
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
-set top_netlist $::env(FLAT_TOP)/layout/final.v
-set top_spef $::env(FLAT_TOP)/parasitics/$corner.spef
-set slice_netlist $::env(FLAT_SLICE)/layout/final.v
-set slice_spef $::env(FLAT_SLICE)/parasitics/$corner.spef
-set table $::env(PORTS_SIGNOFF)
-set step [file dirname $table]/sta.tcl
-set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/mpd_top_$mode.sdc"}]
-foreach file [list $top_netlist $top_spef $slice_netlist $slice_spef $sdc $table $step] {
-  if {![file readable $file]} {
-    puts "FLAT PORTS FAIL: $file is missing"
-    exit 1
-  }
-}
+set signoff $::env(FLAT_SIGNOFF)
+set slice_signoff [expr {[info exists ::env(FLAT_SLICE)] ? $::env(FLAT_SLICE) : ""}]
+set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/${level}_$mode.sdc"}]
+set conditions [expr {[info exists ::env(FLAT_CONDITIONS)] ? $::env(FLAT_CONDITIONS) : ""}]
+set out $::env(PORTS_OUT)
 
-# OpenROAD's hierarchical link leaves every net that crosses a slice pin
-# without wire (report_net gave 0 fF on u_slice3/scan_out[1] and on
-# u_slice3/fe_clk), while OpenSTA joins the two levels' parts at the pin, so
-# the session must run in OpenSTA.
-if {[info commands ord::get_db_block] ne ""} {
-  puts "FLAT PORTS FAIL: run in sta, which keeps the parasitics of nets across the slice pins"
+proc fail {message} {
+  puts "FLAT PORTS FAIL: $message"
   exit 1
 }
 
-# SIGN-OFF'S LIBERTY
-# The top's timing step names the files, among them sign-off's corrected
-# sequential files, with which a clock gate held in shift passes the clock.
-# The slice view that it lists is left out, since the slices are read whole.
-set channel [open $step]
-set text [read $channel]
-close $channel
-if {![regexp -line {^set ::so::libs \[list (.*)\]$} $text -> quoted]} {
-  puts "FLAT PORTS FAIL: $step names no Liberty files"
-  exit 1
-}
-set views 0
-foreach path [regexp -all -inline {"[^"]*"} $quoted] {
-  set path [string trim $path \"]
-  if {[regexp {/build/signoff/[^/]+/(liberty/.*)$} $path -> below]} {
-    set path $::env(FLAT_TOP)/$below
-  } elseif {[regexp {/views/[^/]+\.lib$} $path]} {
-    incr views
-    continue
-  }
-  if {![file readable $path]} {
-    puts "FLAT PORTS FAIL: $path is missing"
-    exit 1
-  }
-  read_liberty $path
-}
-if {$views != 1} {
-  puts "FLAT PORTS FAIL: $step lists $views slice views in place of one"
-  exit 1
-}
-read_verilog $slice_netlist
-read_verilog $top_netlist
-link_design mpd_top
-set slices [lsort -unique [lmap cell [get_cells u_slice*] {
-  if {![regexp {^(u_slice[0-9]+)} [get_full_name $cell] -> slice]} continue
-  set slice
-}]]
-if {[llength $slices] != 8} {
-  puts "FLAT PORTS FAIL: [llength $slices] slice instances linked, not 8"
-  exit 1
-}
+read_flat_design $level $signoff $slice_signoff $mode $corner
+set budgets [signoff_budgets $::env(PORTS_SIGNOFF)]
 
-proc read_constraints {sdc} {
-  read_sdc $sdc
-  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
-  set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
-  set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
-  set_propagated_clock [all_clocks]
-  sta::set_analysis_type_cmd on_chip_variation
-  sta::set_recovery_removal_checks_enabled 1
-  sta::set_gated_clk_checks_enabled 1
+# CONSTRAINTS
+set copy [file rootname $out].sdc
+set environment [constraints_copy $sdc $copy]
+source $copy
+if {$level ne "mpd_slice"} {
+  slice_derates $::env(FLAT_SLICE_SDC)
 }
-read_constraints $sdc
-read_spef $top_spef
-foreach slice $slices {
-  read_spef -path $slice $slice_spef
+set clock_ports {}
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[sta::is_clock_src [sta::get_port_pin $port]]} {
+    lappend clock_ports $port
+  } else {
+    lappend data_inputs $port
+  }
 }
+set outputs [all_outputs]
+foreach driver [dict get $environment set_driving_cell] {
+  {*}$driver $clock_ports
+}
+flat_analysis
 set ::clock_tree_built 1
-read_constraints $sdc
+
+# A read of the parasitics times the whole level again, so the first
+# condition's load is set before the first read.
+set first_load [dict get $environment set_load]
+if {[regexp {^\w+:[0-9.]+:([0-9.]+)} [lindex $conditions 0] -> load]} {
+  set first_load [list "set_load $load"]
+}
+foreach load $first_load {
+  {*}$load $outputs
+}
+read_flat_parasitics
+set port_spef [file rootname $out].ports.spef
+write_port_spef $::flat_spef $port_spef
 
 # SIGN-OFF'S PORT BUDGETS
-# Rows: sdc, set_input_delay or set_output_delay, value in ns, -clock,
-# clocks:NAME, -min or -max, -add_delay, -reference_pin, pins:PIN, ports:PORT.
-set channel [open $table]
-set budgets 0
-array set port_clock {}
-while {[gets $channel line] >= 0} {
-  set fields [split $line "\t"]
-  if {[lindex $fields 0] ne "sdc"} continue
-  set command [lindex $fields 1]
-  if {$command ni {set_input_delay set_output_delay}} continue
-  if {[llength $fields] != 10 || [lindex $fields 3] ne "-clock" || [lindex $fields 6] ne "-add_delay"
-      || [lindex $fields 7] ne "-reference_pin" || [lindex $fields 5] ni {-min -max}
-      || ![regexp {^clocks:(\S+)$} [lindex $fields 4] -> clock]
-      || ![regexp {^pins:(.+)$} [lindex $fields 8] -> pin]
-      || ![regexp {^ports:(.+)$} [lindex $fields 9] -> port]
-      || ![string is double -strict [lindex $fields 2]]} {
-    puts "FLAT PORTS FAIL: $table: port delay row not understood: $line"
-    exit 1
-  }
-  if {[info exists port_clock($port)] && $port_clock($port) ne $clock} {
-    puts "FLAT PORTS FAIL: $port has delays of $port_clock($port) and $clock"
-    exit 1
-  }
-  set port_clock($port) $clock
+set ports_with_budget [dict create]
+foreach budget $budgets {
+  lassign $budget command value clock side pin port
   set pins [get_pins -quiet [list $pin]]
   if {[llength $pins] != 1} {
-    puts "FLAT PORTS FAIL: reference pin $pin of $port is not in the flat netlist"
-    exit 1
+    fail "reference pin $pin of $port is not in the flat netlist"
   }
-  $command [expr {[lindex $fields 2] * 1000.0}] -clock [get_clocks $clock] [lindex $fields 5] \
-    -reference_pin $pins [get_ports [list $port]]
-  incr budgets
-}
-close $channel
-if {$budgets == 0} {
-  puts "FLAT PORTS FAIL: $table holds no port delay"
-  exit 1
+  $command $value -clock [get_clocks $clock] $side -reference_pin $pins [get_ports [list $port]]
+  dict set ports_with_budget $port 1
 }
 
 # WORST SLACK OF EACH PORT
-# Ports without a budget (the resets and scan_en) are reported as well.
-set names {}
-foreach object [concat [all_inputs] [all_outputs]] {
-  if {![sta::is_clock_src [sta::get_port_pin $object]]} {
-    lappend names [get_full_name $object]
+# Ports without a budget (the resets and scan_en) are reported as well, and
+# a port without a path of a side gets 'none', which the comparison fails
+# where sign-off or the view has one. The timer gives a port held by case
+# analysis a slack of zero, so such a port gets 'none' too.
+proc write_slacks {file} {
+  set channel [open $file.draft w]
+  set names {}
+  foreach port [concat $::data_inputs $::outputs] {
+    lappend names [get_full_name $port]
+  }
+  foreach name [lsort -unique $names] {
+    set port [get_ports [list $name]]
+    set held [expr {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}}]
+    foreach side {max min} {
+      set slack [expr {$held ? "" : [port_slack $port slack_$side]}]
+      if {$slack eq ""} {
+        puts $channel "$side\t$name\tnone"
+      } else {
+        puts $channel [format "%s\t%s\t%.4f" $side $name $slack]
+      }
+    }
+  }
+  close $channel
+  file rename -force $file.draft $file
+}
+
+# The budget's driving cell overrides any input transition, so the other
+# conditions come first. The port nets are read again after every change of
+# load or drive.
+set written {}
+foreach condition [split $conditions] {
+  if {![regexp {^(\w+):([0-9.]+):([0-9.]+)$} $condition -> name transition load]} {
+    fail "condition $condition not understood"
+  }
+  set_input_transition $transition $data_inputs
+  if {[llength $written]} {
+    set_load $load $outputs
+    read_spef $port_spef
+  }
+  write_slacks [file rootname $out].$name[file extension $out]
+  lappend written "$name ($transition ps, $load fF)"
+}
+foreach driver [dict get $environment set_driving_cell] {
+  {*}$driver $data_inputs
+}
+if {[llength $written]} {
+  foreach load [dict get $environment set_load] {
+    {*}$load $outputs
+  }
+  read_spef $port_spef
+}
+write_slacks $out
+set slews {}
+foreach port $data_inputs {
+  if {[dict exists $ports_with_budget [get_full_name $port]]} {
+    lappend slews [get_property $port slew_max]
   }
 }
-set out [open $::env(PORTS_OUT) w]
-foreach port [lsort -unique $names] {
-  set object [get_ports [list $port]]
-  set direction [get_property $object direction]
-  foreach side {max min} {
-    if {$direction eq "input"} {
-      set paths [find_timing_paths -from $object -path_delay $side -group_path_count 1]
-    } else {
-      set paths [find_timing_paths -to $object -path_delay $side -group_path_count 1]
-    }
-    # A port without a path of this side gets 'none'; the comparison fails
-    # it where sign-off has one.
-    if {[llength $paths] == 0} {
-      puts $out "$side\t$port\tnone"
-      continue
-    }
-    set slack [get_property [lindex $paths 0] slack]
-    foreach path $paths {
-      set slack [expr {min($slack, [get_property $path slack])}]
-    }
-    puts $out [format "%s\t%s\t%.4f" $side $port $slack]
-  }
-}
-close $out
-puts "FLAT PORTS DONE: $budgets port delays of sign-off on [array size port_clock] ports, [llength $names] ports timed, $mode at $corner"
+set slews [lsort -real $slews]
+set median [lindex $slews [expr {[llength $slews] / 2}]]
+file delete -force $port_spef
+puts "FLAT PORTS DONE: $level $mode at $corner, [llength $budgets] port delays of sign-off on\
+  [dict size $ports_with_budget] ports, [llength [concat $data_inputs $outputs]] ports timed with the budget's\
+  drive and loads (input transition [format %.1f [lindex $slews 0]] to [format %.1f [lindex $slews end]] ps,\
+  median [format %.1f $median] ps) and in [llength $written] more conditions: [join $written {, }]"

@@ -105,11 +105,13 @@ def commands(path):
             yield f"{path}:{line_number}", line
 
 
-def wrapper_sdc(path, arrivals, out):
+def wrapper_sdc(path, arrivals, clock_ports, out, environment_out):
     """Sign-off's constraints with each budget counted from the clock port, setup
     budgets from the late clock arrival at their reference pin and hold budgets
-    from the early one, as sign-off counts them."""
+    from the early one, as sign-off counts them. The driving cells of the data
+    inputs and the output loads go to a file of their own."""
     lines = []
+    environment = []
     moved = 0
     dropped = []
     for where, line in commands(path):
@@ -137,6 +139,10 @@ def wrapper_sdc(path, arrivals, out):
             continue
         if command not in KEPT_COMMANDS:
             raise Failure(f"{where}: command not understood: {line}")
+        if command == "set_load" or (command == "set_driving_cell" and not any(
+                line.endswith(f"[get_ports {{{port}}}]") for port in clock_ports)):
+            environment.append(line)
+            continue
         if "get_pins" in line or "get_cells" in line or "get_nets" in line:
             raise Failure(f"{where}: names an object inside the level: {line}")
         # A derate on one of the level's own library cells acts inside the
@@ -149,8 +155,12 @@ def wrapper_sdc(path, arrivals, out):
         lines.append(line)
     if not moved:
         raise Failure(f"{path} has no budget with a reference pin")
+    if not environment:
+        raise Failure(f"{path} has no driving cell or load on a data port")
     with open(out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    with open(environment_out, "w") as handle:
+        handle.write("\n".join(environment) + "\n")
     return moved, dropped
 
 
@@ -241,16 +251,18 @@ def time_view(args, mode, corner, work):
 
     name = f"{mode}_{corner}"
     sdc = os.path.join(work, f"{name}.sdc")
+    environment_sdc = os.path.join(work, f"{name}.environment.sdc")
     netlist = os.path.join(work, f"{name}.v")
     report = os.path.join(work, f"{name}.tsv")
     log = os.path.join(work, f"{name}.log")
-    moved, dropped = wrapper_sdc(os.path.join(step, "effective.sdc"), arrivals, sdc)
+    moved, dropped = wrapper_sdc(os.path.join(step, "effective.sdc"), arrivals, clock_ports, sdc, environment_sdc)
     wrapper_netlist(args.design, ports, netlist)
 
     libs = [os.path.join(args.platform, "lib/NLDM", f"asap7sc7p5t_INVBUF_{vt}VT_{corner}_nldm_220122.lib.gz")
             for vt in ("R", "L", "SL")] + [view]
     environment = dict(os.environ, VIEW_LIBS=" ".join(libs), VIEW_MIN_LIB=early_view, VIEW_NETLIST=netlist, VIEW_SDC=sdc,
-                       VIEW_TOP=f"{args.design}_wrapper", VIEW_REPORT=report)
+                       VIEW_ENVIRONMENT_SDC=environment_sdc, VIEW_CLOCK_PORTS=" ".join(sorted(clock_ports)),
+                       VIEW_CONDITIONS=args.conditions, VIEW_TOP=f"{args.design}_wrapper", VIEW_REPORT=report)
     with open(log, "w") as handle:
         status = subprocess.run([args.sta, "-no_splash", "-threads", "1", "-exit", args.script],
                                 env=environment, stdout=handle, stderr=subprocess.STDOUT).returncode
@@ -290,6 +302,9 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--apart", default="",
                         help="ports reported on their own lines, outside the categories")
+    parser.add_argument("--conditions", default="",
+                        help="further conditions NAME:TRANSITION:LOAD (ps, fF), each reported beside the "
+                             "report of the budget's drive and loads")
     parser.add_argument("--modes", default="func shift")
     parser.add_argument("--corners", default="SS TT FF")
     parser.add_argument("--sta", default="sta")
