@@ -3,9 +3,10 @@
 # branch of the tree up to 60 ps later than extraction does, so a few hold
 # ends that it passes miss after routing, and a scan enable net ended 3 ps
 # over the slew limit. This stage times the routed top on extracted wires,
-# repairs slew and hold with the slice's views of both corners, places only
+# repairs slew, setup and hold with the slice's views of both corners, places only
 # the new cells and routes only the nets whose pins changed. Settings:
-# FIX_DB (the routed top, written back), FIX_SDC, FIX_REPORT.
+# FIX_DB (the routed top, written back), FIX_SPEF (its extraction), FIX_SDC
+# and FIX_REPORT.
 set platform $::env(PLATFORM_DIR)
 
 # LIBRARIES
@@ -35,11 +36,16 @@ unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set report [open $::env(FIX_REPORT) w]
+
 # MARGINS
-# Sign-off read the worst hold end 6.2 ps worse than this extraction does
-# (-14.5 against -8.3 ps at FF), so ends are padded to 12 ps for the 5 ps
-# goal. Slews keep 3% of the limit in hand.
-set hold_margin 12
+# The goals are 5 ps of hold at FF and 20 ps of setup at SS, in sign-off and
+# in flat timing. On this extraction the worst hold end read as sign-off read
+# it (-14.6 against -14.5 ps), and the worst setup path as flat timing read it
+# (6.8 ps, sign-off 13.2), so 2 ps are kept over the hold goal and 7 ps over
+# the setup goal. Setup repair only sizes and swaps thresholds. Slews keep 3%
+# of the limit in hand.
+set hold_margin 7
+set setup_margin 27
 set slew_margin 3
 
 proc timing_line {label} {
@@ -48,8 +54,10 @@ proc timing_line {label} {
   flush $::report
 }
 
-source flow/common/wire_rc.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+# PARASITICS
+# The routed top as flow/common/extract.tcl extracts it (FIX_SPEF), which is
+# how sign-off extracts it.
+read_spef $::env(FIX_SPEF)
 timing_line "routed"
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $::env(FIX_REPORT).hold_before
 
@@ -76,10 +84,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -sequence size,vt_swap -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -127,8 +138,7 @@ detailed_route -droute_end_iter 64 -verbose 1
 filler_placement $fill_masters
 global_connect
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-timing_line "repaired"
+timing_line "repaired, new nets without wire"
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $::env(FIX_REPORT).hold_after
 close $report
 write_db $::env(FIX_DB)
