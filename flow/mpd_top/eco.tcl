@@ -255,6 +255,23 @@ foreach port $eco_ports {
   }
 }
 
+# DRIVERS OF THE PATCH'S INPUTS
+# A frozen inverter that now drives the patch too becomes an INVx1, which has
+# the footprint of INVxp33 and INVxp67 and so keeps its place. An INVxp33 on
+# a metric bit took 137 ps at SS to drive the adder and its four old loads,
+# and that path missed setup by 6.8 ps in sign-off.
+dict for {port net} $port_net {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {[regexp {^INVxp(33|67)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
+      $driver swapMaster [$db findMaster INVx1_ASAP7_75t_$flavour]
+      puts $report "resized [$driver getName] from $master to INVx1_ASAP7_75t_$flavour"
+    }
+  }
+}
+
 # PATCH LOGIC
 # The adder's cells carry the names of their generate blocks. Dots and
 # brackets in a flat name would read as hierarchy in the parasitics, so they
