@@ -308,9 +308,25 @@ scan-enable-timing: $(SCAN_ENABLE_SCRIPT)
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LOGS := $(BUILD)/handoff_logs
 HANDOFF_CORNERS := SS TT FF
-TOP_HANDOFF_VIEWS := $(TOP_BUILD)/views
 
+# Every top revision is handed off as mpd_top, from its routed build folder
+# and the flow variant that holds its database. A build that lacks one
+# revision's layout takes HANDOFF_TOPS without it.
+HANDOFF_TOPS := mpd_top mpd_top_eco mpd_top_metal
+handoff_build_mpd_top := $(TOP_BUILD)
+handoff_build_mpd_top_eco := $(BUILD)/eco
+handoff_build_mpd_top_metal := $(BUILD)/metal
+handoff_variant_mpd_top := base
+handoff_variant_mpd_top_eco := eco
+handoff_variant_mpd_top_metal := metal
+handoff_build = $(handoff_build_$(1))
+TOP_HANDOFF_VIEWS := $(TOP_BUILD)/views
 ECO_HANDOFF_VIEWS := $(BUILD)/eco/views
+
+define newline
+
+
+endef
 
 # $(1) role, $(2) corner, $(3) database, $(4) views folder
 define top_view
@@ -328,12 +344,13 @@ define top_views
 	rm -rf $(2) && mv $(2).new $(2)
 endef
 
-$(TOP_HANDOFF_VIEWS)/mpd_top.lef $(ECO_HANDOFF_VIEWS)/mpd_top.lef: THREADS := $(TOP_THREADS)
-$(TOP_HANDOFF_VIEWS)/mpd_top.lef: $(TOP_BUILD)/final.def $(SLICE_VIEWS)/mpd_slice.lef flow/common/views.tcl $(TOP_SDC)
-	$(call top_views,$(TOP_RESULTS)/6_final.odb,$(TOP_HANDOFF_VIEWS))
-
-$(ECO_HANDOFF_VIEWS)/mpd_top.lef: $(BUILD)/eco/final.def $(SLICE_VIEWS)/mpd_slice.lef flow/common/views.tcl $(TOP_SDC)
-	$(call top_views,$(TOP_LAYOUT)/results/asap7/mpd_top/eco/6_final.odb,$(ECO_HANDOFF_VIEWS))
+define top_views_rule
+$(call handoff_build,$(1))/views/mpd_top.lef: THREADS := $(TOP_THREADS)
+$(call handoff_build,$(1))/views/mpd_top.lef: $(call handoff_build,$(1))/final.def $(SLICE_VIEWS)/mpd_slice.lef \
+	  flow/common/views.tcl $(TOP_SDC)
+	$$(call top_views,$(TOP_LAYOUT)/results/asap7/mpd_top/$(handoff_variant_$(1))/6_final.odb,$(call handoff_build,$(1))/views)
+endef
+$(foreach top,$(HANDOFF_TOPS),$(eval $(call top_views_rule,$(top))))
 
 # STAND-ALONE CONSTRAINTS
 # The flow's constraints count each port budget from the register nearest
@@ -396,9 +413,16 @@ endef
 # transition or load, characterized on the level's own netlists and sign-off
 # parasitics, the top's with its eight slices, in a session of its own for each
 # mode and corner.
+# The chip's timer lumps an input pin's capacitance at its driver, where the
+# real wire's resistance shields most of it. Each data input's capacitance
+# is therefore the lumped load at which the budget's BUFx2 gives the pin the
+# delay and, through the pin's check table, the slew that it gives through the
+# wire in flat timing, on each edge for the late and the early view, from a
+# session of each corner. INPUT_CAPACITANCE_FIT=delay fits the delay alone.
 HANDOFF_VIEWS := $(BUILD)/handoff_views
 HANDOFF_VIEW_SCRIPTS := scripts/handoff_view.tcl scripts/same_view.py scripts/view_tables.py
-HANDOFF_REVISIONS := mpd_slice mpd_top mpd_top_eco
+HANDOFF_REVISIONS := mpd_slice $(HANDOFF_TOPS)
+INPUT_CAPACITANCE_FIT := check
 PORT_TABLE_SCRIPTS := scripts/port_tables.tcl scripts/flat_design.tcl
 PORT_TRANSITIONS := 1 2 4 8 16 32 64 128 256
 PORT_LOADS := 1 2 4 8 16 32
@@ -424,9 +448,24 @@ $(HANDOFF_VIEWS)/$(1)/$(call handoff_cell,$(1))_%.tables: $(call flat_inputs,$(1
 	$$(call port_tables,$(1),$$(word 2,$$(subst ., ,$$*)),$$(word 1,$$(subst ., ,$$*)),$$@)
 endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call port_table_rule,$(revision))))
+
+# Capacitance figures of one corner, named <cell>_<corner>.capacitance. The
+# port nets lie in the level's own extraction, so the slices' parasitics are
+# not read, and the functional mode serves both.
+define input_capacitance_rule
+$(HANDOFF_VIEWS)/$(1)/$(call handoff_cell,$(1))_%.capacitance: $(call flat_inputs,$(1)) scripts/input_capacitance.tcl \
+	  scripts/flat_design.tcl constraints/$(call handoff_cell,$(1))_func.sdc
+	mkdir -p $$(dir $$@)
+	CAP_LEVEL=$(call handoff_cell,$(1)) CAP_CORNER=$$* CAP_SIGNOFF=$(BUILD)/signoff/$(1) CAP_SLICE=$(BUILD)/signoff/mpd_slice \
+	  CAP_SDC=constraints/$(call handoff_cell,$(1))_func.sdc CAP_TRANSITIONS='$(PORT_TRANSITIONS)' CAP_OUT=$$@ \
+	  sta -no_splash -threads 1 -exit scripts/input_capacitance.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
+	grep -h 'INPUT CAPACITANCE DONE' $$@.log
+endef
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call input_capacitance_rule,$(revision))))
 .SECONDARY: $(foreach revision,$(HANDOFF_REVISIONS),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF_VIEWS)/$(revision)/$(call handoff_cell,$(revision))_$(corner).func.tables \
-  $(HANDOFF_VIEWS)/$(revision)/$(call handoff_cell,$(revision))_$(corner).shift.tables))
+  $(HANDOFF_VIEWS)/$(revision)/$(call handoff_cell,$(revision))_$(corner).shift.tables \
+  $(HANDOFF_VIEWS)/$(revision)/$(call handoff_cell,$(revision))_$(corner).capacitance))
 
 # $(1) level, $(2) mode, $(3) corner, $(4) netlist, $(5) sign-off folder,
 # $(6) view, $(7) LEF and $(8) Liberty of the hardened block inside
@@ -437,6 +476,7 @@ define handoff_view_session
 	  > $(basename $(6)).log 2>&1 || { tail -5 $(basename $(6)).log; exit 1; }
 	grep -h 'HANDOFF VIEW DONE' $(basename $(6)).log
 	$(PYTHON) scripts/view_tables.py --model $(6) --tables $(basename $(6)).tables \
+	  --capacitance $(basename $(basename $(6))).capacitance --fit $(INPUT_CAPACITANCE_FIT) \
 	  --out $(6) --early-out $(basename $(6))_early.lib
 endef
 
@@ -458,24 +498,21 @@ endef
 
 $(HANDOFF_VIEWS)/mpd_slice/mpd_slice_%.lib: $(SLICE_BUILD)/final.v $(BUILD)/signoff/mpd_slice/parasitics/%.spef \
 	  $(HANDOFF_VIEWS)/mpd_slice/mpd_slice_%.func.tables $(HANDOFF_VIEWS)/mpd_slice/mpd_slice_%.shift.tables \
-	  constraints/mpd_slice_func.sdc constraints/mpd_slice_shift.sdc $(HANDOFF_VIEW_SCRIPTS)
+	  $(HANDOFF_VIEWS)/mpd_slice/mpd_slice_%.capacitance constraints/mpd_slice_func.sdc constraints/mpd_slice_shift.sdc \
+	  $(HANDOFF_VIEW_SCRIPTS)
 	$(call handoff_view,mpd_slice,$*,$<,$(BUILD)/signoff/mpd_slice,$@,,)
 
-$(HANDOFF_VIEWS)/mpd_top/mpd_top_%.lib: $(TOP_BUILD)/final.v $(BUILD)/signoff/mpd_top/parasitics/%.spef \
-	  $(HANDOFF_VIEWS)/mpd_top/mpd_top_%.func.tables $(HANDOFF_VIEWS)/mpd_top/mpd_top_%.shift.tables \
-	  $(HANDOFF_VIEWS)/mpd_slice/mpd_slice_%.lib $(SLICE_VIEWS)/mpd_slice.lef \
+define top_lib_rule
+$(HANDOFF_VIEWS)/$(1)/mpd_top_%.lib: $(call handoff_build,$(1))/final.v $(BUILD)/signoff/$(1)/parasitics/%.spef \
+	  $(HANDOFF_VIEWS)/$(1)/mpd_top_%.func.tables $(HANDOFF_VIEWS)/$(1)/mpd_top_%.shift.tables \
+	  $(HANDOFF_VIEWS)/$(1)/mpd_top_%.capacitance $(HANDOFF_VIEWS)/mpd_slice/mpd_slice_%.lib $(SLICE_VIEWS)/mpd_slice.lef \
 	  constraints/mpd_top_func.sdc constraints/mpd_top_shift.sdc $(HANDOFF_VIEW_SCRIPTS)
-	$(call handoff_view,mpd_top,$*,$<,$(BUILD)/signoff/mpd_top,$@,$(SLICE_VIEWS)/mpd_slice.lef,$(HANDOFF_VIEWS)/mpd_slice/mpd_slice_$*.lib)
-
-$(HANDOFF_VIEWS)/mpd_top_eco/mpd_top_%.lib: $(BUILD)/eco/final.v $(BUILD)/signoff/mpd_top_eco/parasitics/%.spef \
-	  $(HANDOFF_VIEWS)/mpd_top_eco/mpd_top_%.func.tables $(HANDOFF_VIEWS)/mpd_top_eco/mpd_top_%.shift.tables \
-	  $(HANDOFF_VIEWS)/mpd_slice/mpd_slice_%.lib $(SLICE_VIEWS)/mpd_slice.lef \
-	  constraints/mpd_top_func.sdc constraints/mpd_top_shift.sdc $(HANDOFF_VIEW_SCRIPTS)
-	$(call handoff_view,mpd_top,$*,$<,$(BUILD)/signoff/mpd_top_eco,$@,$(SLICE_VIEWS)/mpd_slice.lef,$(HANDOFF_VIEWS)/mpd_slice/mpd_slice_$*.lib)
+	$$(call handoff_view,mpd_top,$$*,$$<,$(BUILD)/signoff/$(1),$$@,$(SLICE_VIEWS)/mpd_slice.lef,$(HANDOFF_VIEWS)/mpd_slice/mpd_slice_$$*.lib)
+endef
+$(foreach top,$(HANDOFF_TOPS),$(eval $(call top_lib_rule,$(top))))
 
 handoff_libs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/$(1)/$(2)_$(corner).lib)
-HANDOFF_LIBS := $(call handoff_libs,mpd_slice,mpd_slice) $(call handoff_libs,mpd_top,mpd_top) \
-  $(call handoff_libs,mpd_top_eco,mpd_top)
+HANDOFF_LIBS := $(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_libs,$(revision),$(call handoff_cell,$(revision))))
 
 # VIEWS AGAINST SIGN-OFF
 # Every port slack of each hand-off view in a wrapper that holds one instance
@@ -584,18 +621,17 @@ handoff-bounds: $(HANDOFF_SLACK_REPORTS) $(FLAT_PORT_TABLES) scripts/handoff_bou
 top-views: $(TOP_HANDOFF_VIEWS)/mpd_top.lef
 eco-views: $(ECO_HANDOFF_VIEWS)/mpd_top.lef
 
-# Both revisions: the slice and the base top, and the top with the
-# hysteresis change in mpd_top_eco, whose slices are the same. Sign-off's
-# parasitics have no rule here, so make stops where a level has not been
-# through sign-off.
-handoff: $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)/mpd_slice.lef $(TOP_BUILD)/final.gds $(TOP_HANDOFF_VIEWS)/mpd_top.lef \
-	  $(BUILD)/eco/final.gds $(ECO_HANDOFF_VIEWS)/mpd_top.lef $(HANDOFF_LIBS) \
-	  $(call handoff_spef_files,mpd_slice) $(call handoff_spef_files,mpd_top) $(call handoff_spef_files,mpd_top_eco) \
+# The slice and every top revision of HANDOFF_TOPS: the base top, the top
+# with the hysteresis change in mpd_top_eco and the metal-only revision in
+# mpd_top_metal, whose slices are the same. Sign-off's parasitics have no
+# rule here, so make stops where a level has not been through sign-off.
+handoff: $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)/mpd_slice.lef $(HANDOFF_LIBS) $(call handoff_spef_files,mpd_slice) \
+	  $(foreach top,$(HANDOFF_TOPS),$(call handoff_build,$(top))/final.gds $(call handoff_build,$(top))/views/mpd_top.lef \
+	    $(call handoff_spef_files,$(top))) \
 	  scripts/standalone_sdc.tcl scripts/handoff_timing.tcl
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS) && mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
 	$(call handoff_level,mpd_slice,$(SLICE_BUILD),$(SLICE_VIEWS),$(call handoff_spef,mpd_slice),,,mpd_slice)
-	$(call handoff_level,mpd_top,$(TOP_BUILD),$(TOP_HANDOFF_VIEWS),$(call handoff_spef,mpd_top),$(HANDOFF)/mpd_slice/mpd_slice.lef,$(HANDOFF)/mpd_slice/mpd_slice_@CORNER@.lib,mpd_top)
-	$(call handoff_level,mpd_top,$(BUILD)/eco,$(ECO_HANDOFF_VIEWS),$(call handoff_spef,mpd_top_eco),$(HANDOFF)/mpd_slice/mpd_slice.lef,$(HANDOFF)/mpd_slice/mpd_slice_@CORNER@.lib,mpd_top_eco)
+	$(foreach top,$(HANDOFF_TOPS),$(call handoff_level,mpd_top,$(call handoff_build,$(top)),$(call handoff_build,$(top))/views,$(call handoff_spef,$(top)),$(HANDOFF)/mpd_slice/mpd_slice.lef,$(HANDOFF)/mpd_slice/mpd_slice_@CORNER@.lib,$(top))$(newline))
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 	cat $(HANDOFF)/SHA256SUMS
 

@@ -16,7 +16,11 @@ order, slices, SRAMs and top clock tree. The base revision is in
 ``build/handoff/mpd_top_eco``, adds the hysteresis change as a netlist patch
 on the base's routed top (the interface document, "Hysteresis change"). Its
 files keep the names ``mpd_top.*``, and both revisions use the slice views
-in ``build/handoff/mpd_slice``.
+in ``build/handoff/mpd_slice``. Release 1.2 adds a third, the metal-only
+revision in ``build/handoff/mpd_top_metal``, which sets ``STATUS[4]`` with
+spare cells of the base's routed top alone (the interface document,
+"Detected change"). It is handed off in the same way and under the same
+names.
 
 .. list-table::
    :header-rows: 1
@@ -63,12 +67,12 @@ Views
    * - ``mpd_top.lef``
      - abstract, pins and obstructions on M1 to M7
    * - ``mpd_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing model of each corner for both modes, with its checks and
-       clock-to-output delays characterized on the sign-off run's netlists,
-       parasitics and Liberty files
+     - timing model of each corner for both modes, with its checks,
+       clock-to-output delays and input capacitances characterized on the
+       sign-off run's netlists, parasitics and Liberty files
    * - ``mpd_top_SS_early.lib``, ``_TT_early.lib``, ``_FF_early.lib``
-     - the same models with the early clock-to-output delays, for the min
-       analysis
+     - the same models with the early clock-to-output delays and input
+       capacitances, for the min analysis
    * - ``mpd_top.v``
      - netlist of the top, with the slices as instances of ``mpd_slice``
    * - ``mpd_top_SS.spef``, ``_TT.spef``, ``_FF.spef``
@@ -105,10 +109,25 @@ derate, 1.05 for the late and 0.95 for the early view, so that a chip which
 derates the block by 5% gets the block's own figure back, the SRAMs' 10%
 included.
 
+The chip's timer puts an input pin's capacitance at the pin as one lumped
+load, while the real wire's resistance shields most of it from the driver.
+On the top's west pins, with up to 20.5 fF of net capacitance and long
+wires, views with the net's total read up to 10.3 ps more hold slack and
+8.8 ps less setup slack than flat timing behind the budget's ``BUFx2``.
+Each data input's capacitance in the views is therefore the lumped load at
+which the ``BUFx2`` gives the pin the same delay and, through the pin's
+check table, the same slew as through the real wire in flat timing
+(``rx_data[186]`` at SS: 14.0 to 15.1 fF against 17.3 fF of net). It is
+given for each edge (``rise_capacitance``, ``fall_capacitance``), from the
+late figures in the model and from the early ones in the early view. The
+clock pins keep their net's capacitance. Note that this is the load that the
+budget's driver sees. For a chip driver's capacitance and slew limits, take
+the port net's total from the handed-off SPEF.
+
 Each model has an early view beside it (``mpd_top_SS_early.lib`` and so
 on), which must be read for the min analysis (``read_liberty -min``). It
-holds the early clock-to-output delays and output transitions, and the same
-checks as the model.
+holds the early clock-to-output delays, output transitions and input
+capacitances, and the same checks as the model.
 
 Accuracy
 ~~~~~~~~
@@ -120,7 +139,7 @@ compared with the budget's ``BUFx2`` on every input and 5 fF on every output,
 and again with half and twice the input transition that the ``BUFx2`` gives
 at the level's median input, and with 2.5 and 10 fF.
 
-.. list-table:: View minus flat slack in ps (positive where the view reads more slack), both modes, SS, TT and FF, base and ECO top alike
+.. list-table:: View minus flat slack in ps (positive where the view reads more slack), both modes, SS, TT and FF, base and ECO top alike, release 1.1 layouts
    :header-rows: 1
 
    * - level, ports
@@ -128,19 +147,19 @@ at the level's median input, and with 2.5 and 10 fF.
      - half, 2.5 fF
      - twice, 10 fF
    * - slice, ``rx_*``
-     - -2.0 to +3.6
+     - -0.7 to +1.7
      - -0.7 to +1.7
      - -0.6 to +1.6
    * - slice, ``scan_in``
-     - -3.0 to +4.8
+     - -0.5 to +1.8
      - -0.7 to +1.9
      - -0.7 to +1.8
    * - slice, ``fr_go``, ``hr_req``, ``hr_addr``
-     - -1.1 to +2.4
+     - 0.0 to +1.9
      - +0.2 to +1.9
      - +0.1 to +2.0
    * - slice, resets
-     - -0.7 to +2.4
+     - -0.6 to +1.8
      - -0.7 to +1.9
      - -0.6 to +1.9
    * - slice, outputs
@@ -148,15 +167,15 @@ at the level's median input, and with 2.5 and 10 fF.
      - -0.7 to +1.9
      - -0.7 to +2.0
    * - top, ``rx_*``
-     - **-8.8 to +10.3**
+     - -0.6 to +2.7
      - -0.1 to +2.2
      - -0.7 to +2.7
    * - top, ``scan_in``
-     - -0.3 to +3.0
+     - +0.1 to +2.0
      - +0.1 to +2.0
      - -0.4 to +2.4
    * - top, ``rp_ready``, ``sr_cca_hold``
-     - +0.5 to +1.7
+     - +0.1 to +1.9
      - +0.1 to +1.9
      - -0.3 to +2.4
    * - top, resets
@@ -173,14 +192,11 @@ TT and 2.5 and 10 ps at FF for the slice, and 27 and 108, 18 and 72, and
 13.5 and 54 ps for the top, whose west pins carry long wires. The views must
 lie within 5 ps of flat timing on every port with the budget's driver and
 load, and read at most 5 ps more slack than flat timing in the other two
-conditions. The slice's views meet this on every port. The tops' views meet
-it everywhere but on ``rx_*`` with the budget's driver, where they read up to
-10.3 ps more hold slack and 8.8 ps less setup slack than flat timing (run
-record "Hand-off views against flat timing"). The chip's timer lumps each
-pin's capacitance at the pin (up to 20.5 fF on ``rx_*``, most of it wire),
-so a driver there is slower than on the real wire, which delays the data
-into hold and out of setup. Until the views carry that wire, keep 11 ps of
-hold margin on ``rx_*`` at the top, or time those pins flat.
+conditions. Every port of the slice's and the tops' views meets this, within
+2.0 ps in the slice and 2.7 ps at the tops (run record "Hand-off views
+against flat timing"). With the budget's driver the views lie within the
+spread that the tables show with an ideal transition, so the fitted input
+capacitance adds no error of its own there.
 
 The tables can be trusted between their points, since the checks and delays
 change smoothly with transition and load there, and the half and twice
@@ -190,6 +206,10 @@ conditions, which lie between points, show it. Note the following:
   which costs little. Beyond 256 ps of input transition or 32 fF of load it
   extrapolates from the last two points and is not characterized. The
   budget's ``BUFx2`` gives up to 126 ps at the top's inputs at SS.
+- The input capacitances hold for the budget's ``BUFx2``. A chip driver of
+  another strength sees another share of the wire, and one much weaker than
+  the ``BUFx2`` on a long west pin reads more hold slack in the view than the
+  block has. No other driver was characterized, so time such a pin flat.
 - The clock pins were characterized with the budget's ``BUFx2`` driving
   them. A chip clock that reaches a pin with a much different transition
   moves the first stage of the block's tree, which the views do not follow.
