@@ -454,6 +454,46 @@ taps and macros.
      - 0
      -
      -
+   * - `2026-12-22-spares`_ slice with 25 spare clusters, setup repair without buffers, aa1935b
+     - mpd_slice
+     - sign-off
+     - +36.5
+     - 0
+     - +6.9
+     -
+     - 0
+     - 9831
+     - 52.6%
+   * - `2026-12-22-spares`_ top with 77 spare clusters and the last repair on the routed top, aa1935b
+     - mpd_top
+     - sign-off but DRC
+     - +25.9
+     - 0
+     - +6.9
+     -
+     -
+     -
+     -
+   * - `2026-12-22-spares`_ the hysteresis change on the new top, aa1935b
+     - mpd_top
+     - sign-off but DRC (ECO)
+     - +26.1
+     - 0
+     - +7.0
+     -
+     -
+     -
+     -
+   * - `2026-12-22-metal-revision`_ STATUS.detected on seven spares, aa1935b
+     - mpd_top
+     - sign-off but DRC (metal-only)
+     - +25.9
+     - 0
+     - +6.9
+     -
+     -
+     -
+     -
 
 .. _2026-12-20-slice-placement: 2026-12-20-slice-placement.rst
 .. _2026-12-20-slice-route: 2026-12-20-slice-route.rst
@@ -470,3 +510,5 @@ taps and macros.
 .. _2026-12-21-slice-hold: 2026-12-21-slice-hold.rst
 .. _2026-12-21-top-hold: 2026-12-21-top-hold.rst
 .. _2026-12-21-release-1.1: 2026-12-21-release-1.1.rst
+.. _2026-12-22-spares: 2026-12-22-spares.rst
+.. _2026-12-22-metal-revision: 2026-12-22-metal-revision.rst
