@@ -171,9 +171,14 @@ resized in place).
 
 Flat timing reads the top's worst setup path, from ``sr_cca_hold`` into its
 capture register, 12.5 ps worse than sign-off does, so it keeps +13.4 ps
-against the goal of 20 ps. This port's window is the narrowest of the top,
-and its hold delay cell is sized for the tree. It was not changed in this
-release and stays open in the README.
+against the goal of 20 ps. Flat timing counts the port budgets from the
+register nearest the mean arrival of the whole netlist, a slice register
+(``u_slice7/...next_word_data[104]``), and sign-off from the top's own
+registers (``u_replay.u_fifo.g_entry[2].data[96]``), so the two read a
+port path differently. Every register-to-register path keeps at least
++31.4 ps flat. This port's window is the narrowest of the top, and its hold
+delay cell is sized for the tree. It was not changed in this release and
+stays open in the README.
 
 The top's own checks passed on the development build: scan shift through
 all 18 chains with the spare flops, the floorplan check, SLVT share, clock
