@@ -376,9 +376,12 @@ second review.
        filler and 4,282 tap cells, and the rest are the netlist's logic,
        since no stage of its flow placed spare cells.
      - high
-     - open until the metal-only revision signs off
+     - fixed
      - Both levels now place spare clusters after global placement
-       (``doc/spares.rst``), the top's denser in ``u_config``. The logic
-       and the nets it needs are given in
-       ``runs/2026-12-22-detected-tests.rst``.
-     - the metal-only revision's sign-off, with base layers frozen
+       (``doc/spares.rst``), the top's denser in ``u_config``. The
+       metal-only revision ``mpd_top_metal`` makes the change on seven of
+       them and routes 18 nets again, with every cell, the fill and the
+       base layers in place (``runs/2026-12-22-metal-revision.rst``).
+     - ``signoff/mpd_top_metal.toml`` (frozen base layers, placement and
+       clock tree, equivalence with the changed RTL),
+       ``make metal-layout-diff`` and ``make metal-spare-check``
