@@ -10,17 +10,16 @@ the chip needs to place, clock, power and test the block.
 Revisions
 ---------
 
-The block is handed off in two revisions with the same outline, pins, pin
-order, slices, SRAMs and top clock tree. The base revision is in
+The block is handed off in three revisions with the same outline, pins,
+pin order, slices, SRAMs and top clock tree. The base revision is in
 ``build/handoff/mpd_top``. The ECO revision, in
 ``build/handoff/mpd_top_eco``, adds the hysteresis change as a netlist patch
-on the base's routed top (the interface document, "Hysteresis change"). Its
-files keep the names ``mpd_top.*``, and both revisions use the slice views
-in ``build/handoff/mpd_slice``. Release 1.2 adds a third, the metal-only
-revision in ``build/handoff/mpd_top_metal``, which sets ``STATUS[4]`` with
-spare cells of the base's routed top alone (the interface document,
-"Detected change"). It is handed off in the same way and under the same
-names.
+on the base's routed top (the interface document, "Hysteresis change"). The
+metal-only revision, in ``build/handoff/mpd_top_metal``, sets ``STATUS[4]``
+with spare cells of the base's routed top alone (the interface document,
+"Detected change"), so a chip built with the base's masks can take it by
+changing metal and via masks only. Every revision's files keep the names
+``mpd_top.*``, and all use the slice views in ``build/handoff/mpd_slice``.
 
 .. list-table::
    :header-rows: 1
@@ -28,31 +27,37 @@ names.
    * - item
      - base
      - ECO
+     - metal-only
    * - ``CTRL[2:1]``
      - reads as 0, writes are ignored
      - ``hysteresis``, read and write, a challenger must exceed the winner
        by 0, 1/32, 1/16 or 1/8 of it
-   * - reset value of ``CTRL[2:1]``
-     - 0
-     - 0, which behaves exactly as the base revision
+     - as the base
+   * - ``STATUS[4]``
+     - reads as 0
+     - reads as 0
+     - ``detected``, sticky, write 1 to clear
    * - setup at SS, hold at FF (block alone)
-     - +40.7 ps, +1.5 ps
-     - +39.6 ps, +1.5 ps
-   * - top cells
-     - 33,684
-     - 33,924 (240 added, none moved or removed)
+     - +25.9 ps, +6.9 ps
+     - +26.1 ps, +7.0 ps
+     - +25.9 ps, +6.9 ps
+   * - top cells, spare cells among them
+     - 29,860, 1,078
+     - 30,070 (210 added, none moved or removed), 1,078
+     - 29,860 (7 spares connected, none added or moved), 1,078
    * - scan chain 16 (``clk``)
-     - 6,385 flops
-     - 6,398 flops
+     - 6,462 flops
+     - 6,475 flops
+     - 6,462 flops, the spare flop now holding ``STATUS[4]``
 
-Both revisions' figures are from their release runs of release 1.0.1
-(``runs/2026-12-21-release-1.0.1.rst``), the same as release 1.0's. Timed
-flat with the slices, the ECO revision keeps +0.6 ps of hold at FF against
-the base's +0.8 ps, on the same input path (``sr_cca_hold``), which the
-patch does not touch (``runs/2026-12-21-eco-flat-hold.rst``). A chip that
-takes the ECO revision must rerun its own scan patterns for chain 16, and
-software that writes ``CTRL`` keeps the base behaviour by writing 0 to bits
-2:1.
+The figures are from release 1.2 (``runs/2026-12-22-release-1.2.rst``).
+Timing figures are sign-off's for the top with the slice's views. A chip
+that takes the ECO revision must rerun its own scan patterns for chain 16;
+one that takes the metal-only revision keeps the chain's length and order,
+but the spare flop now captures ``detected`` in place of 0. Software that
+writes ``CTRL`` keeps the base behaviour by writing 0 to bits 2:1, and
+software that writes ``STATUS`` with bit 4 at 0 sees no change on the
+metal-only revision but the new bit.
 
 Views
 -----
@@ -356,16 +361,16 @@ output, so some chains shift out the complement of what was shifted in.
      - out
    * - 0, 2, ..., 14 (slice ``s`` on ``2s``)
      - ``clk``
-     - 5,482
-     - as shifted in
+     - 5,507 (25 spare flops among them)
+     - inverted
    * - 1, 3, ..., 15 (slice ``s`` on ``2s+1``)
      - ``fe_clk``
      - 281
      - inverted
    * - 16
      - ``clk``
-     - 6,385
-     - inverted
+     - 6,462 (77 spare flops among them; 6,475 in the ECO revision)
+     - as shifted in (inverted in the ECO revision)
    * - 17
      - ``fe_clk``
      - 11
