@@ -494,6 +494,46 @@ taps and macros.
      -
      -
      -
+   * - `2026-12-22-release-1.2`_ mpd_slice, release 1.2, aa1935b
+     - mpd_slice
+     - sign-off (release)
+     - +36.5
+     - 0
+     - +6.9
+     -
+     - 0
+     -
+     -
+   * - `2026-12-22-release-1.2`_ mpd_top, release 1.2, aa1935b
+     - mpd_top
+     - sign-off (release)
+     - +25.9
+     - 0
+     - +6.9
+     -
+     - 0
+     -
+     -
+   * - `2026-12-22-release-1.2`_ mpd_top_eco, release 1.2, aa1935b
+     - mpd_top
+     - sign-off (release, ECO)
+     - +26.1
+     - 0
+     - +7.0
+     -
+     - 0
+     -
+     -
+   * - `2026-12-22-release-1.2`_ mpd_top_metal, release 1.2, aa1935b
+     - mpd_top
+     - sign-off (release, metal-only)
+     - +25.9
+     - 0
+     - +6.9
+     -
+     - 0
+     -
+     -
 
 .. _2026-12-20-slice-placement: 2026-12-20-slice-placement.rst
 .. _2026-12-20-slice-route: 2026-12-20-slice-route.rst
@@ -512,3 +552,4 @@ taps and macros.
 .. _2026-12-21-release-1.1: 2026-12-21-release-1.1.rst
 .. _2026-12-22-spares: 2026-12-22-spares.rst
 .. _2026-12-22-metal-revision: 2026-12-22-metal-revision.rst
+.. _2026-12-22-release-1.2: 2026-12-22-release-1.2.rst
