@@ -48,7 +48,9 @@ foreach bterm [$block getBTerms] {
 # it up to 28 ps of hold at FF and left 9.5 ps of setup at SS in sign-off,
 # and -0.8 ps flat. One delay cell (about 38 ps at FF, 85 ps at SS) goes in
 # behind the port buffer instead, and every net from the port to the
-# register is kept out of the repairs.
+# register is kept out of the repairs. Its size and threshold are chosen
+# again on the routed top (route_fix.tcl), once the clock arrivals that set
+# the window are known.
 proc delay_input {port cell stages} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]

@@ -83,6 +83,120 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+
+# DELAYED INPUTS
+# The delay cells behind sr_cca_hold's port buffer (post_place.tcl) are
+# chosen here, on the routed top, among the kit's hold buffers of each
+# threshold: sign-off's window on that path is set by the derated clock
+# latencies of its reference register and its capture register, which
+# exist only now. Sign-off takes the reference register nearest the mean
+# at each corner on its own, and this session one for both, so the slacks
+# are corrected by the difference of those registers' arrivals. Flat timing
+# takes its reference among the slices' registers too, and read this path's
+# setup 12.5 ps under sign-off in release 1.2, so setup aims at 20 + 13 + 3
+# ps and hold at 5 + 3 ps, and the choice maximizes the smaller of the two
+# surpluses, the hold one weighed by 2.2, what a delay costs at SS for what
+# it gives at FF. Release 1.2 kept the HB4xp67 in RVT (+25.9 ps of setup at
+# SS and +14.3 ps of hold at FF in sign-off, +13.4 ps of setup flat); every
+# candidate's slacks are in the log. The low threshold flavours take less
+# at SS for what they give at FF, which widens the window.
+proc corner_reference_shift {port} {
+  if {[info commands ::clock_arrival::sinks] eq ""} {
+    source /opt/signoff/sdc.tcl
+  }
+  set arrivals [::clock_arrival::sinks clk]
+  set channel [open $::env(FIX_SDC)]
+  set used ""
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "set_input_delay*" $line] && [string match "*\{$port\}*" $line] &&
+        [regexp -- {-reference_pin \[get_pins \{([^\}]*)\}\]} $line -> pin]} {
+      set used $pin
+    }
+  }
+  close $channel
+  if {$used eq ""} {
+    error "$port has no reference pin in $::env(FIX_SDC)"
+  }
+  set shifts [dict create]
+  dict for {corner pins} $arrivals {
+    set values [dict values $pins]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set nearest ""
+    set gap 1e9
+    set used_at ""
+    dict for {pin time} $pins {
+      if {abs($time - $mean) < $gap} {
+        set gap [expr {abs($time - $mean)}]
+        set nearest $time
+      }
+      if {[get_full_name $pin] eq $used} {
+        set used_at $time
+      }
+    }
+    if {$used_at eq ""} {
+      error "reference pin $used has no arrival at $corner"
+    }
+    dict set shifts $corner [expr {$nearest - $used_at}]
+  }
+  return $shifts
+}
+
+proc path_slack {pin kind corner} {
+  set paths [find_timing_paths -to [get_pins $pin] -path_delay $kind -corner $corner]
+  if {![llength $paths]} {
+    error "no $kind path to $pin at $corner"
+  }
+  get_property [lindex $paths 0] slack
+}
+
+set delay_cells [lsort [lmap inst [$block getInsts] {
+  if {![string match *_delay_* [$inst getName]] || ![$inst isDoNotTouch]} continue
+  $inst getName
+}]]
+if {[llength $delay_cells]} {
+  set shifts [corner_reference_shift sr_cca_hold]
+  set capture {u_detect.cca_hold_q$_SDFF_PP0_/D}
+  set options {}
+  foreach size {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+    foreach vt {R L SL} {
+      lappend options ${size}_ASAP7_75t_$vt
+    }
+  }
+  set chosen {}
+  set best_score -1e9
+  foreach inst_name $delay_cells {
+    [$block findInst $inst_name] setDoNotTouch 0
+  }
+  set first [lindex $delay_cells 0]
+  set second [lindex $delay_cells 1]
+  foreach a $options {
+    foreach b [expr {$second eq "" ? [list ""] : $options}] {
+      replace_cell $first $a
+      if {$second ne ""} {
+        replace_cell $second $b
+      }
+      set setup [expr {[path_slack $capture max slow] - [dict get $shifts slow]}]
+      set hold [expr {[path_slack $capture min fast] + [dict get $shifts fast]}]
+      set score [expr {min($setup - 36.0, 2.2 * ($hold - 8.0))}]
+      puts [format "delayed input candidate %s %s: setup %.1f ps, hold %.1f ps" $a $b $setup $hold]
+      if {$score > $best_score} {
+        set best_score $score
+        set chosen [list $a $b $setup $hold]
+      }
+    }
+  }
+  lassign $chosen a b setup hold
+  replace_cell $first $a
+  if {$second ne ""} {
+    replace_cell $second $b
+  }
+  foreach inst_name $delay_cells {
+    [$block findInst $inst_name] setDoNotTouch 1
+  }
+  puts $report [format "delayed input: %s as %s, setup at SS %.1f ps, hold at FF %.1f ps (reference shift %.1f / %.1f ps)" \
+    [join $delay_cells " and "] [string trim "$a $b"] $setup $hold [dict get $shifts slow] [dict get $shifts fast]]
+}
+
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -sequence size,vt_swap -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
