@@ -11,7 +11,7 @@ TOP_FLOORPLAN_SCRIPTS := $(TOP_CONFIG) flow/mpd_top/floorplan.mk flow/mpd_top/fl
 TOP_GP_SCRIPTS := flow/common/scan_stitch.tcl flow/common/spares.tcl
 TOP_PLACE_SCRIPTS := flow/mpd_top/post_place.tcl flow/mpd_top/scan_enable.tcl flow/common/spare_release.tcl
 TOP_CTS_SCRIPTS := flow/mpd_top/clock.mk flow/common/wire_rc.tcl flow/mpd_top/post_cts.tcl flow/mpd_top/clock_balance.tcl flow/common/spare_release.tcl
-TOP_ROUTE_SCRIPTS := flow/mpd_top/route.mk flow/mpd_top/post_grt.tcl flow/mpd_top/route_fix.tcl \
+TOP_ROUTE_SCRIPTS := flow/mpd_top/route.mk flow/mpd_top/post_grt.tcl flow/mpd_top/route_fix.tcl flow/mpd_top/chain_fix.tcl flow/mpd_top/chain_ends.tcl \
   flow/common/db_to_def.tcl flow/common/extract.tcl
 TOP_THREADS := 4
 
@@ -171,6 +171,9 @@ $(TOP_BUILD)/grt.done: $(TOP_BUILD)/route.inputs $(TOP_BUILD)/cts.done
 
 $(TOP_BUILD)/route.done: $(TOP_BUILD)/grt.done
 	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),$(TOP_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	FIX_DB=$(TOP_RESULTS)/5_route.odb FIX_REPORT=$(TOP_BUILD)/chain_fix.txt \
+	  $(call run_router_script,flow/mpd_top/chain_fix.tcl,$(TOP_BUILD)/chain_fix.log)
+	grep -v '^routed again' $(TOP_BUILD)/chain_fix.txt
 	DEF_DB=$(TOP_RESULTS)/5_route.odb DEF_OUT=$(TOP_BUILD)/route_fix.def \
 	  $(call run_router_script,flow/common/db_to_def.tcl,$(TOP_BUILD)/route_fix_def.log)
 	PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_LEFS=$(abspath $(TOP_SLICE_LEF)) EXTRACT_DEF=$(TOP_BUILD)/route_fix.def \
