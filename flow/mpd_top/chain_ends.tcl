@@ -9,11 +9,12 @@
 # level's two timing views. The stitch by clock leaf after the tree puts
 # the spare flops, each alone on its leaf, where the nearest-leaf walk
 # meets them, which was the head and the tail of the top's chain 16 in
-# release 1.2. Here the other flop of the chain nearest to the head spare,
-# among the first 400 links and with an even number of inverters on its
-# outgoing link, is taken out of its place and put in front of the head
-# spares, and the same at the tail, so that no chain starts or ends on a
-# spare flop. The chain keeps its members, its length and its polarity.
+# release 1.2. Here the other flop of the chain nearest to the scan input
+# port, with an even number of inverters on its outgoing link, is taken out
+# of its place and put in front of the head spares, and the one nearest to
+# the scan output port behind the tail spares, so that no chain starts or
+# ends on a spare flop. The chain keeps its members, its length and its
+# polarity.
 #
 # A flop's scan link may pass buffers and inverters that a repair put in
 # (BUF*, HB*, INV*); its scan output is QN, which the flop's logic reads
@@ -103,10 +104,10 @@ proc chain_range {from to} {
   return $indices
 }
 
-# Of the chain's places given, the flop nearest to the given one that is no
+# Of the chain's places given, the flop nearest to the port that is no
 # spare and whose outgoing link has an even number of inverters.
-proc chain_pick {members near indices} {
-  lassign [$near getLocation] x y
+proc chain_pick {members port indices} {
+  lassign [[[ord::get_db_block] findBTerm $port] getFirstPinLocation] found x y
   set pick ""
   set place ""
   set best 0
@@ -125,6 +126,83 @@ proc chain_pick {members near indices} {
   list $pick $place
 }
 
+# The buffers between a moved end flop and its port were placed and sized
+# for the spare flop that was there; they go, so that the port's net runs
+# straight to the new end flop and the last repair (route_fix.tcl) buffers
+# and pads it for the new distance. A cell is taken only while it is a
+# buffer that drives nothing else and is free to change; an inverter stops
+# the walk, so that the chain keeps its polarity.
+proc chain_link_cell {inst} {
+  expr {![$inst isDoNotTouch] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]}
+}
+
+proc chain_bare_input {flop} {
+  set iterm [$flop findITerm SI]
+  set net [$iterm getNet]
+  set taken {}
+  while {1} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || ![chain_link_cell $driver] || [llength [$net getITerms]] != 2} break
+    lappend taken $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  if {![llength $taken]} {
+    return 0
+  }
+  chain_edit $net
+  $iterm disconnect
+  foreach inst $taken {
+    set out [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {[llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
+      odb::dbNet_destroy $out
+    }
+  }
+  $iterm connect $net
+  llength $taken
+}
+
+proc chain_bare_output {flop port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  # The port's own buffer stays; the walk starts at its input.
+  set port_buffer ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { set port_buffer [$other getInst] }
+  }
+  if {$port_buffer eq ""} {
+    return 0
+  }
+  set input [$port_buffer findITerm A]
+  set net [$input getNet]
+  set taken {}
+  while {1} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || $driver eq $flop || ![chain_link_cell $driver] || [llength [$net getITerms]] != 2} break
+    lappend taken $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  if {![llength $taken] || $net ne [[$flop findITerm QN] getNet]} {
+    return 0
+  }
+  chain_edit $net
+  $input disconnect
+  foreach inst $taken {
+    set out [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {[llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
+      odb::dbNet_destroy $out
+    }
+  }
+  $input connect $net
+  llength $taken
+}
+
 set moved 0
 for {set chain 0} {$chain < 64} {incr chain} {
   set port "scan_in\[$chain\]"
@@ -135,7 +213,7 @@ for {set chain 0} {$chain < 64} {incr chain} {
   # HEAD
   if {[chain_spare [lindex $members 0 0]]} {
     set head [lindex $members 0 0]
-    lassign [chain_pick $members $head [lrange [chain_range 1 [llength $members]] 0 399]] pick index
+    lassign [chain_pick $members $port [chain_range 1 [llength $members]]] pick index
     if {$pick eq ""} {
       error "chain $chain has no flop to put in front of its spare flops"
     }
@@ -146,7 +224,8 @@ for {set chain 0} {$chain < 64} {incr chain} {
     [$head findITerm SI] connect [[$pick findITerm QN] getNet]
     chain_edit $in
     chain_edit [[$pick findITerm QN] getNet]
-    puts "chain $chain: [$pick getName] moved from place $index to the head, before [$head getName]"
+    puts "chain $chain: [$pick getName] moved from place $index to the head, before [$head getName],\
+      [chain_bare_input $pick] buffers from the port taken out"
     incr moved
     set members [chain_members $port]
   }
@@ -155,7 +234,7 @@ for {set chain 0} {$chain < 64} {incr chain} {
   if {[chain_spare [lindex $members end 0]]} {
     set tail [lindex $members end 0]
     set last [expr {[llength $members] - 1}]
-    lassign [chain_pick $members $tail [lrange [lreverse [chain_range 1 $last]] 0 399]] pick index
+    lassign [chain_pick $members "scan_out\[$chain\]" [chain_range 1 $last]] pick index
     if {$pick eq ""} {
       error "chain $chain has no flop to put behind its spare flops"
     }
@@ -173,7 +252,8 @@ for {set chain 0} {$chain < 64} {incr chain} {
     [$pick findITerm SI] connect $out
     chain_edit $out
     chain_edit $pick_out
-    puts "chain $chain: [$pick getName] moved from place $index to the tail, after [$tail getName]"
+    puts "chain $chain: [$pick getName] moved from place $index to the tail, after [$tail getName],\
+      [chain_bare_output $pick "scan_out\[$chain\]"] buffers to the port taken out"
     incr moved
     set members [chain_members $port]
   }
