@@ -72,6 +72,17 @@ Connections
   registers (after global placement, and again by clock leaf after the
   tree in the slice), so the scan shift check flushes it like any
   register.
+- No chain starts or ends on a spare register. Its data input is tied low,
+  and the kit conditions the scan input's setup and hold checks of
+  ``SDFH`` on the data input and the shift enable, so at a chain's scan
+  port a spare register makes the port's check differ between the
+  functional and the shift mode, and with it the level's two timing views
+  (5.6 ps at SS on ``scan_in[16]`` in release 1.2, whose chain 16 started
+  on ``spare_47_sdfhx2_0`` and ended on ``spare_57_sdfhx2_0``). From
+  release 1.3, ``flow/mpd_top/chain_ends.tcl`` moves, on the routed top, the
+  chain's register nearest to the scan port in front of the head spares
+  and behind the tail spares; the slice's chains start and end on logic
+  registers already.
 - Every spare and both tie nets are ``dont_touch`` from placement on, so no
   repair or sizing step changes them. The register is released only while
   the tree is built and while the top buffers its scan ports, because the
