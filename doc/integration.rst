@@ -38,19 +38,22 @@ changing metal and via masks only. Every revision's files keep the names
      - reads as 0
      - ``detected``, sticky, write 1 to clear
    * - setup at SS, hold at FF (block alone)
-     - +25.9 ps, +6.9 ps
-     - +26.1 ps, +7.0 ps
-     - +25.9 ps, +6.9 ps
+     - +31.3 ps, +6.9 ps
+     - +31.1 ps, +7.0 ps
+     - +31.3 ps, +6.9 ps
    * - top cells, spare cells among them
-     - 29,860, 1,078
-     - 30,070 (210 added, none moved or removed), 1,078
-     - 29,860 (7 spares connected, none added or moved), 1,078
+     - 29,827, 1,078
+     - 30,037 (210 added, none moved or removed), 1,078
+     - 29,827 (7 spares connected, none added or moved), 1,078
    * - scan chain 16 (``clk``)
-     - 6,462 flops
+     - 6,462 flops, from ``u_frame_ctrl.fr_go[4]`` to
+       ``u_replay.u_skid.out_data[197]``
      - 6,475 flops
      - 6,462 flops, the spare flop now holding ``STATUS[4]``
 
-The figures are from release 1.2 (``runs/2026-12-22-release-1.2.rst``).
+The figures are from release 1.3 (``runs/2026-12-22-release-1.3.rst``).
+No scan chain of either level starts or ends on a spare register, so a
+chain's first and last flops capture logic in every revision.
 Timing figures are sign-off's for the top with the slice's views. A chip
 that takes the ECO revision must rerun its own scan patterns for chain 16;
 one that takes the metal-only revision keeps the chain's length and order,

@@ -534,6 +534,56 @@ taps and macros.
      - 0
      -
      -
+   * - `2026-12-22-chain-ends-and-port-window`_ attempt 3, chain ends and delay cell on the routed top, 20da59a
+     - mpd_top
+     - sign-off timing
+     - +31.3
+     - 0
+     - +6.9
+     -
+     - 0
+     -
+     -
+   * - `2026-12-22-release-1.3`_ mpd_slice, release 1.3, 7a7a185
+     - mpd_slice
+     - sign-off (release)
+     - +36.5
+     - 0
+     - +6.9
+     -
+     - 0
+     -
+     -
+   * - `2026-12-22-release-1.3`_ mpd_top, release 1.3, 7a7a185
+     - mpd_top
+     - sign-off (release)
+     - +31.3
+     - 0
+     - +6.9
+     -
+     - 0
+     -
+     -
+   * - `2026-12-22-release-1.3`_ mpd_top_eco, release 1.3, 7a7a185
+     - mpd_top
+     - sign-off (release, ECO)
+     - +31.1
+     - 0
+     - +7.0
+     -
+     - 0
+     -
+     -
+   * - `2026-12-22-release-1.3`_ mpd_top_metal, release 1.3, 7a7a185
+     - mpd_top
+     - sign-off (release, metal-only)
+     - +31.3
+     - 0
+     - +6.9
+     -
+     - 0
+     -
+     -
 
 .. _2026-12-20-slice-placement: 2026-12-20-slice-placement.rst
 .. _2026-12-20-slice-route: 2026-12-20-slice-route.rst
@@ -553,3 +603,5 @@ taps and macros.
 .. _2026-12-22-spares: 2026-12-22-spares.rst
 .. _2026-12-22-metal-revision: 2026-12-22-metal-revision.rst
 .. _2026-12-22-release-1.2: 2026-12-22-release-1.2.rst
+.. _2026-12-22-chain-ends-and-port-window: 2026-12-22-chain-ends-and-port-window.rst
+.. _2026-12-22-release-1.3: 2026-12-22-release-1.3.rst
