@@ -146,5 +146,8 @@ run again alone in the first clone's folder at 14:15, proved the netlist
 equivalent in 34 s. The check counts only an exit of 0, so the test
 command's result at this release is a fail; the cause of the two
 inconclusive results (the machine's load, or a search that depends on it)
-was not traced, and the check was left as it is. Not run: DRC beyond
-sign-off's seeded fifth of the windows.
+was not traced, and the check was left as it is. Run once more from a clean
+clone with an empty HOME at ``777f73c``, whose changes after ``7a7a185`` are
+this record, the README, the integration notes and the pending list, on the
+otherwise idle machine, the test command passed in 17 min (1,025 s, 16:53
+to 17:10 UTC). Not run: DRC beyond sign-off's seeded fifth of the windows.
