@@ -161,7 +161,7 @@ Top ports
      - 1
      - ``clk``
      - north
-     - while high, no new indication and no new replay
+     - a frame that sees it high makes no indication and no replay (section Sequencer)
    * - ``scan_en``
      - in
      - 1
@@ -281,7 +281,7 @@ antenna number.
      - out
      - 1
      - ``clk``
-     - a word arrived while the FIFO was full; sticky until ``rst_n`` resets the slice
+     - a word arrived while the FIFO was full; sticky, cleared by ``rst_n`` once ``fe_rst_n`` has cleared the front-end side, as in an ingest restart
    * - ``scan_en``
      - in
      - 1
@@ -337,7 +337,15 @@ were announced and not yet popped. It issues ``fr_go`` to all slices in the
 same cycle when every count is above zero and at least six cycles have
 passed since the previous ``fr_go``. Every path between the frame
 controller and a slice has the same number of registers. A count above
-eight sets ``STATUS.overrun``, and so does ``st_overrun`` of any slice.
+eight sets ``STATUS.overrun``, and so does ``st_overrun`` of the slices
+(section Configuration).
+
+The indication latency (section Sequencer) and a FIFO without loss hold
+while ``clk`` runs at its rated 1.0 GHz without a pause. The frames keep up
+with the words only above 960 MHz, six core cycles a word. After a pause
+they catch up at a quarter core cycle a word, and indications come later
+than the stated latency until they have. A pause of 32 ns or more can
+overrun the FIFOs.
 
 Window sums
 -----------
@@ -395,10 +403,15 @@ A restart happens in every frame in which ``CTRL.enable`` of that frame is
 confirmation window closes.
 
 In a frame with ``CTRL.enable`` 0 or ``sr_cca_hold`` high, no slot does
-anything and the frame ends with the state cleared. The sequencer takes
-``sr_cca_hold`` from the register beside its pin at the 11th core edge after
-the slices sample the frame's ``fr_go``. A level that stands at the pin from
-the 9th to the 11th edge is therefore seen by that frame.
+anything and the frame ends with the state cleared. A frame sees the level
+of ``sr_cca_hold`` at one core edge, the 11th after the slices sample the
+frame's ``fr_go``, at which the register beside the pin samples it. The
+level at any other edge has no effect on that frame. Counted at the pins,
+this is the 17th core edge after the ``fe_clk`` edge that writes the frame's
+word, the first core edge after that ``fe_clk`` edge counted as the first.
+It is the 18th when a write pointer synchronizer resolves one edge late or
+the previous frame started one edge late. After a pause of ``clk`` it comes
+later by the time that the word waited in the FIFO.
 
 **Search.** In the slot of hypothesis h of frame n, with metric m:
 
@@ -420,22 +433,25 @@ is used only by this compare.
 The sequencer enters confirmation for hypothesis ``c = wh``, with centre
 ``z = f + N(c) + L(c)``, and sets ``peak(c)`` to the most negative value.
 
-**Confirmation.** Only slot c acts. For frames n with
-``z - L/4 <= n <= z + L/4`` the peak is updated when ``m > peak(c)``. In the
-slot of frame ``n = z + L/4`` (the completing sample) the window closes.
-The candidate is confirmed when ``peak(c).value > T`` and
-``z - L/4 < peak(c).sample < z + L/4``. A restart follows in either case, at once, so the
-later slots of the same frame search again and can arm.
+**Confirmation.** Only slot c acts. For frames n with ``z - L/4 <= n <= z +
+L/4`` the peak is updated when ``m > peak(c)``. In the slot of frame ``n = z
++ L/4`` (the completing sample) the window closes. The candidate is
+confirmed when ``peak(c).value > T`` and ``z - L/4 < peak(c).sample < z +
+L/4``. A restart follows in either case, at once, so the later slots of the
+same frame search again and can arm.
 
 **Indication.** A confirmation raises ``sr_detect`` for one cycle with
 ``sr_hyp = c`` and ``sr_timing = z + L/4 - peak(c).sample``, and starts a
 replay if none is running. A confirmation during a replay is indicated, not
-replayed, and sets ``STATUS.missed``. ``sr_hyp`` and ``sr_timing`` hold
-their values until the next indication and reset to zero with ``rst_n``.
-``sr_detect`` rises at most 30 core cycles after the cycle in which the
-completing sample leaves the ingress synchronizer of the last slice.
-Because a confirming peak lies strictly inside its window, ``sr_timing`` is
-always below 256.
+replayed, and sets ``STATUS.missed``. A replay runs until its last sample
+beat enters the output stage (section Replay), up to two beats before the
+port takes it. One that aborts runs until its abort beat has entered the
+output stage and its reads in flight have returned, at least nine cycles
+after the abort began. ``sr_hyp`` and ``sr_timing`` hold their values until
+the next indication and reset to zero with ``rst_n``. ``sr_detect`` rises at
+most 30 core cycles after the cycle in which the completing sample leaves
+the ingress synchronizer of the last slice. Because a confirming peak lies
+strictly inside its window, ``sr_timing`` is always below 256.
 
 **Frequency offset.** The phase of ``(G_i, G_q)`` of hypothesis c at the
 confirmed peak is computed by a 16-step CORDIC in vectoring mode, on 46-bit
@@ -530,9 +546,12 @@ indications reads ``DETECTS``.
 Replay
 ------
 
-A replay sends the confirmed symbol, the N+L samples ``peak(c).sample - N - L
-+ 1`` to ``peak(c).sample``, from all eight histories, behind one header
-beat. Beats on the east port:
+A replay sends the confirmed symbol, the N+L samples ``peak(c).sample - N -
+L + 1`` to ``peak(c).sample``, from all eight histories, behind one header
+beat. When the first peak lies within the first L/4 samples after an ingest
+restart, which a negative threshold allows, the symbol can begin before
+sample 0, and the beats of those positions are undefined. Beats on the east
+port:
 
 .. list-table::
    :header-rows: 1
@@ -556,22 +575,26 @@ beat. Beats on the east port:
    * - abort
      - 3
      - 1
-     - [15:0] sample beats sent by this replay before the abort; other bits 0
+     - [15:0] sample beats of this replay sent ahead of the abort beat; other bits 0
 
-A beat stays on the port, unchanged, until it is taken, except under a core
-reset, which clears ``rp_valid`` at once. Between beats, while ``rp_valid``
-is low, ``rp_tag``, ``rp_last`` and ``rp_data`` keep the values of the last
-beat offered. A core reset sets ``rp_tag`` and ``rp_last`` to 0, and
-``rp_data`` is undefined from a core reset to the first beat after it. With
-``rp_ready`` held high and no reply waiting, a replay's sample beats leave
-on consecutive cycles, so the 2,560 samples of h4 take 2,560 cycles from the
-first to the last.
+Every beat passes through the port's output stage of two beats, the port
+register and one skid register, and the port takes the beats in the order in
+which they entered it. A beat stays on the port, unchanged, until it is
+taken, except under a core reset, which clears ``rp_valid`` at once. Between
+beats, while ``rp_valid`` is low, ``rp_tag``, ``rp_last`` and ``rp_data``
+keep the values of the last beat offered. A core reset sets ``rp_tag`` and
+``rp_last`` to 0, and ``rp_data`` is undefined from a core reset to the
+first beat after it. With ``rp_ready`` held high and no reply waiting, a
+replay's sample beats leave on consecutive cycles, so the 2,560 samples of
+h4 take 2,560 cycles from the first to the last. Each reply beat sent
+between them delays the remaining sample beats by one cycle.
 
-An abort clears the samples that were read and not yet sent. Its count is
-the number of sample beats that had entered the output stage, and when the
-header had not left yet the abort beat goes alone with a count of zero. A
-stall that begins after the last sample has been read ends the replay
-normally, since no sample is left to lose.
+An abort clears the samples that were read and had not entered the output
+stage. Its count is the number of this replay's sample beats that had
+entered the output stage, which all leave ahead of the abort beat. When the
+header had not entered the output stage, the abort beat goes alone with a
+count of zero. A stall that begins after the last sample has been read ends
+the replay normally, since no sample is left to lose.
 
 A reply waiting in the reply queue goes before the next header or sample
 beat. The order of reply beats among themselves is the order of the reads.
@@ -582,7 +605,8 @@ ingest restart happens while it runs, or when a sample that it has not yet
 read is older than 4,000 samples. The second case is found by comparing
 32-bit sample counts, so it is detected however long ``rp_ready`` stays low.
 A stall of 25 us or more always aborts; a stall of 5 us or less never does.
-``STATUS.aborted`` records it.
+``STATUS.aborted`` records it. A replay reads at most nine samples ahead of
+its output stage, so at most 11 of its samples are read and not yet taken.
 
 Configuration
 -------------
@@ -591,9 +615,18 @@ A packet is one 32-bit word: ``[31:30]`` operation (1 write, 2 read, 0 and 3
 ignored), ``[29:24]`` register address, ``[23:0]`` data. A write carried at
 sample position n applies from sample n+1 on, at every stage of the
 pipeline. A read puts one reply beat into the reply queue of four entries.
-The queue counts as full before a pop in the same cycle. A read that finds the queue full is dropped, counted in ``DROPS`` and sets
-``STATUS.reply_drop``. Reads of an unlisted address return zero, and writes
-to it or to a read-only register do nothing.
+The queue feeds the port's two-beat output stage (section Replay), so up to
+six replies wait at a stalled port when no replay runs, and four while a
+replay's beats fill the output stage. The queue counts as full before a pop
+in the same cycle. A read that finds the queue full is dropped, counted in
+``DROPS`` and sets ``STATUS.reply_drop``. Reads of an unlisted address
+return zero, and writes to it or to a read-only register do nothing. A read
+at sample position n returns the value before that position's own packets
+are counted, so a ``DROPS`` read in the same word as packets on antennas 1
+to 7 returns the count without them. Indications are counted later. A read
+at n counts in ``DETECTS`` and ``STATUS.missed`` every indication whose
+completing sample is at n-3 or earlier, and may count those at n-2 and n-1.
+Its ``PHASE`` includes every confirmation completed at n-6 or earlier.
 
 .. list-table::
    :header-rows: 1
@@ -645,11 +678,12 @@ to it or to a read-only register do nothing.
      - [23:0] indications since reset, wrapping
 
 A write to ``STATUS`` clears the bits that are 1 in its data. A bit that
-is set and cleared in the same cycle stays set. ``STATUS.overrun`` is set
-when a slice's ``st_overrun`` rises, so a clear sticks until the next
-overrun. A core reset
-(``rst_n``) returns every register to its reset value, so after it the
-detector is disabled and the threshold is at its maximum.
+is set and cleared in the same cycle stays set. ``STATUS.overrun`` reports
+the first overrun after an ingest restart, since ``st_overrun`` stays set in
+the slices until the next restart, and software restarts ingest (a
+``fe_rst_n`` pulse) after one. A core reset (``rst_n``) returns every
+register to its reset value, so after it the detector is disabled and the
+threshold is at its maximum.
 
 Resets
 ------
@@ -665,14 +699,32 @@ ingest restart follows either reset:
    synchronizer, the front-end side leave reset.
 
 While either reset pin is low, or the restart is in progress, words on
-``rx_`` are discarded, ``sr_detect`` stays low and ``sr_cca_hold`` is
-ignored. A replay that is running when ``fe_rst_n`` alone falls ends with an
-abort beat. A core reset ends it with no beat at all. ``rp_valid`` is low while
-``rst_n`` is low and until the core reset has left the synchronizer. A
-``fe_rst_n`` pulse alone keeps the configuration registers, the reply queue
-and the beat on the port.
+``rx_`` are discarded and ``sr_cca_hold`` is ignored. ``sr_detect`` does not
+rise at a core edge that comes a core period or more after ``rst_n`` falls,
+and a pulse that has already risen stays high until the next edge. Counting
+the first core edge after a ``fe_rst_n`` fall as the first, ``sr_detect``
+does not rise from the sixth edge on (from the fifth when the pin's
+synchronizer resolves at its first chance), but it can rise at the edges
+before. Such an indication is a true one, from samples that arrived before
+the fall, and the replay that it starts ends at once with an abort beat
+alone, with a count of zero, since the ingest restart follows. This holds
+also for a ``fe_rst_n`` pulse of one to three core periods, which restarts
+ingest as a longer one does.
 
-A word on ``rx_`` is accepted from the 16th rising edge of ``fe_clk`` after
-the later of the two reset pins rises, and the first accepted word is
-sample 0. A word sent while either pin is low is discarded. Words between
-these two points may be taken or not, so a front end waits the 16 edges.
+A replay that is running when ``fe_rst_n`` alone falls ends with an abort
+beat. A core reset ends it with no beat at all, and empties the reply queue
+and the output stage. ``rp_valid`` is low while ``rst_n`` is low and until
+the core reset has left the synchronizer. A ``fe_rst_n`` pulse alone keeps
+the configuration registers, the reply queue and the beat on the port.
+
+With ``clk`` running at its rated frequency, a word on ``rx_`` is accepted
+from the 16th rising edge of ``fe_clk`` after the later of the two reset
+pins rises, and the first accepted word is sample 0. A word sent while
+either pin is low is discarded. Words between these two points may be taken
+or not, so a front end waits the 16 edges. Of the words sent before
+``fe_rst_n`` falls, the one at the last ``fe_clk`` edge before the fall may
+be taken or not, so its packet may be applied or lost, and earlier words
+are taken. No word sent before ``rst_n`` falls has any effect after it.
+With ``rp_ready`` high, a read sent at the last ``fe_clk`` edge before that
+fall gets no reply, one sent at the second or third edge before it may or
+may not, and earlier reads get theirs.
