@@ -119,18 +119,18 @@ included.
 
 The chip's timer puts an input pin's capacitance at the pin as one lumped
 load, while the real wire's resistance shields most of it from the driver.
-On the top's west pins, with up to 20.5 fF of net capacitance and long
-wires, views with the net's total read up to 10.3 ps more hold slack and
-8.8 ps less setup slack than flat timing behind the budget's ``BUFx2``.
-Each data input's capacitance in the views is therefore the lumped load at
-which the ``BUFx2`` gives the pin the same delay and, through the pin's
-check table, the same slew as through the real wire in flat timing
-(``rx_data[186]`` at SS: 14.0 to 15.1 fF against 17.3 fF of net). It is
-given for each edge (``rise_capacitance``, ``fall_capacitance``), from the
-late figures in the model and from the early ones in the early view. The
-clock pins keep their net's capacitance. Note that this is the load that the
-budget's driver sees. For a chip driver's capacitance and slew limits, take
-the port net's total from the handed-off SPEF.
+The top's west pins carry up to 17.4 fF of net capacitance on long wires,
+and a view with the net's total would read more hold slack and less setup
+slack there than flat timing behind the budget's ``BUFx2``. Each data
+input's capacitance in the views is therefore the lumped load at which the
+``BUFx2`` gives the pin the same delay and, through the pin's check table,
+the same slew as through the real wire in flat timing (``rx_data[182]`` at
+SS: 15.0 to 15.9 fF against 17.4 fF of net). It is given for each edge
+(``rise_capacitance``, ``fall_capacitance``), from the late figures in the
+model and from the early ones in the early view. The clock pins keep their
+net's capacitance. Note that this is the load that the budget's driver sees.
+For a chip driver's capacitance and slew limits, take the port net's total
+from the handed-off SPEF.
 
 Each model has an early view beside it (``mpd_top_SS_early.lib`` and so
 on), which must be read for the min analysis (``read_liberty -min``). It
@@ -147,7 +147,7 @@ compared with the budget's ``BUFx2`` on every input and 5 fF on every output,
 and again with half and twice the input transition that the ``BUFx2`` gives
 at the level's median input, and with 2.5 and 10 fF.
 
-.. list-table:: View minus flat slack in ps (positive where the view reads more slack), both modes, SS, TT and FF, base and ECO top alike, release 1.1 layouts
+.. list-table:: View minus flat slack in ps (positive where the view reads more slack), both modes, SS, TT and FF, the three top revisions together, release 1.3
    :header-rows: 1
 
    * - level, ports
@@ -156,44 +156,44 @@ at the level's median input, and with 2.5 and 10 fF.
      - twice, 10 fF
    * - slice, ``rx_*``
      - -0.7 to +1.7
-     - -0.7 to +1.7
-     - -0.6 to +1.6
-   * - slice, ``scan_in``
-     - -0.5 to +1.8
-     - -0.7 to +1.9
      - -0.7 to +1.8
+     - -0.7 to +1.8
+   * - slice, ``scan_in``
+     - -0.6 to +1.8
+     - -0.7 to +1.8
+     - -0.7 to +1.7
    * - slice, ``fr_go``, ``hr_req``, ``hr_addr``
-     - 0.0 to +1.9
-     - +0.2 to +1.9
+     - 0.0 to +1.8
+     - +0.2 to +1.8
      - +0.1 to +2.0
    * - slice, resets
-     - -0.6 to +1.8
+     - -0.7 to +1.8
+     - -0.7 to +1.8
      - -0.7 to +1.9
-     - -0.6 to +1.9
    * - slice, outputs
      - -0.7 to +1.9
+     - -0.7 to +1.8
      - -0.7 to +1.9
-     - -0.7 to +2.0
    * - top, ``rx_*``
-     - -0.6 to +2.7
-     - -0.1 to +2.2
-     - -0.7 to +2.7
+     - -0.5 to +2.6
+     - -0.1 to +2.3
+     - -0.8 to +2.7
    * - top, ``scan_in``
-     - +0.1 to +2.0
-     - +0.1 to +2.0
-     - -0.4 to +2.4
+     - +0.1 to +1.9
+     - +0.1 to +1.9
+     - -0.5 to +2.4
    * - top, ``rp_ready``, ``sr_cca_hold``
-     - +0.1 to +1.9
-     - +0.1 to +1.9
-     - -0.3 to +2.4
+     - +0.3 to +1.8
+     - +0.3 to +1.8
+     - -0.2 to +2.3
    * - top, resets
      - -0.2 to -0.1
      - 0.0 to +0.1
      - +0.2 to +0.6
    * - top, outputs
-     - 0.0 to +2.1
-     - -0.1 to +2.1
-     - 0.0 to +2.2
+     - 0.0 to +2.0
+     - 0.0 to +1.9
+     - +0.1 to +2.0
 
 The half and twice transitions are 5.5 and 22 ps at SS, 3.5 and 14 ps at
 TT and 2.5 and 10 ps at FF for the slice, and 27 and 108, 18 and 72, and
@@ -201,10 +201,11 @@ TT and 2.5 and 10 ps at FF for the slice, and 27 and 108, 18 and 72, and
 lie within 5 ps of flat timing on every port with the budget's driver and
 load, and read at most 5 ps more slack than flat timing in the other two
 conditions. Every port of the slice's and the tops' views meets this, within
-2.0 ps in the slice and 2.7 ps at the tops (run record "Hand-off views
-against flat timing"). With the budget's driver the views lie within the
-spread that the tables show with an ideal transition, so the fitted input
-capacitance adds no error of its own there.
+2.0 ps in the slice and 2.7 ps at the tops (run record "Release 1.3 figures
+for the integration notes"). With the budget's driver every group but the
+top's resets lies within the spread of the two ideal transitions, and the
+resets lie 0.2 ps outside it, so the fitted input capacitance adds little
+error of its own.
 
 The tables can be trusted between their points, since the checks and delays
 change smoothly with transition and load there, and the half and twice
@@ -213,7 +214,7 @@ conditions, which lie between points, show it. Note the following:
 - Below 1 ps and 1 fF the timer extrapolates from the first two points,
   which costs little. Beyond 256 ps of input transition or 32 fF of load it
   extrapolates from the last two points and is not characterized. The
-  budget's ``BUFx2`` gives up to 126 ps at the top's inputs at SS.
+  budget's ``BUFx2`` gives up to 117 ps at the top's inputs at SS.
 - The input capacitances hold for the budget's ``BUFx2``. A chip driver of
   another strength sees another share of the wire, and one much weaker than
   the ``BUFx2`` on a long west pin reads more hold slack in the view than the
@@ -256,30 +257,46 @@ Clocks and port budgets
 
 ``clk`` runs at 1.0 GHz and ``fe_clk`` at 160 MHz, asynchronous to each
 other. Both enter on the south edge. The block's own tree then reaches its
-registers after the insertion delay below, which the Liberty views carry as
-the clock pin's clock tree path. The chip's tree must treat each clock pin
-as a sink that is that much early.
+registers after the insertion delay below, which is the mean arrival at the
+top's registers, with the slices timed through their views, as sign-off's
+clock check measures it. The port budgets count from this mean, and the
+top's registers on port paths lie within the figures of the last two rows.
+The ``rx_*`` ports are captured inside the slices, whose views time them
+from the slices' clock pins. The chip's tree must treat each clock pin as a
+sink that is that much early. The Liberty views carry the tree as each clock
+pin's minimum and maximum clock tree path.
 
 .. list-table::
    :header-rows: 1
 
-   * - clock
+   * - figure
      - SS
      - TT
      - FF
    * - ``clk``, mean arrival at the registers (ps)
-     - 524
-     - 387
-     - 307
+     - 590.3
+     - 433.7
+     - 343.8
    * - ``fe_clk``, mean arrival at the registers (ps)
-     - 519
-     - 381
-     - 304
+     - 524.9
+     - 382.9
+     - 302.1
+   * - ``clk``, port registers from the mean, at most (ps)
+     - 11.5
+     - 7.0
+     - 7.0
+   * - ``fe_clk``, port registers from the mean, at most (ps)
+     - 7.1
+     - 11.5
+     - 12.1
 
-The port budgets count from the mean arrival at the block's registers, and
-the port registers lie within 13 ps of it at SS. The chip must meet them at
-the block's pins, with a ``BUFx2`` driving each input and 5 fF on each
-output.
+With this tree, flat timing of the whole block gives the setup and hold of
+the table in section Revisions, except +7.2 ps of hold at FF in the ECO
+revision. The figures are from release 1.3 (run record "Release 1.3 figures
+for the integration notes").
+
+The chip must meet the port budgets at the block's pins, with a ``BUFx2``
+driving each input and 5 fF on each output.
 
 .. list-table::
    :header-rows: 1
@@ -317,8 +334,10 @@ names one register clock pin of the block with ``-reference_pin``, so each
 budget counts from that pin's clock arrival in the chip's own timing run.
 The pin is the register nearest the mean clock arrival at SS, TT and FF
 together. Read with the handed-off parasitics, which are the sign-off run's
-own extraction, the port slacks lie within 2.9 ps of the block's sign-off at
-SS and FF (run record "Stand-alone hand-off constraints").
+own extraction, the port slacks of mode func lie within 0.4 ps of sign-off
+at SS and FF in the slice, and within 1.3 ps at the top read with the slice
+views that its sign-off used. In mode shift they lie within 7.7 and
+12.3 ps.
 
 Power
 -----
@@ -336,11 +355,11 @@ rest on that feed.
    * - figure
      - value
    * - power at TT on the workload
-     - 288.8 mW, of which the eight slices 275.8 mW
+     - 288.9 mW, of which the eight slices 275.0 mW
    * - static IR drop of the top's grid, ``VDD`` and ``VSS``
      - 2.40% and 2.24%, against its share of 2.5%
    * - static IR drop inside a slice, ``VDD`` and ``VSS``
-     - 0.30% and 0.33%, against its share of 0.5%
+     - 0.31% and 0.33%, against its share of 0.5%
 
 The two shares take the whole 3% of each rail, and both figures assume
 ideal supplies at the feed points. The chip's grid must therefore hold the
@@ -402,22 +421,18 @@ and the slice's budget binds the top's enable tree.
      - 70% of the period outside the slice, as for ``scan_in``, and the
        least delay that the top's enable tree must keep
 
-Inside the slice two flops take SE straight from the pin, on a leaf clocked
-later than the reference register, and they need the enable at least 46 ps
-after the clock at SS. The slice's minimum of 0.2 ns covers that with room,
-and in release 1.0.1 the top's tree delays the enable to every slice pin by
-more than 0.3 ns at FF (run record "Scan enable timing"). The check of the
-top fails where a slice pin gets the enable sooner than 0.2 ns after the
-block's pin.
+In release 1.3 the slice's SE pins keep +207.5 ps of hold at SS and
++204.1 ps at FF against the slice's minimum of 0.2 ns, and the top's tree
+delays the enable to every slice pin by at least 0.26 ns at FF. The check
+of the top fails where a slice pin gets the enable sooner than 0.2 ns after
+the block's pin.
 
 Known limits
 ------------
 
-- Hold at the fast corner keeps 1.5 ps at the block's own registers, and
-  0.8 ps when the slices are timed flat.
 - Timing into and out of the 32 SRAMs rests on their typical-only view with
   a 10% derate, so its figures are estimates.
-- DRC checks a seeded fifth of the windows in each sign-off run, a release
-  run included. Three draws covered 850 of the block's 2,150 windows and
-  found no marker beyond the rules that stock blocks break too; the other
-  1,300 windows were not checked (``runs/2026-12-21-drc-draws.rst``).
+- DRC checks a seeded fifth of the 10 um windows in each sign-off run. The
+  release 1.3 runs found no marker there beyond the rules that stock blocks
+  break too, and the other windows of the release 1.3 layouts were not
+  checked.

@@ -584,6 +584,16 @@ taps and macros.
      - 0
      -
      -
+   * - `2026-12-23-release-1.3-figures`_ mpd_top, release 1.3 built again, 7a7a185
+     - mpd_top
+     - sign-off (parasitics, slack, clocks)
+     - +31.3
+     - 0
+     - +6.9
+     -
+     -
+     -
+     -
 
 .. _2026-12-20-slice-placement: 2026-12-20-slice-placement.rst
 .. _2026-12-20-slice-route: 2026-12-20-slice-route.rst
@@ -605,3 +615,4 @@ taps and macros.
 .. _2026-12-22-release-1.2: 2026-12-22-release-1.2.rst
 .. _2026-12-22-chain-ends-and-port-window: 2026-12-22-chain-ends-and-port-window.rst
 .. _2026-12-22-release-1.3: 2026-12-22-release-1.3.rst
+.. _2026-12-23-release-1.3-figures: 2026-12-23-release-1.3-figures.rst
