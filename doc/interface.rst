@@ -342,9 +342,9 @@ eight sets ``STATUS.overrun``, and so does ``st_overrun`` of the slices
 
 The indication latency (section Sequencer) and a FIFO without loss hold
 while ``clk`` runs at its rated 1.0 GHz without a pause. The frames keep up
-with the words only above 960 MHz, six core cycles a word. After a pause
-they catch up at a quarter core cycle a word, and indications come later
-than the stated latency until they have. A pause of 32 ns or more can
+with the words only at 960 MHz or more, six core cycles to a word. After a
+pause they catch up at a quarter core cycle a word, and indications come
+later than the stated latency until they have. A pause of 32 ns or more can
 overrun the FIFOs.
 
 Window sums
@@ -626,7 +626,8 @@ are counted, so a ``DROPS`` read in the same word as packets on antennas 1
 to 7 returns the count without them. Indications are counted later. A read
 at n counts in ``DETECTS`` and ``STATUS.missed`` every indication whose
 completing sample is at n-3 or earlier, and may count those at n-2 and n-1.
-Its ``PHASE`` includes every confirmation completed at n-6 or earlier.
+Its ``PHASE`` is that of the last confirmation completed at n-6 or earlier,
+or of a later one.
 
 .. list-table::
    :header-rows: 1
