@@ -1,0 +1,38 @@
+kind = "block"
+kit = "asap7"
+cells = 56000
+
+[timing]
+max_delay_ns = 0.909
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "fe_clk"
+modes = ["func"]
+period_ns = 6.25
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 4.4
+
+[[goal]]
+figure = "die_area_um2"
+max = 19955
