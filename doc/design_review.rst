@@ -385,3 +385,65 @@ second review.
      - ``signoff/mpd_top_metal.toml`` (frozen base layers, placement and
        clock tree, equivalence with the changed RTL),
        ``make metal-layout-diff`` and ``make metal-spare-check``
+
+The 1.1 GHz grade
+-----------------
+
+A review of a second speed grade of the block, with ``clk`` at 0.909 ns and
+the locked limits in ``signoff/mpd_slice_1100.limits.toml`` and
+``signoff/mpd_top_1100.limits.toml``, worked the grade's budgets on the
+1.0 GHz layouts. The grade is not started, so no finding below has a fix or
+a cover yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 16 26 7 10 21 15
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - outcome
+     - fix or reason for none
+     - covered by
+   * - G1
+     - The top's IR drop exceeds its share at the grade's power.
+     - Sign-off draws each slice's power at its centre. SRAMs at 4.4 mW
+       take the top from 2.40% to about 2.51%, and 10% more power to
+       about 2.64% on ``VDD``, while the slice's own drop reaches about
+       0.36%.
+     - high
+     - open
+     - The top's grid is to be designed again for the grade's power, with
+       the feed pitch and the shares unchanged.
+     - not covered: the grade is not built
+   * - G2
+     - The north outputs fail at 0.909 ns as well as ``sr_cca_hold``.
+     - The outputs keep 909 - 650 - 30 - 97 = 132 ps at SS, while hold at
+       FF needs at least 64 ps of the same path, about 141 ps at SS.
+     - high
+     - open
+     - Every north port is to be budgeted together, with a target for the
+       top's clock latency at SS derived before the tree.
+     - not covered: no ``sr_*`` slack at 0.909 ns has been timed
+   * - G3
+     - The slow paths lie closer to the period than first listed.
+     - The layouts sign off at +31.3 ps (top) and +36.5 ps (slice), about
+       -60 and -55 ps at 0.909 ns, and ``scan_in[16]`` into the head of
+       chain 16 keeps +31.3 ps flat under the 400 ps functional-mode scan
+       budget.
+     - high
+     - open
+     - The list is every endpoint under about 111 ps at 1.0 GHz, from the
+       1.0 GHz layouts timed at 0.909 ns before any change.
+     - not covered: the starting table has not been made
+   * - G4
+     - The slice's utilization cannot hold in its outline.
+     - The slice routes at 52.60% against 52.5%. Buffering in setup repair
+       again and one multiplier stage (about 73 um2) take it to about
+       53.1%.
+     - medium
+     - open
+     - The grade's slice aims at 52.5% and may reach 55% after routing,
+       with the area of every added stage and buffer class counted.
+     - not covered: the grade is not built
