@@ -190,6 +190,15 @@ just before a core edge may therefore be missed by that edge or leave such
 a register metastable for one cycle. The interface states the rule from
 one core period after the fall, and this path was not timed at gate level.
 
+Test command
+------------
+
+After these documents, with the lock's two new limits files copied into
+``signoff/``, the test command (``.ci/run``) passed from a clean clone of
+``cde1678`` with an empty home folder on the idle machine in 12 min 51 s
+(06:52 to 07:05 UTC). An earlier clone of ``147ff46`` beside the lock had
+stopped at the lock check, which found the two files missing.
+
 Not done
 --------
 
